@@ -639,11 +639,12 @@ BIST
 ----
 
 Every bank has a BIST engine that runs March C- on its seven macros, one macro at a time,
-all banks together. Accesses come in bursts of four consecutive cycles (read, write, read,
-write on two neighbouring addresses), each followed by 12 idle cycles, so a macro is
-enabled in one cycle of four on average and still sees back-to-back writes and reads. A
-run takes about 30,000 core cycles. A run is destructive: afterwards every line is
-invalid and the pending table is empty.
+all banks together. Accesses come in bursts of four consecutive cycles, each followed by
+12 idle cycles, so a macro is enabled in one cycle of four on average and still sees
+back-to-back writes and reads. A burst of a read-write element is read, write, read, write
+on two neighbouring addresses, and a burst of a write-only or read-only element covers
+four addresses. A run of the seven macros takes 28,161 core cycles. A run is destructive:
+afterwards every line is invalid and the pending table is empty.
 
 Performance
 -----------

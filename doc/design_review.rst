@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete
+cases through it. Every fault that could be shown with a failing case is listed below with
+its fix and the test or run that covers it. A second reading of the plan added the cases
+R1 to R6. Testbench runs are named by their ``+test=`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - In one set, A misses and takes way 2, which holds leased dirty line Y. One cycle
+       later B (line Y) reads the stale tag and hits, and its update is lost. Two misses
+       one cycle apart take the same way.
+     - high
+     - The bypass and the tag write buffer match on set index and carry the written way's
+       whole entry into the compare and the victim choice. A victim is busy until its
+       write-back data is read.
+     - run ``misses``, pipeline model
+   * - O2
+     - One register per port: the head requests collide on a bank in one cycle of eight,
+       capping the rate at 1.875 per cycle.
+     - high
+     - A four-entry queue per bank, written by both ports in one cycle, bypassed when
+       empty.
+     - run ``workload`` (``bench_ops_per_cycle`` at least 1.9)
+   * - O3
+     - An expired clean line stays valid. After the 8-bit expiry wraps, a block-scope
+       operation hits stale data and its write-back overwrites another SM's update.
+     - high
+     - The scrubber retires every ended line, clean or dirty, within 32 ticks. The lease
+       length is limited to 64 ticks.
+     - run ``expiry``, protocol model
+   * - O4
+     - Two or three ALU lanes cannot reach the full-load rate.
+     - medium
+     - Four lanes are kept unless a lower count passes the full-load goal.
+     - first synthesis at 4 and 2 lanes (run records), run ``workload``
+   * - O5
+     - The latency table ignored the even-cycle read slot, so a hit takes 9 cycles, not 8.
+     - medium
+     - Budget 9 cycles with three spare, and measure both parities.
+     - run ``latency`` (``bench_hit_latency_cycles`` at most 12)
+   * - L1
+     - A core reset alone with a miss outstanding: the old fill arrives after reset and is
+       installed as a new line that reuses its id.
+     - high
+     - An epoch bit in the id flips at the end of each core reset, and responses of the
+       other epoch are dropped (see also R5).
+     - run ``resets``
+   * - L2
+     - The lease clock was behind the block gate. A dirty leased line is never written back
+       while the block is idle.
+     - high
+     - The lease clock is always on, and a bank with live lines is woken at each tick.
+     - run ``expiry``
+   * - L3
+     - BIST started during traffic overwrites dirty data. A toggle-synchronized start
+       fires after a reset of one domain alone.
+     - high
+     - BIST start holds the ports, drains and writes back. Start and done cross as
+       four-phase levels, and edge detectors take their synchronized level during reset.
+     - run ``bist``
+   * - B1
+     - One macro per bank enabled every cycle in BIST draws 34.4 mW against about 24.6 mW
+       at full load.
+     - medium
+     - Each engine enables its macro in one cycle of four on average.
+     - memory unit bench (enable duty); power script on a BIST run (open)
+   * - B2
+     - Per-bank crossbar buses need about 2,485 wires across the middle cut against 1,458
+       tracks.
+     - high
+     - Response and L2-request buses are chains merged by column, requests and fills are
+       broadcast, and the strip is 48 um.
+     - global route of the first full pass (open)
+   * - B3
+     - The stated heights did not add up, and the strip height was frozen before any
+       congestion map.
+     - medium
+     - 272 um x 544 um with a 48 um strip, confirmed at the first global route.
+     - floorplan check in CI
+   * - B4
+     - A post-reset tag sweep makes 1,024 SRAM enables in the idle run.
+     - medium
+     - Valid bits in flops, cleared by reset.
+     - run ``idle`` with the power script's enable count (open), wrapper assertions
+   * - R1
+     - A dirty line is written back after its grant has ended and overwrites the update of
+       an SM that got the line meanwhile.
+     - high
+     - L2 grants a line again only after its holder's RELEASE, which follows every
+       retirement and any write-back. A core reset releases its lines by RELEASE_ALL.
+     - L2 model's checks in every run, protocol model
+   * - R2
+     - Two SMs lease one line and write back whole lines, so one update is lost.
+     - high
+     - One holder per line (as R1).
+     - L2 model's checks, protocol model
+   * - R3
+     - Fixed port-0 priority for the last free queue entry starves port 1, and a lock is
+       never released.
+     - high
+     - The grant of a contested last entry alternates between the ports.
+     - run ``random`` (fairness case)
+   * - R4
+     - A registered ``rsp_ready`` or ``l2_req_ready`` loses or duplicates responses, or
+       halves the rate.
+     - high
+     - These two inputs control their output register's load directly.
+     - run ``random`` (random ready)
+   * - R5
+     - Two core resets before an old L2 response arrives bring the epoch back, and the
+       stale fill is installed.
+     - high
+     - A count of outstanding responses survives a core reset alone. L2 requests wait
+       until every old response is dropped.
+     - run ``resets``
+   * - R6
+     - BIST with one access in four cycles never makes the back-to-back accesses that
+       normal operation makes, so a slow bit line passes BIST.
+     - medium
+     - Accesses come in bursts of four consecutive cycles with write-then-read and
+       read-then-write, followed by twelve idle cycles.
+     - memory unit bench (burst check)

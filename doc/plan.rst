@@ -1,0 +1,380 @@
+Atomic cache implementation plan
+================================
+
+The atomic cache executes scoped atomic operations for one SM of a datacenter GPU. Two
+load-store unit ports send requests through a request crossbar to eight banks chosen by
+address. Each bank holds 128 lines of 64 bytes (64 KB in the block), executes block-scope
+operations under a lease from L2, and sends device-scope and system-scope work to L2 or
+executes it under an exclusive grant. A response crossbar returns the old value to the
+requesting port. The block is built on ASAP7 for 850 MHz (1.176 ns) at SS, 0.63 V and
+100 C.
+
+What you can see at the ports and in the registers is specified in *Atomic cache
+interface*. This document gives the structure behind it, the sizes and the budgets.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Own cells (estimate)
+     - Macros
+   * - top
+     - ``atomic_cache``
+     - 17,000
+     - 8 x ``cache_bank``
+   * - partition
+     - ``cache_bank``
+     - 24,000
+     - 7 SRAMs
+   * - block
+     -
+     - 209,000 placed
+     - 56 SRAMs
+
+The bank is hardened once and placed eight times. The top instantiates it with no
+parameter override, so every size is a constant of the package ``atc_pkg``. The only size
+parameter is ``ALU_LANES``, the 32-bit ALU lanes per bank, accepted from 2 to 4 and
+planned at 4. At 4 lanes a bank completes one 128-bit operation every two cycles, so eight
+banks can sustain the two operations per cycle that the ports offer. At 2 lanes a bank
+needs two ALU passes and completes one every four cycles, so the block peaks at exactly
+2.0 per cycle and loses every idle cycle. Three lanes still need two passes. The first
+synthesis counts cells at 4 and at 2 lanes, and the count that meets the full-load rate is
+kept, which is 4.
+
+Pipeline
+--------
+
+A request moves through registers at fixed places, so that every long wire starts at a
+register.
+
+.. list-table:: Block-scope hit
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - LSU port
+     - request taken on the rising edge at the end of the cycle
+   * - 1
+     - top, port
+     - request in the pin register, bank decode, queue write or bypass
+   * - 2
+     - top, queue head
+     - trunk from the strip to the bank's pins
+   * - 3
+     - bank input
+     - pending-table match, tag SRAM read
+   * - 4
+     - bank tag stage
+     - 4-way compare, lease and scope check, set bypass, data address register
+   * - 5
+     - bank data stage
+     - data SRAM read (even cycles only)
+   * - 6
+     - bank output
+     - old value into the response register, ALU stage 1
+   * - 7
+     - top, response chain
+     - 8-to-1 selection along the strip, response output register
+   * - 8
+     - LSU port
+     - response valid at the pins
+
+The data SRAMs are read on even cycles and written on odd ones, so a read that falls on an
+odd cycle waits one cycle. An uncontended hit therefore takes 8 or 9 cycles against the
+limit of 12. Three cycles are left for retiming registers on the crossbar trunks, and one
+more for waking the block clock gate. The testbench measures hits at both parities of the
+read slot and reports the worst.
+
+The ALU has two stages, because FP32 add does not fit one cycle after an SRAM read at SS.
+The new word is written back in the first odd cycle after stage 2, three cycles after the
+read at 4 lanes. A read of a word whose new value is still in the ALU or in the write
+register takes the value from the write register, so back-to-back operations on one word
+(a counter or a lock) run at the full rate.
+
+The tag stage accepts one lookup per cycle. A state change made by a lookup (lease grant,
+promotion, invalidation, allocation of a way on a miss) is registered at the end of its
+compare cycle and bypassed into the lookup one cycle behind it when both name the same
+set. The bypass carries the written way's whole entry, which replaces that way in both the
+compare and the victim choice. Tag writes wait in a write buffer, covered by the same
+bypass, until a cycle without a lookup. A victim line is busy from its selection until its
+write-back data has been read, and operations to a busy line wait in the pending-atomic
+table and are replayed in order, ahead of new requests, when the line frees.
+
+Request crossbar
+~~~~~~~~~~~~~~~~
+
+Each bank has a four-entry request queue in the top strip under its column. Both ports can
+write it in the same cycle, so a port stalls only when the queue of its head request's bank
+is full. With one register per port instead, the two head requests would pick the same
+bank in one cycle of eight and the block would accept at most 1.875 requests per cycle.
+When both ports write one queue in the same cycle, port 0's request is placed first. When
+one slot is free and both ports want it, the grant alternates between the ports, so a port
+that streams requests to one bank cannot starve the other.
+
+Response crossbar and L2 request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each LSU port has an arbiter that grants one bank per cycle, and the grant is the bank's
+``rsp_ready`` in the same cycle. The selection is a chain along the strip in which each
+column merges its two banks into the passing bus. The port's response FIFO feeds the output
+register, whose load is controlled by ``lsuK_rsp_ready`` directly. A registered ready would
+either lose a response or return it twice, or halve the rate. The L2 request bus is a
+chain of the same kind into the L2 output register.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Per bank
+     - Organization
+   * - tag array
+     - ``fakeram_32x46``
+     - 4, one per way
+     - 32 sets x {tag 34, state 2, scope 2, expiry 8}
+   * - data array
+     - ``fakeram_256x128``
+     - 2
+     - words 0 and 1 of each line in one, words 2 and 3 in the other
+   * - pending-atomic table
+     - ``fakeregfile_64x64``
+     - 1
+     - 16 entries x 4 rows, with the 16-entry match array in flops
+
+Every macro sits behind a wrapper that holds its BIST multiplexer and its enable. No
+macro is enabled in a cycle without an access. Valid bits are kept in flops (128 per
+bank) and cleared by reset, so reset needs no tag sweep and the idle run enables no SRAM.
+The fakeram views are typical only, so timing through them carries a 10% derate and their
+power figures are estimates. The kit's model of ``fakeregfile_64x64`` does not match its
+LEF pins, and the kit's fakeram models OR new data into old, so the project has its own
+models in ``models/``.
+
+Leases and coherence
+--------------------
+
+L2 has no probe channel to the cache. L2 grants a line to one SM at a time, as a lease or
+an exclusive grant, and grants it again only after the holder has released it. The holder
+releases every line it retires, clean or dirty, after writing back dirty data. Leases and
+grants are also bounded in time, so that another SM waits at most the lease length and the
+scrub time for a line. Two SMs therefore never write back the same line, and dirty data is
+never written back after another SM has been given the line.
+
+Leases expire after the lease length, counted by the lease clock at the top. The lease
+clock runs in the always-on group, outside the block clock gate. The expiry field is 8
+bits and wraps, so the lease length is limited to 64 ticks, a quarter of the range, and a
+line is live while ``(expiry - now) mod 256`` lies in 1 to 127. Each bank's scrubber visits
+one set per tick, so it retires every ended line within 32 ticks, well inside the 128
+ticks after which an expired entry would look live again. The scrubber runs while any line
+in the bank is valid, and the top opens the bank's clock at each tick for it. A bank with
+no valid line is not woken.
+
+After a core reset alone, L2 may still answer requests made before the reset. The id of
+every L2 request carries an epoch bit that flips at the end of each core reset. Because two
+core resets in a row would bring the old epoch back, the top also keeps a count of
+outstanding responses that a core reset alone does not clear, sends nothing to L2 until
+every old response has arrived and been dropped, and then sends RELEASE_ALL, since the
+lines that the reset dropped were never released.
+
+The message protocol and the bank pipeline are model-checked in Murphi before the bank's
+RTL is written (``make model``). The models, what they leave out and what they found are
+given in *Atomic cache models*.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period in ``func`` and ``mbist``
+     - Period in ``shift``
+   * - ``core_clk``
+     - west pin
+     - 1.176 ns
+     - 10 ns
+   * - ``fabric_clk``
+     - west pin
+     - 2.5 ns, asynchronous
+     - 10 ns
+   * - ``jtag_tck``
+     - west pin
+     - 20 ns, asynchronous
+     - 20 ns
+
+Uncertainty is 35 ps for setup and 8 ps for hold in every mode, with 5% derates early and
+late on cells and nets, and 10% on the typical-only macros.
+
+The core clock has three levels of gating. The block gate near the root stops everything
+except the port input registers, the control unit (configuration, lease clock, BIST
+sequencer) and the wake logic. A gate for each bank, in the strip under the bank's column,
+feeds the bank's clock pin. Its enable is registered one cycle ahead of the bank's first
+request and held while the bank reports ``busy``, so the arbiter's enable does not race
+the early clock at the gate. Register-group gates inside both levels are inferred by
+synthesis from the registers' load enables. At least 90% of flops must be behind a gate.
+Every gate is held open while its domain is in reset and while ``scan_en`` is high.
+
+Each domain has its own reset pin and a reset synchronizer, and registers use synchronous
+resets, because no ASAP7 scan flop has an asynchronous reset. ``test_mode`` bypasses the
+synchronizers. Configuration crosses from fabric to core by a repeated four-phase
+handshake with qualified data. BIST start and done cross as four-phase request and
+acknowledge levels, and each edge detector takes its synchronized level during its own
+reset, so a reset of one domain alone never starts a run or reports one done.
+
+Test
+----
+
+Every functional flop is a scan flop, stitched after placement by location. Each bank has
+four chains, and the top has seven core-clock chains and one fabric-clock chain, 40 in
+all. Every chain stays within one clock domain, and no chain ends on a synchronizer's
+first stage. ``scan_en`` drives every clock gate's test enable. The TAP (IEEE 1149.1 with
+IDCODE, BYPASS and the BIST registers, no boundary register) stays out of the chains.
+
+A BIST engine in each bank runs March C- on its seven macros one at a time, all banks
+together. It enables its macro in bursts of four consecutive cycles followed by twelve idle
+cycles. The average duty of one in four is a data SRAM's duty at full load, so BIST draws
+no more SRAM power than full load does (one macro per bank every cycle would draw 34.4 mW
+against about 24.6 mW). The bursts still give back-to-back writes and reads, as normal
+operation does. BIST start holds the ports not ready, drains the pipelines and the L2
+transactions, and writes back and releases every line.
+
+Floorplan
+---------
+
+.. list-table:: Die arithmetic
+   :header-rows: 1
+
+   * - Dimension
+     - Parts
+     - Total
+   * - height
+     - strip 48 + 2 banks x 104 + channel 12 + north margin 4
+     - 272 um
+   * - width
+     - 4 banks x 120 + 3 channels x 12 + 2 side margins x 14
+     - 544 um
+
+The outline is 544 um x 272 um, a 2:1 rectangle. The banks stand in two rows of four with
+12 um channels. Bank *b* for *b* from 0 to 3 is in the south row, west to east, and bank
+*b* + 4 stands above it, so each column holds two banks. The top's logic is in a strip
+along the south edge, between the pins and the first row. It holds the port registers,
+both crossbars, the L2 interface, and the bank gates and request queues under each bank
+column. The control unit (AHB slave, TAP, BIST sequencer) sits at the west end of the strip
+beside its pins. Banks in the north row are reached on M7 over the south row, since the
+partitions route on M1 to M6 only.
+
+The crossbar trunks run along the strip, where M2, M4 and M6 run horizontally. Per-bank
+buses would put about 2,500 wires across the cut between the middle columns. With requests
+and fills broadcast past every column and the responses and L2 requests merged column by
+column, the cut carries about 1,040 wires.
+
+.. list-table:: Strip cut
+   :header-rows: 1
+
+   * - Bus
+     - Wires
+   * - two request buses (address 41, operand 128, opcode, mask, scope, tag, port, valid)
+     - 2 x 198
+   * - fill bus
+     - 135
+   * - two response chains
+     - 2 x 148
+   * - L2 request chain
+     - 190
+   * - grants, ready and control
+     - about 25
+   * - total
+     - about 1,040
+
+In 48 um the strip has 1,000 M4 tracks at 0.048 um and 750 M6 tracks at 0.064 um. At 60%
+of those, 1,050 wires fit, so the strip is 48 um high. The height is confirmed from the
+first full pass's global-route congestion map before the outline is frozen.
+
+A bank is 120 um x 104 um. Its pins and input logic are in the middle of its south edge.
+The tag SRAMs and the pending-table SRAM sit just above the input logic. The data SRAMs
+stand at the west and east edges with their pins facing inward, and the ALU lanes fill the
+centre. Every macro keeps a halo for the hold buffers its pins need (about five per input).
+
+The partition utilization target is 52% (cells and macros over the bank's area). The
+macros take 3,315 um2 of the 12,480 um2, so 3,174 um2 are left for standard cells at 52%,
+which is about 24,000 cells at the kit's average cell area. The outline is fixed at RTL
+freeze from the measured utilization and the strip height, and the die area then becomes
+a limit.
+
+Port budgets
+------------
+
+The top's port budgets are the specification's: 470 ps in and out for the LSU ports, 640
+ps for the L2 ports, 1.0 ns for the AHB slave on the fabric clock, and 5 ns for the TAP.
+Every LSU and L2 input drives a register first and every output comes from a register,
+except ``lsuK_rsp_ready`` and ``l2_req_ready``, which control their output register's load
+directly. That leaves about 670 ps inside the block on each side of a port register.
+
+The bank's budgets follow from the top floorplan. Every bank input comes from a register
+in the strip under the bank's column, at most about 200 um away (M7 over the south row for
+the north banks). Every bank output goes into the response or L2 chain or to the bank's
+gate logic, which run along the strip.
+
+.. list-table:: Bank port budgets (core_clk, 1.176 ns)
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Reason
+   * - ``req_*``, ``l2_fill_*``, ``cfg_*``, ``bist_run`` in
+     - arrive 0.70 ns after the clock
+     - register in the strip, trunk of up to 200 um
+   * - ``rsp_ready``, ``l2_req_ready`` in
+     - arrive 0.82 ns after the clock
+     - the top's arbiter grant in the same cycle
+   * - ``rsp_valid``, ``l2_req_valid`` out
+     - valid 0.85 ns before the edge
+     - they feed the arbiter, whose grant returns in the same cycle
+   * - other outputs
+     - valid 0.75 ns before the edge
+     - chain merge along the strip into a top register
+   * - every port in ``shift``
+     - 2.0 ns of the 10 ns period
+     - as the top
+
+Power grid and IR drop
+----------------------
+
+The bank's grid runs on M1 to M6, with M6 straps as its supply pins. The top adds M7 straps
+that land on the banks' M6, and M8 and M9 straps for power only. Bumps are on a 50 um grid
+over the whole block, VDD and VSS alternating, and each bump is modelled as the M9 feed
+points under a 20 um pad.
+
+Static IR drop must be at most 3% per rail at 1.25 times the full-load power. Drop scales
+with current, so at the full-load power itself the limit is 3% / 1.25 = 2.4%. The levels'
+drops add, so the limit is shared: 0.7% inside a bank and 1.7% from the bumps to the bank
+pins and the top's cells.
+
+Power
+-----
+
+Power is measured at TT on the final netlists with extracted parasitics, from three
+testbench runs: full load (two requests per cycle, a quarter of them FP32 add, addresses
+spread over all resident lines), partial load (one request every four cycles) and idle
+(clocks running, no requests). SRAM power is the specification's figure for each enabled
+cycle (256x128 4.0 mW, 32x46 0.8 mW, 64x64 1.2 mW) and 0.05 mW for each disabled one,
+weighted by each macro's enable count in the run. Idle standard-cell power must be at most
+15% of full load's, and partial-load total power at most 40% of full load's. The full-load
+run is the sign-off workload, and must complete at least 1.9 operations per cycle.
+
+Layers and threshold voltages
+-----------------------------
+
+The banks route on M1 to M6 and the top on M1 to M7, with M8 and M9 for power. RVT is the
+base threshold voltage and gives the flops and clock buffers, and LVT and SLVT are used for
+timing repair. SLVT must be at most 32% of the cells at each level. Timing is signed off at
+SS and FF with extracted parasitics and 5% OCV, and power at TT.

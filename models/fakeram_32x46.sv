@@ -1,0 +1,110 @@
+// Model of the fakeram_32x46 macro
+//
+// Fault injection: +sram_fault=PATH,ADDR,BIT,VALUE with ADDR and BIT in decimal and VALUE 0 or
+// 1 forces that bit of that word on every write and read. PATH selects every macro whose
+// instance name (%m) contains it. Before the match, backslashes and spaces are dropped,
+// brackets, dots and slashes become underscores, and runs of underscores count as one, in both
+// names. So g_bank[2].u_bank.u_data_ram0, g_bank_2_.u_bank.u_data_ram0 and
+// g_bank_2_u_bank_u_data_ram0 all select dut.g_bank[2].u_bank.u_data_ram0.u_macro, both in
+// RTL simulation (where %m keeps the brackets of a generate loop) and in a netlist with
+// flattened names.
+module fakeram_32x46 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [4:0]  addr_in,
+  input  logic [45:0] wd_in,
+  output logic [45:0] rd_out
+);
+
+  localparam int WORDS = 32;
+  localparam int BITS = 46;
+
+  logic [BITS-1:0] memory [WORDS];
+
+  logic            fault_on;
+  logic [4:0]      fault_addr;
+  logic [BITS-1:0] fault_mask;
+  logic [BITS-1:0] fault_value;
+
+  string fault_arg;
+  string fault_path;
+  int    fault_comma;
+  int    fault_word;
+  int    fault_bit;
+  int    fault_level;
+
+  // Map separators to one underscore
+  function automatic string canonical(string name);
+    string result;
+    byte   letter;
+    result = "";
+    for (int i = 0; i < name.len(); i++) begin
+      letter = name.getc(i);
+      if (letter == "[" || letter == "]" || letter == "." || letter == "/")
+        letter = "_";
+      if (letter != "\\" && letter != " "
+          && !(letter == "_" && result.len() > 0 && result.getc(result.len() - 1) == "_"))
+        result = $sformatf("%s%c", result, letter);
+    end
+    return result;
+  endfunction
+
+  function automatic bit contains(string text, string part);
+    if (part.len() == 0)
+      return 0;
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic logic [BITS-1:0] faulty(logic [4:0] row, logic [BITS-1:0] word);
+    if (fault_on && row == fault_addr)
+      return (word & ~fault_mask) | fault_value;
+    return word;
+  endfunction
+
+  // Contents and rd_out start at zero, and rd_out keeps its last value between reads instead of
+  // going to X, so that gate-level runs from a random start stay deterministic.
+  initial begin
+    for (int i = 0; i < WORDS; i++)
+      memory[i] = '0;
+    rd_out = '0;
+    fault_on = 1'b0;
+    fault_addr = '0;
+    fault_mask = '0;
+    fault_value = '0;
+    if ($value$plusargs("sram_fault=%s", fault_arg)) begin
+      fault_comma = 0;
+      while (fault_comma < fault_arg.len() && fault_arg.getc(fault_comma) != ",")
+        fault_comma++;
+      if (fault_comma == 0 || fault_comma >= fault_arg.len() - 1
+          || $sscanf(fault_arg.substr(fault_comma + 1, fault_arg.len() - 1), "%d,%d,%d",
+                     fault_word, fault_bit, fault_level) != 3)
+        $fatal(1, "%m: bad +sram_fault=%s, expected PATH,ADDR,BIT,VALUE", fault_arg);
+      fault_path = fault_arg.substr(0, fault_comma - 1);
+      if (contains(canonical($sformatf("%m")), canonical(fault_path))) begin
+        if (fault_word < 0 || fault_word >= WORDS || fault_bit < 0 || fault_bit >= BITS
+            || fault_level < 0 || fault_level > 1)
+          $fatal(1, "%m: +sram_fault=%s is outside this %0dx%0d macro", fault_arg, WORDS, BITS);
+        fault_on = 1'b1;
+        fault_addr = fault_word[4:0];
+        fault_mask[fault_bit] = 1'b1;
+        fault_value[fault_bit] = fault_level[0];
+        $display("%m: bit %0d of word %0d stuck at %0d", fault_bit, fault_word, fault_level);
+      end
+    end
+  end
+
+  // Write or read one word
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= faulty(addr_in, wd_in);
+      else
+        rd_out <= faulty(addr_in, memory[addr_in]);
+    end
+  end
+
+endmodule
