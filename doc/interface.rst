@@ -40,7 +40,7 @@ Clocks and resets
      - Test reset, active low. It is synchronized to ``jtag_tck``, so hold it low for at
        least 4 TCK cycles with TCK running.
 
-Each reset pin passes through a two-stage synchronizer in its own domain, and every
+Each reset pin passes through a three-stage synchronizer in its own domain, and every
 register is reset synchronously. A reset takes effect at most 3 cycles of its clock after
 the pin falls, and the domain leaves reset 3 cycles after the pin rises.
 
@@ -485,7 +485,8 @@ AHB-Lite slave
      - BIST_CTRL
      - W1S
      - 0
-     - [0] write 1 to start a BIST run. Reads the AHB side's request level.
+     - [0] write 1 to start a BIST run. Reads 1 while the start waits for the run to
+       end.
    * - 0x018
      - BIST_STATUS
      - RO
@@ -628,6 +629,8 @@ Resets
    * - ``jtag_trst_n`` alone, or five TCK cycles with TMS high
      - The TAP goes to Test-Logic-Reset with IDCODE selected. No BIST run is started or
        stopped.
+   * - ``core_rst_n`` during a BIST run
+     - The run ends. Each side that started it sees it done, with every fail flag set.
    * - ``core_rst_n`` and ``fabric_rst_n`` together
      - As a core reset alone, and the count of outstanding L2 responses is cleared, so
        the block sends RELEASE_ALL without waiting.
