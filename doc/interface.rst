@@ -243,7 +243,8 @@ grant (policy 1).
      - Executed in the bank (status 0).
    * - block
      - absent or expired
-     - The line is acquired with ACQ_LEASE, then executed (status 0).
+     - An expired line is first retired (written back if dirty, then released). The
+       line is then acquired with ACQ_LEASE, and the operation executed (status 0).
    * - device or system, policy 0
      - absent
      - Forwarded to L2 as ATOMIC (status 1).
@@ -260,7 +261,8 @@ grant (policy 1).
        executed (status 0).
    * - device or system, policy 1
      - absent or expired
-     - The line is acquired with ACQ_EXCL, then executed (status 0).
+     - An expired line is first retired. The line is then acquired with ACQ_EXCL, and
+       the operation executed (status 0).
 
 A grant sets the expiry to the lease clock's value plus the lease length. An operation
 never extends a lease. A line is live while ``(expiry - now) mod 256`` lies in 1 to 127.
@@ -389,7 +391,9 @@ interleave. A bank has at most 4 requests with a response outstanding, one for e
 The epoch bit of the id flips at the end of every core reset. After a core reset, the block
 sends no request until it has received, and dropped, the last beat of every response to a
 request made before the reset. The count of such responses is kept through a core reset
-and cleared only when both the core and the fabric domain are in reset together. The block
+and cleared only when both the core and the fabric domain are in reset together. Such a
+reset is a system reset, and L2 must be reset with it, so that L2 owes the block no
+response afterwards. The block
 then sends RELEASE_ALL and resumes normal traffic. A fill whose epoch differs from the
 current one is also taken and dropped.
 
@@ -632,8 +636,9 @@ Resets
    * - ``core_rst_n`` during a BIST run
      - The run ends. Each side that started it sees it done, with every fail flag set.
    * - ``core_rst_n`` and ``fabric_rst_n`` together
-     - As a core reset alone, and the count of outstanding L2 responses is cleared, so
-       the block sends RELEASE_ALL without waiting.
+     - A system reset, with L2 reset too. As a core reset alone, and the count of
+       outstanding L2 responses is cleared, so the block sends RELEASE_ALL without
+       waiting.
 
 A request may be offered in the first cycle after a reset ends. It is taken as soon as
 ready rises, and executes normally.
