@@ -596,7 +596,8 @@ Ordering and collisions
    * - Requests to different lines.
      - Order free.
    * - Both ports want the last free entry of one bank's queue.
-     - They take it in turn, so neither port waits for more than one other grant.
+     - They take it in turn, so a port waits for at most one other grant, or two when its
+       request was taken in the same cycle as one of the other port's to that bank.
    * - A fill arrives for a line while new requests to it come in.
      - New requests wait in the pending-atomic table behind those already waiting, and
        all run in the order they were taken once the line is installed.
@@ -773,7 +774,10 @@ pins are on its south edge.
    * - ``busy``
      - out
      - 1
-     - The bank has work in flight, so its clock must run.
+     - The bank has work in flight, so its clock must run. It must be high by the second
+       cycle after a request, a fill beat or a lease-clock tick that leaves work behind.
+       The top also keeps the bank clocked while it offers ``rsp_valid`` or
+       ``l2_req_valid``.
    * - ``lease_live``
      - out
      - 1

@@ -1,0 +1,122 @@
+// L2 request port
+module atc_l2_port
+  import atc_pkg::*;
+#(
+  parameter int DEPTH = 2,
+  parameter int END_COLUMN = 0
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   epoch,
+  input  logic                   draining,
+  input  logic                   outstanding_zero,
+  output logic                   release_sent,
+  output logic                   response_sent,
+  input  logic [BANKS-1:0]       bank_on,
+  input  logic [BANKS-1:0]       bank_valid,
+  input  logic [LINE_ADDR_W-1:0] bank_line [BANKS],
+  input  logic [WORD_W-1:0]      bank_word [BANKS],
+  input  logic [DATA_W-1:0]      bank_data [BANKS],
+  input  logic [L2_OPCODE_W-1:0] bank_opcode [BANKS],
+  input  logic [MASK_W-1:0]      bank_mask [BANKS],
+  input  logic [SCOPE_W-1:0]     bank_scope [BANKS],
+  input  logic [L2_SLOT_W-1:0]   bank_slot [BANKS],
+  output logic [BANKS-1:0]       grant,
+  output logic                   l2_req_valid,
+  input  logic                   l2_req_ready,
+  output logic [ADDR_W-1:0]      l2_req_addr,
+  output logic [DATA_W-1:0]      l2_req_data,
+  output logic [L2_OPCODE_W-1:0] l2_req_opcode,
+  output logic [MASK_W-1:0]      l2_req_mask,
+  output logic [SCOPE_W-1:0]     l2_req_scope,
+  output logic [L2_ID_W-1:0]     l2_req_id
+);
+
+  localparam int PLACE_W = LINE_ADDR_W + BANK_W + WORD_W;
+  localparam int CHAIN_W = PLACE_W + L2_SLOT_W + DATA_W + L2_OPCODE_W + MASK_W + SCOPE_W;
+  localparam int ENTRY_W = PLACE_W + DATA_W + L2_OPCODE_W + MASK_W + SCOPE_W + L2_ID_W;
+
+  logic [BANKS-1:0]       request;
+  logic                   room;
+  logic [CHAIN_W-1:0]     bank_payload [BANKS];
+  logic [CHAIN_W-1:0]     selected;
+  logic [PLACE_W-1:0]     place;
+  logic [BANK_W-1:0]      bank;
+  logic [L2_SLOT_W-1:0]   slot;
+  logic [DATA_W-1:0]      data;
+  logic [L2_OPCODE_W-1:0] opcode;
+  logic [MASK_W-1:0]      mask;
+  logic [SCOPE_W-1:0]     scope;
+  logic                   expects;
+  logic                   out_expects;
+  logic [L2_ID_W-1:0]     id;
+  logic [L2_OPCODE_W-1:0] push_opcode;
+  logic [ENTRY_W-1:0]     out_data;
+  logic [PLACE_W-1:0]     out_place;
+
+  // Grant bank messages once the old responses have drained
+  assign request = bank_valid & bank_on;
+
+  atc_round_robin #(
+    .N(BANKS)
+  ) u_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(room & !draining),
+    .request(request),
+    .grant(grant)
+  );
+
+  // Select along the strip, with the bank number inserted in the address
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_payload[b] = {bank_line[b], BANK_W'(b), bank_word[b], bank_slot[b], bank_data[b], bank_opcode[b], bank_mask[b], bank_scope[b]};
+    end
+  end
+
+  atc_merge_chain #(
+    .WIDTH(CHAIN_W),
+    .END_COLUMN(END_COLUMN)
+  ) u_chain (
+    .grant(grant),
+    .bank_data(bank_payload),
+    .merged(selected)
+  );
+
+  assign {place, slot, data, opcode, mask, scope} = selected;
+  assign bank = place[WORD_W +: BANK_W];
+
+  // Give an id to commands that get a response
+  function automatic logic response_expected(input logic [2:0] command);
+    return command == L2_ACQ_LEASE || command == L2_ACQ_EXCL || command == L2_UPGRADE || command == L2_ATOMIC;
+  endfunction
+
+  assign expects = response_expected(opcode[L2_OPCODE_W-1 -: 3]);
+  assign id = expects ? {epoch, bank, slot} : '0;
+
+  // Send RELEASE_ALL once every old response is in, ahead of any bank message
+  assign release_sent = draining & outstanding_zero & room;
+  assign push_opcode = opcode | {L2_RELEASE_ALL & {3{release_sent}}, 5'd0};
+
+  atc_output_fifo #(
+    .WIDTH(ENTRY_W),
+    .DEPTH(DEPTH)
+  ) u_fifo (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push_valid(release_sent | (|grant)),
+    .push_data({place, data, push_opcode, mask, scope, id}),
+    .room(room),
+    .out_valid(l2_req_valid),
+    .out_data(out_data),
+    .out_ready(l2_req_ready)
+  );
+
+  assign {out_place, l2_req_data, l2_req_opcode, l2_req_mask, l2_req_scope, l2_req_id} = out_data;
+  assign l2_req_addr = {out_place, 4'd0};
+
+  // Report each message sent with a response to come
+  assign out_expects = response_expected(l2_req_opcode[L2_OPCODE_W-1 -: 3]);
+  assign response_sent = l2_req_valid & l2_req_ready & out_expects;
+
+endmodule
