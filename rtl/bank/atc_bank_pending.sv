@@ -1,0 +1,177 @@
+// Pending-atomic match array
+module atc_bank_pending
+  import atc_pkg::*;
+  import atc_bank_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       clear,
+
+  // Line match for the request in the input register
+  input  logic [LINE_ADDR_W-1:0]     lookup_line,
+  output logic [PENDING_ENTRIES-1:0] match,
+
+  // New waiting request
+  input  logic                       insert,
+  input  logic [LINE_ADDR_W-1:0]     insert_line,
+  input  logic [PENDING_ENTRIES-1:0] insert_match,
+  input  logic                       insert_waiting,
+  input  logic                       insert_resource,
+  input  logic [L2_SLOT_W-1:0]       insert_slot,
+  output logic [PENDING_INDEX_W-1:0] free_index,
+
+  // Replayed request that must wait again
+  input  logic                       update,
+  input  logic [PENDING_INDEX_W-1:0] update_index,
+  input  logic                       update_resource,
+  input  logic [L2_SLOT_W-1:0]       update_slot,
+
+  // Replayed request that executed
+  input  logic                       remove,
+  input  logic [PENDING_INDEX_W-1:0] remove_index,
+
+  // Slot completion
+  input  logic                       wake,
+  input  logic [L2_SLOT_W-1:0]       wake_slot,
+
+  // Replay choice
+  output logic                       replay_valid,
+  output logic [PENDING_INDEX_W-1:0] replay_index,
+  input  logic                       replay_take,
+
+  output logic [PENDING_INDEX_W:0]   count
+);
+
+  logic [PENDING_ENTRIES-1:0] valid;
+  logic [PENDING_ENTRIES-1:0] has_pred;
+  logic [PENDING_ENTRIES-1:0] is_tail;
+  logic [PENDING_ENTRIES-1:0] waiting;
+  logic [PENDING_ENTRIES-1:0] wait_resource;
+  logic [PENDING_ENTRIES-1:0] inflight;
+  logic [LINE_ADDR_W-1:0]     line [PENDING_ENTRIES];
+  logic [PENDING_INDEX_W-1:0] pred [PENDING_ENTRIES];
+  logic [L2_SLOT_W-1:0]       wait_slot [PENDING_ENTRIES];
+
+  logic [PENDING_ENTRIES-1:0] pred_vector;
+  logic [PENDING_INDEX_W-1:0] pred_index;
+  logic [PENDING_ENTRIES-1:0] eligible;
+  logic [PENDING_ENTRIES-1:0] woken;
+
+  // Compare every entry with the input register
+  always_comb begin
+    for (int i = 0; i < PENDING_ENTRIES; i++) begin
+      match[i] = valid[i] && (line[i] == lookup_line);
+    end
+  end
+
+  // Find the first free entry and the first entry ready to replay
+  always_comb begin
+    free_index = '0;
+    for (int i = PENDING_ENTRIES - 1; i >= 0; i--) begin
+      if (!valid[i]) begin
+        free_index = PENDING_INDEX_W'(i);
+      end
+    end
+  end
+
+  assign eligible = valid & ~has_pred & ~waiting & ~inflight;
+  assign replay_valid = |eligible;
+
+  always_comb begin
+    replay_index = '0;
+    for (int i = PENDING_ENTRIES - 1; i >= 0; i--) begin
+      if (eligible[i]) begin
+        replay_index = PENDING_INDEX_W'(i);
+      end
+    end
+  end
+
+  // Link a new entry behind the youngest entry of its line
+  assign pred_vector = insert_match & valid & is_tail;
+
+  always_comb begin
+    pred_index = '0;
+    for (int i = 0; i < PENDING_ENTRIES; i++) begin
+      if (pred_vector[i]) begin
+        pred_index = PENDING_INDEX_W'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < PENDING_ENTRIES; i++) begin
+      woken[i] = wake && waiting[i] && (wait_resource[i] || (wait_slot[i] == wake_slot));
+    end
+  end
+
+  // Entry flags
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      valid <= '0;
+      has_pred <= '0;
+      is_tail <= '0;
+      waiting <= '0;
+      wait_resource <= '0;
+      inflight <= '0;
+    end else begin
+      for (int i = 0; i < PENDING_ENTRIES; i++) begin
+        if (woken[i]) begin
+          waiting[i] <= 1'b0;
+        end
+        if (remove && has_pred[i] && (pred[i] == remove_index)) begin
+          has_pred[i] <= 1'b0;
+        end
+        if (insert && pred_vector[i]) begin
+          is_tail[i] <= 1'b0;
+        end
+      end
+
+      if (replay_take) begin
+        inflight[replay_index] <= 1'b1;
+      end
+
+      // A resource wait that meets a completion in the same cycle must not sleep
+      if (update) begin
+        waiting[update_index] <= !(update_resource && wake);
+        wait_resource[update_index] <= update_resource;
+        inflight[update_index] <= 1'b0;
+      end
+
+      if (remove) begin
+        valid[remove_index] <= 1'b0;
+        inflight[remove_index] <= 1'b0;
+      end
+
+      if (insert) begin
+        valid[free_index] <= 1'b1;
+        has_pred[free_index] <= |pred_vector;
+        is_tail[free_index] <= 1'b1;
+        waiting[free_index] <= insert_waiting && !(insert_resource && wake);
+        wait_resource[free_index] <= insert_resource;
+        inflight[free_index] <= 1'b0;
+      end
+    end
+  end
+
+  // Entry contents
+  always_ff @(posedge clk) begin
+    if (insert) begin
+      line[free_index] <= insert_line;
+      pred[free_index] <= pred_index;
+    end
+    if (insert) begin
+      wait_slot[free_index] <= insert_slot;
+    end else if (update) begin
+      wait_slot[update_index] <= update_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      count <= '0;
+    end else if (insert != remove) begin
+      count <= insert ? count + 1'b1 : count - 1'b1;
+    end
+  end
+
+endmodule
