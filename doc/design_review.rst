@@ -20,9 +20,10 @@ R1 to R6. Testbench runs are named by their ``+test=`` plusarg.
        later B (line Y) reads the stale tag and hits, and its update is lost. Two misses
        one cycle apart take the same way.
      - high
-     - The bypass and the tag write buffer match on set index and carry the written way's
-       whole entry into the compare and the victim choice. A victim is busy until its
-       write-back data is read.
+     - Valid and dirty bits and the ways held by L2 requests are flops read live in the
+       compare cycle, so the next lookup sees every state change. A tag SRAM write takes
+       its cycle's lookup slot. A victim is invalidated when chosen, and requests to it
+       wait behind its write-back.
      - run ``misses``, pipeline model
    * - O2
      - One register per port: the head requests collide on a bank in one cycle of eight,

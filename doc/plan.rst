@@ -97,14 +97,21 @@ read at 4 lanes. A read of a word whose new value is still in the ALU or in the 
 register takes the value from the write register, so back-to-back operations on one word
 (a counter or a lock) run at the full rate.
 
-The tag stage accepts one lookup per cycle. A state change made by a lookup (lease grant,
-promotion, invalidation, allocation of a way on a miss) is registered at the end of its
-compare cycle and bypassed into the lookup one cycle behind it when both name the same
-set. The bypass carries the written way's whole entry, which replaces that way in both the
-compare and the victim choice. Tag writes wait in a write buffer, covered by the same
-bypass, until a cycle without a lookup. A victim line is busy from its selection until its
-write-back data has been read, and operations to a busy line wait in the pending-atomic
-table and are replayed in order, ahead of new requests, when the line frees.
+The tag stage takes one lookup per cycle, and a new request is followed by one free
+lookup slot, because it may need the pending table's write port for four cycles. New
+requests therefore enter a bank at most every two cycles, which is the data stage's rate.
+Valid and dirty bits, and the ways held by outstanding L2 requests, are flops read live in
+the compare cycle, so a state change made by one lookup (lease grant, promotion,
+invalidation, allocation of a way on a miss) is seen by the lookup one cycle behind it
+without a bypass path through the tag SRAM. A tag SRAM write (a line installed or an
+upgrade granted) takes the lookup slot of its cycle, so no tag write buffer is needed.
+A victim is invalidated when it is chosen. Requests to the victim line then miss and wait
+behind its write-back, which stays correct because each bank's L2 messages leave in order.
+Operations to a line that is being fetched, upgraded or written back wait in the
+pending-atomic table and are replayed in arrival order, ahead of new requests, when the
+line is ready. The bank stops taking requests when 12 of the 16 entries are in use, which
+keeps room for replays. Fill beats are written straight into the data arrays in the odd
+slots.
 
 Request crossbar
 ~~~~~~~~~~~~~~~~
