@@ -1,0 +1,28 @@
+# Team tools
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= $(shell command -v laypnr)
+
+# The ORFS stages run on the layout tool, which takes OpenROAD's command line
+ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
+
+# Four-state simulation from X with timing off, on pinned threads, given -f LIST --top TOP
+SIM_FOUR_STATE ?= poppy sim -nospecify --threads 4 --build-threads 4 --seed 1
+
+# Synthesis of one level: $(call run_synthesis,TOP,OUT_DIR,RTL,SDC,LIBS,LEFS,DONT_USE,THREADS[,RESET])
+define run_synthesis
+	@mkdir -p $(2)
+	@SYNTH_TOP='$(1)' SYNTH_OUT='$(abspath $(2))' SYNTH_RTL='$(3)' SYNTH_SDC='$(4)' SYNTH_LIBS='$(5)' SYNTH_LEFS='$(6)' \
+	SYNTH_DONT_USE='$(7)' SYNTH_THREADS='$(8)' SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_R SYNTH_RESET='$(9)' \
+	$(SYNTH_EXE) --run-record $(abspath $(2))/synth.run.json $(TOOLS_DIR)/synth.tcl > $(2)/synth.log 2>&1 \
+	  || { tail -30 $(2)/synth.log; exit 1; }
+	@grep -E '^Note: \[(FLOW-040|SEQ-011|PROOF-001)\]' $(2)/synth.log || true
+endef
+
+# Equivalence of a netlist to the RTL: $(call run_equivalence,TOP,WORK_DIR,RTL,NETLIST,HINTS,LIBS,CLOCK,THREADS,RESET)
+define run_equivalence
+	@TOP='$(1)' WORK='$(abspath $(2))' RTL='$(3)' NETLIST='$(abspath $(4))' HINTS='$(abspath $(5))' LIBS='$(6)' \
+	CLOCK='$(7)' THREADS='$(8)' RESET='$(9)' $(TOOLS_DIR)/equivalence.sh
+endef
