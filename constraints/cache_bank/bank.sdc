@@ -1,0 +1,63 @@
+# Cache bank constraints
+
+if {![info exists bank_mode]} {
+  set bank_mode func
+}
+
+# Core clock
+if {$bank_mode eq "shift"} {
+  set core_period 10000
+} else {
+  set core_period 1176
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are typical only, so their delays carry twice the derate
+set sram_cells [get_lib_cells {*/fakeram_32x46 */fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Drivers and loads at the top's strip
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_load 20 [get_ports {l2_req_valid l2_req_line* l2_req_word* l2_req_data* l2_req_opcode* l2_req_mask* l2_req_scope* l2_req_slot* l2_fill_ready}]
+
+# Port budgets count from the mean arrival at the bank's registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+set in_ports [get_ports -filter "direction == input" {req_* l2_fill_* cfg_* bist_run core_rst_n scan_en test_mode scan_in*}]
+set grant_ports [get_ports {rsp_ready l2_req_ready}]
+set out_ports [get_ports -filter "direction == output" {req_ready rsp_* l2_req_* l2_fill_ready bist_done bist_fail* busy lease_live scan_out*}]
+set valid_ports [get_ports {rsp_valid l2_req_valid}]
+
+if {$bank_mode eq "shift"} {
+  # Scan shift at the top's test pins
+  set_input_delay {*}$outside -max 2000 [concat $in_ports $grant_ports]
+  set_input_delay {*}$outside -min 0 [concat $in_ports $grant_ports]
+  set_output_delay {*}$outside -max 2000 $out_ports
+  set_output_delay {*}$outside -min 0 $out_ports
+} else {
+  # Top registers over the strip's trunks
+  set_input_delay {*}$outside -max 700 $in_ports
+  set_input_delay {*}$outside -min 0 $in_ports
+
+  # Same-cycle grants from the top's arbiters
+  set_input_delay {*}$outside -max 820 $grant_ports
+  set_input_delay {*}$outside -min 0 $grant_ports
+
+  # Registered outputs to the top's crossbars
+  set_output_delay {*}$outside -max 750 $out_ports
+  set_output_delay {*}$outside -min 0 $out_ports
+
+  # Valids also feed the top's arbiters in the same cycle
+  set_output_delay {*}$outside -max 850 $valid_ports
+}

@@ -1,0 +1,85 @@
+# Cache bank partition
+include = "signoff/cache_bank.limits.toml"
+design = "designs/cache_bank.json"
+
+[files]
+synth = "build/cache_bank/synth/synth.v"
+def = "build/cache_bank/results/asap7/cache_bank/base/6_final.def"
+gds = "build/cache_bank/results/asap7/cache_bank/base/6_final.gds"
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cache_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cache_bank/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/cache_bank/mbist.sdc"]
+
+# Port budgets from the top floorplan: top registers drive the inputs over trunks of up to 400 um
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+against = "mean"
+
+# The top's same-cycle grants
+[[timing.port]]
+name = ["rsp_ready", "l2_req_ready"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.82]
+
+# Valids also reach the top's arbiters in the same cycle
+[[timing.port]]
+name = ["rsp_valid", "l2_req_valid"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.85]
+
+# L2 ports drive the longer trunks of the strip
+[[timing.port]]
+name = ["l2_*"]
+load_ff = 20.0
+
+# Scan shift at the top's test pins
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+against = "mean"
+
+# SRAMs: the kit's views, typical only, with the project's models
+[[macro]]
+name = "fakeram_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_32x46.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_32x46.lib" }
+model = ["models/fakeram_32x46.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["models/fakeram_256x128.sv"]
+
+# The kit's model of this register file has other ports than its LEF
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["models/fakeregfile_64x64.sv"]
+
+# Scan is stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after a first placement"
