@@ -2,13 +2,13 @@ Protocol and pipeline models
 ============================
 
 The L2 message protocol and the bank pipeline that reads and writes its state are checked
-in two Murphi models, each at the smallest size at which requests collide. The models
+in Murphi models, each at the smallest size at which requests collide. The models
 are run by rumur (Debian package ``rumur``), which turns a model into a C verifier that
 searches every reachable state.
 
 .. code-block:: sh
 
-   make model           # both models, fails on any error trace
+   make model           # every model, fails on any error trace
    make model-mutants   # broken variants, each of which must fail
 
 The ``model`` target installs nothing. It stops with a message when rumur is missing,
@@ -34,6 +34,11 @@ of 300 s. Every product and log is written to ``build/model/``, and an error tra
      - 393,358
      - 878,140
      - 5 s
+   * - ``model/pipeline_built.m``
+     - 1 set of 2 ways, 3 lines, 3 pending entries, 2 L2 slots, 3 operations per batch
+     - 3,084,269
+     - 6,970,352
+     - 62 to 70 s
 
 Protocol model
 --------------
@@ -166,6 +171,83 @@ is filled, so the case of two misses one cycle apart is covered only by the stal
 check, and the victim-busy rule is never needed (removing it still passes). A model
 with two L2 slots is the next step if the RTL keeps several misses per set in flight.
 
+As-built pipeline model
+-----------------------
+
+The as-built model follows the bank RTL cycle by cycle, with the sizes of the pipeline
+model except for 3 pending entries and 2 L2 slots, so that two misses of one set overlap.
+It has no bypass and no tag write buffer. The valid and dirty bits and the reserved ways
+are read in the compare cycle, and the tag array content used by the compare is the one
+read in the lookup cycle. The rules below are taken from the RTL.
+
+.. list-table:: Mechanisms
+   :header-rows: 1
+
+   * - Mechanism
+     - Model
+   * - Lookup hold
+     - No lookup behind a new request in compare, during the first 3 row writes of a new
+       pending entry, in a tag write cycle, or when the data stage queue (2 operations)
+       would overflow.
+   * - Input register
+     - ``req_ready`` is registered and low while a replay is eligible or loading, or while
+       fewer than 2 entries are free (4 of 16 in the RTL). A replay is loaded over 4
+       cycles and starts only with the register empty, ``req_ready`` low and no row write.
+   * - Pending table
+     - The match is made at lookup. A new entry is linked behind the youngest entry of its
+       line and waits for an L2 slot, for any completion (no slot or no victim) or for
+       its predecessor. The lowest eligible entry is replayed.
+   * - Victim
+     - The expired line itself, else the lowest free way, else the next valid way from the
+       rotating pointer. A retired victim is invalidated at once and its way is reserved
+       by the slot.
+   * - Fill
+     - Each response has 2 beats, beats of the 2 slots interleave, and every beat is
+       written straight into the data array. The last beat registers the tag write,
+       which sets the valid bit, frees the slot and wakes its waiters.
+   * - Data stage and L2
+     - Operations leave the compare stage in order. An action sends one message for the
+       write-back and release of its victim and one for the acquire, in order, on a
+       channel of 2 messages. The L2 answers each slot when it takes the acquire.
+
+.. list-table:: As-built checks
+   :header-rows: 1
+
+   * - Check
+     - Kind
+   * - The tag read at lookup equals the array in the compare cycle, and the compare
+       hits exactly the way that holds its line.
+     - assertion
+   * - Every operation is decided exactly once and in issue order per line, and reads
+       the serial value of its line.
+     - assertion
+   * - A write-back reads the serial value, and no fill beat is written into a way
+       whose write-back is still queued.
+     - assertion
+   * - The L2 receives no acquire for a line the block holds and no release for a line
+       it does not hold, and a retired line is current in the L2.
+     - assertion
+   * - The pending table and the data stage queue never overflow.
+     - assertion
+   * - No line is in two ways or fetched twice, and a valid line holds its serial value.
+     - invariant
+   * - From every state a state is reachable where every operation has completed.
+     - liveness
+
+The run finds no error. The two review cases are within its reach, but no cover
+statement confirms that they were reached: a replayed miss that evicts a dirty line while
+a request to that line is in lookup, and two misses of one set in flight at once. New
+requests from the input register are at least 2 cycles apart, so a lookup one cycle
+behind a miss is a replay or a scrub.
+
+The model leaves out scopes, promotion and forwarding, the grant's tag write, illegal
+requests, the timing inside the data stage (read slots, ALU latency and write forwarding)
+and the response queue. Lease ends and the scrubber are in the model, but the constant
+``EXPIRIES`` is 0 in the ``model`` run. With one lease end per batch the run explored
+57 million states in 290 s without an error and did not finish, so that path is not
+proved. The margin of ``req_ready`` cannot be tested at this size, because 3 operations
+per batch cannot fill 3 entries past it.
+
 Decisions
 ---------
 
@@ -290,5 +372,11 @@ error trace. The run takes about 80 s.
    * - ``pipeline_no_match``
      - no pending-table match for new requests
      - operation out of order or repeated
+   * - ``pipeline_built_no_write_stall``
+     - no lookup hold in a tag write cycle
+     - compare used a stale tag
+   * - ``pipeline_built_no_link``
+     - a new entry is not linked behind its line's entries
+     - one way per line
 
 The protocol variants run with one line to keep them short.

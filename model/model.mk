@@ -5,9 +5,9 @@ MODEL_THREADS := 4
 MODEL_TIME_LIMIT := 300
 MODEL_RUMUR := rumur --threads $(MODEL_THREADS) --deadlock-detection stuttering
 
-.PHONY: model model-protocol model-pipeline model-mutants model-rumur
+.PHONY: model model-protocol model-pipeline model-pipeline-built model-mutants model-rumur
 
-model: model-protocol model-pipeline
+model: model-protocol model-pipeline model-pipeline-built
 
 model-rumur:
 	@command -v rumur >/dev/null 2>&1 || { \
@@ -36,6 +36,9 @@ model-protocol: model-rumur
 model-pipeline: model-rumur
 	$(call model_run,pipeline,model/pipeline.m)
 
+model-pipeline-built: model-rumur
+	$(call model_run,pipeline_built,model/pipeline_built.m)
+
 # Check that each rule the findings added is needed, and that the checks
 # catch a broken model. Each variant must report a violation.
 define model_mutant
@@ -62,4 +65,6 @@ model-mutants: model-rumur
 	$(call model_mutant,pipeline_fill_first,model/pipeline.m,s/FILL_WAITS_FOR_VICTIM: true/FILL_WAITS_FOR_VICTIM: false/)
 	$(call model_mutant,pipeline_no_reserve,model/pipeline.m,s/RESERVE_PENDING_ENTRY: true/RESERVE_PENDING_ENTRY: false/)
 	$(call model_mutant,pipeline_no_match,model/pipeline.m,s/if compare.source = NEW_REQUEST & PendingFor(compare.line) then/if false then/)
+	$(call model_mutant,pipeline_built_no_write_stall,model/pipeline_built.m,s/^                  \& !tagWrite.valid$$/                  \& true/)
+	$(call model_mutant,pipeline_built_no_link,model/pipeline_built.m,s/^        e.hasPred := anyPred;$$/        e.hasPred := false;/)
 	@echo "model: every variant failed as it must"
