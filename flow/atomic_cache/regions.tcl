@@ -1,0 +1,121 @@
+# Strip regions
+
+# The placer takes a region as a fence for its members alone, so each
+# region holds a unit's registers in a box sized to them, under the pins
+# that the unit serves, and its logic is left free to gather round it.
+# Regions may not overlap, and the rest of the strip stays free.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Span of the south pins whose names start with a prefix
+proc pin_span {prefix} {
+  set low ""
+  set high ""
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string first $prefix [$bterm getName]] != 0} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set low [expr {$low eq "" ? [$box xMin] : min($low, [$box xMin])}]
+    set high [expr {$high eq "" ? [$box xMax] : max($high, [$box xMax])}]
+  }
+  if {$low eq ""} {
+    utl::error FLW 1031 "No pins start with $prefix."
+  }
+  return [list $low $high]
+}
+
+# Span of the signal pins of the south row's bank in a column
+proc bank_pin_span {column} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "cache_bank" || ![regexp {(\d+)} [$inst getName] -> index] || $index != $column} {
+      continue
+    }
+    set xs {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+      }
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+  }
+  utl::error FLW 1032 "No bank in column $column."
+}
+
+# Instances whose names start with any of the prefixes, compared without the escapes that the database keeps
+proc members {prefixes} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Fence the members into a box over a span, against the strip's bottom or top, tall enough for them at the region density
+proc anchor {name prefixes span side} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set insts [members $prefixes]
+  if {[llength $insts] == 0} {
+    utl::error FLW 1033 "No instances start with $prefixes."
+  }
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  lassign $span low high
+  set low [expr {max($low, [$core xMin])}]
+  set high [expr {min($high, [$core xMax])}]
+  set rows [expr {int(ceil($area / $::env(REGION_DENSITY) / ($high - $low) / $row_height))}]
+  set strip_top [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMax}]]
+  if {$side eq "bottom"} {
+    set bottom [$core yMin]
+    set top [expr {$bottom + $rows * $row_height}]
+  } else {
+    set top $strip_top
+    set bottom [expr {$top - $rows * $row_height}]
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $low $bottom $high $top
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  utl::info FLW 1034 [format "Region %s holds %d instances in %.1f to %.1f um by %.1f to %.1f um." $name [llength $insts] \
+    [expr {double($low) / $dbu}] [expr {double($high) / $dbu}] [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]
+}
+
+# Port registers over their pins
+anchor port0 u_port0. [pin_span lsu0_req_] bottom
+anchor response0 u_response0. [pin_span lsu0_rsp_] bottom
+anchor port1 u_port1. [pin_span lsu1_req_] bottom
+anchor response1 u_response1. [pin_span lsu1_rsp_] bottom
+anchor l2_request u_l2_port. [pin_span l2_req_] bottom
+anchor l2_fill u_fill_port. [pin_span l2_fill_] bottom
+
+# Request queues, clock gates and merge stages of both banks of a column under the column's pins
+for {set column 0} {$column < 4} {incr column} {
+  set north [expr {$column + 4}]
+  set prefixes [list "g_bank\[$column\].u_queue." "g_bank\[$north\].u_queue." \
+    "u_clock_ctrl.g_bank_gate\[$column\]." "u_clock_ctrl.g_bank_gate\[$north\]."]
+  foreach chain {u_response0 u_response1 u_l2_port} {
+    lappend prefixes "$chain.u_chain.g_column\[$column\].u_stage"
+  }
+  anchor column$column $prefixes [bank_pin_span $column] top
+}
+
+# Control unit at the west end, beside its pins
+anchor control u_control. [list [$core xMin] [lindex [pin_span lsu0_req_] 0]] bottom

@@ -1,0 +1,36 @@
+# Clock port of a register
+
+# Trace a clock pin back through buffers, inverters and clock gates to its port
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set input [$inst findITerm CLK]
+    } else {
+      set input ""
+      foreach candidate [$inst getITerms] {
+        if {[$candidate isInputSignal]} {
+          set input $candidate
+        }
+      }
+    }
+    if {$input eq ""} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}

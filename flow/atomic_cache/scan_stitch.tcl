@@ -1,0 +1,124 @@
+# Top scan chain stitching by location
+
+source [file join [file dirname [info script]] scan_clock.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Place the cells once so that chains can follow their locations
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+
+# Group the scan flops by clock port
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict lappend domains [clock_source [$inst findITerm CLK]] $inst
+  }
+}
+
+# Chains of each clock, by scan port index: CLOCK:FIRST-LAST
+set plan [dict create]
+foreach entry $::env(TOP_SCAN_CHAINS) {
+  if {![regexp {^(\w+):(\d+)-(\d+)$} $entry -> clock first last]} {
+    utl::error FLW 1001 "Cannot read the chain entry $entry."
+  }
+  dict set plan $clock [list $first $last]
+}
+foreach clock [dict keys $domains] {
+  if {![dict exists $plan $clock]} {
+    utl::error FLW 1002 "[llength [dict get $domains $clock]] scan flops on clock '$clock' have no chain."
+  }
+}
+
+# Cut a domain into upright stripes of equal counts, one per chain, and
+# run each chain up its stripe in bands a few rows high, west to east and
+# back, so that every link stays short.
+set band [expr {round($::env(SCAN_BAND) * $dbu)}]
+set chains {}
+dict for {clock range} $plan {
+  lassign $range first last
+  set flops [lmap inst [dict get $domains $clock] {
+    lassign [$inst getLocation] x y
+    list $x $y $inst
+  }]
+  set flops [lsort -integer -index 0 $flops]
+  set count [expr {$last - $first + 1}]
+  set size [llength $flops]
+  for {set stripe 0} {$stripe < $count} {incr stripe} {
+    set part [lrange $flops [expr {$stripe * $size / $count}] [expr {($stripe + 1) * $size / $count - 1}]]
+    set rows [dict create]
+    foreach flop $part {
+      dict lappend rows [expr {[lindex $flop 1] / $band}] $flop
+    }
+    set order {}
+    set eastward 1
+    foreach row [lsort -integer [dict keys $rows]] {
+      set sorted [lsort -integer -index 0 [dict get $rows $row]]
+      if {!$eastward} {
+        set sorted [lreverse $sorted]
+      }
+      lappend order {*}[lmap flop $sorted {lindex $flop 2}]
+      set eastward [expr {!$eastward}]
+    }
+    lappend chains [list [expr {$first + $stripe}] $clock $order]
+  }
+}
+
+# Stitch each chain from its scan_in to its scan_out
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+foreach chain $chains {
+  lassign $chain index clock flops
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    utl::error FLW 1003 "Chain $index has no scan_in or scan_out port."
+  }
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in_net_$index"]
+    $scan_in connect $previous
+  }
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # SDFH stores through QN alone, so every stage inverts; an inverter at the end of an odd chain gives scan_out the polarity of scan_in
+  set old_net [$scan_out getNet]
+  set out_net [odb::dbNet_create $block "scan_out_net_$index"]
+  $scan_out connect $out_net
+  set polarity [expr {[llength $flops] % 2 ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+  set driver [odb::dbInst_create $block [$db findMaster $polarity] "scan_out_driver_$index"]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $previous
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $out_net
+    }
+  }
+  lassign [[lindex $flops end] getLocation] x y
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+
+  # Drop the tie cell that drove the port in the RTL once no port is left on it
+  if {$old_net ne "NULL"} {
+    set ties [lmap iterm [$old_net getITerms] {
+      expr {[string match TIE* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}
+    }]
+    if {[llength [$old_net getBTerms]] == 0 && [llength $ties] == [llength [$old_net getITerms]]} {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
+      }
+      odb::dbNet_destroy $old_net
+    }
+  }
+
+  puts $report "chain $index clock $clock length [llength $flops] scan_in [$scan_in getName] scan_out [$scan_out getName]"
+  foreach inst $flops {
+    puts $report "  [$inst getName]"
+  }
+}
+close $report
+set_dont_touch [get_cells scan_out_driver_*]
+utl::info FLW 1000 "Stitched [llength $chains] chains of [join [lmap chain $chains {llength [lindex $chain 2]}] {, }] scan flops."

@@ -1,0 +1,127 @@
+# Atomic cache top flow through detailed placement
+
+ifndef TOOLS_DIR
+include tools/tools.mk
+endif
+
+TOP_THREADS := 6
+TOP_BUILD := build/atomic_cache
+TOP_SYNTH := $(TOP_BUILD)/synth
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/atomic_cache/base
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_CONFIG := flow/atomic_cache/config.mk
+TOP_SDC := constraints/atomic_cache/top.sdc
+TOP_MODE_SDC := $(foreach mode,func shift mbist,constraints/atomic_cache/$(mode).sdc)
+
+# The top's own RTL; the bank stands in as a hard macro
+TOP_RTL = rtl/atc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/ctl/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+# Bank views from the bank flow's abstract, one Liberty file per corner
+BANK_VIEWS ?= build/cache_bank/views
+BANK_LEF = $(BANK_VIEWS)/cache_bank.lef
+BANK_LIB_SLOW = $(BANK_VIEWS)/cache_bank_slow.lib
+BANK_LIB_FAST = $(BANK_VIEWS)/cache_bank_fast.lib
+
+# Kit views: slow corner for synthesis, RVT ahead of LVT, the bank last
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+TOP_SYNTH_LIBS = $(foreach vt,RVT LVT,$(sort $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*))) $(abspath $(BANK_LIB_SLOW))
+TOP_SYNTH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(abspath $(BANK_LEF))
+
+# DFFHQx4 has no scan twin, and LVT flops would break the RVT base
+TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFF*_ASAP7_75t_L ICG*_ASAP7_75t_L DHL*_ASAP7_75t_L DLL*_ASAP7_75t_L
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
+  WORK_HOME=$(abspath $(TOP_BUILD)) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  SYNTH_NETLIST_FILES=$(abspath $(TOP_SYNTH)/synth.v) BANK_LEF=$(abspath $(BANK_LEF)) \
+  BANK_LIB_SLOW=$(abspath $(BANK_LIB_SLOW)) BANK_LIB_FAST=$(abspath $(BANK_LIB_FAST)) $(ORFS_TOOL_VARS)
+
+# Rewrite a stamp only when the sums of its inputs or settings change
+define top_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(@F:.sum=) changed"; fi
+endef
+
+# Write the DEF of a saved stage, and copy both under the build folder's stage names
+define top_stage_def
+	ODB_FILE=$(abspath $(TOP_RESULTS))/$(1).odb DEF_FILE=$(abspath $(TOP_RESULTS))/$(1).def \
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=$(1)_def > /dev/null
+	cp $(TOP_RESULTS)/$(1).odb $(TOP_BUILD)/$(2).odb
+	cp $(TOP_RESULTS)/$(1).def $(TOP_BUILD)/$(2).def
+endef
+
+.PHONY: top-synth top-floorplan top-gpl top-place top-early top-picture FORCE
+
+# Synthesis
+$(TOP_STAMPS)/synth.sum: FORCE
+	$(call top_stamp,$(TOP_RTL) $(TOP_SDC) $(BANK_LIB_SLOW) $(BANK_LEF) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(TOP_SYNTH_DONT_USE) $(TOP_SYNTH_LIBS))
+
+# The merge stages keep their borders, so that the chains along the strip keep their order
+$(TOP_SYNTH)/synth.v: export SYNTH_KEEP_MODULES := atc_merge_stage
+$(TOP_SYNTH)/synth.v: $(TOP_STAMPS)/synth.sum
+	@echo "Synthesizing atomic_cache from $(words $(TOP_RTL)) files, cache_bank as a macro"
+	$(call run_synthesis,atomic_cache,$(TOP_SYNTH),$(TOP_RTL),$(abspath $(TOP_SDC)),$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),$(TOP_SYNTH_DONT_USE),$(TOP_THREADS),core_rst_n fabric_rst_n jtag_trst_n)
+	cp $@ $(TOP_BUILD)/synth.v
+
+top-synth: $(TOP_SYNTH)/synth.v
+
+# Floorplan: constraint names, outline, pins, scan flops, banks, rows, taps and grid
+TOP_FLOORPLAN_INPUTS = $(TOP_SYNTH)/synth.v $(TOP_CONFIG) $(TOP_SDC) $(TOP_MODE_SDC) flow/pins/atomic_cache.pins $(BANK_LEF) $(BANK_LIB_SLOW) \
+  $(BANK_LIB_FAST) $(addprefix flow/atomic_cache/,pins.tcl scan_clock.tcl scan_swap.tcl macros.tcl check_banks.tcl tapcell.tcl pdn.tcl) \
+  $(addprefix flow/,check_sdc.tcl tapcell.tcl check_supplies.tcl write_def.tcl)
+
+$(TOP_STAMPS)/floorplan.sum: $(TOP_SYNTH)/synth.v FORCE
+	$(call top_stamp,$(TOP_FLOORPLAN_INPUTS),$(TOP_ORFS))
+
+$(TOP_RESULTS)/2_floorplan.def: $(TOP_STAMPS)/floorplan.sum
+	@mkdir -p $(TOP_RESULTS)
+	@for sdc in $(TOP_SDC) $(TOP_MODE_SDC); do \
+	  echo "Checking the names in $$sdc"; \
+	  CHECK_SDC=$(abspath $$sdc) CHECK_NETLIST=$(abspath $(TOP_SYNTH)/synth.v) \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/check_sdc.tcl) RUN_LOG_NAME_STEM=check_sdc_$$(basename $$sdc .sdc) || exit 1; \
+	done
+	cp $(TOP_SYNTH)/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth do-floorplan
+	$(call top_stage_def,2_floorplan,floorplan)
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.def
+
+# Global placement: a first placement, scan stitching, then the timed placement
+TOP_GPL_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(addprefix flow/atomic_cache/,regions.tcl scan_clock.tcl scan_stitch.tcl check_constraints.tcl)
+
+$(TOP_STAMPS)/gpl.sum: $(TOP_RESULTS)/2_floorplan.def FORCE
+	$(call top_stamp,$(TOP_GPL_INPUTS),$(TOP_ORFS))
+
+$(TOP_RESULTS)/3_3_place_gp.def: $(TOP_STAMPS)/gpl.sum
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call top_stage_def,3_3_place_gp,place_gp)
+
+top-gpl: $(TOP_RESULTS)/3_3_place_gp.def
+
+# Repair and detailed placement
+$(TOP_STAMPS)/place.sum: $(TOP_RESULTS)/3_3_place_gp.def FORCE
+	$(call top_stamp,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_CONFIG),$(TOP_ORFS))
+
+$(TOP_RESULTS)/3_5_place_dp.def: $(TOP_STAMPS)/place.sum
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call top_stage_def,3_5_place_dp,placed)
+
+top-place: $(TOP_RESULTS)/3_5_place_dp.def
+
+# Picture of the placed top
+TOP_PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(BANK_LEF))
+
+$(TOP_BUILD)/placed.png: $(TOP_RESULTS)/3_5_place_dp.def flow/atomic_cache/picture.tcl
+	PICTURE_LEFS='$(TOP_PICTURE_LEFS)' PICTURE_DEF=$(abspath $(TOP_BUILD)/placed.def) PICTURE_PNG=$(abspath $@) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/atomic_cache/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+
+top-picture: $(TOP_BUILD)/placed.png
+
+# Constraints and taps of the placed top
+top-early: $(TOP_RESULTS)/3_5_place_dp.def
+	signoff run signoff/atomic_cache.toml --early $(TOP_BUILD)/placed.def -D bank_views=$(BANK_VIEWS) -j $(TOP_THREADS) \
+	  --out build/signoff/atomic_cache.early
