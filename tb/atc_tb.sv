@@ -1,0 +1,1784 @@
+// Atomic cache testbench
+module atc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import atc_pkg::*;
+  import atc_ref_pkg::*;
+  import atc_tb_pkg::*;
+  import atc_scoreboard_pkg::*;
+
+  typedef logic [ADDR_W-7:0] line_t;
+
+  localparam string WRITEBACK4 = "WRITEBACK WRITEBACK WRITEBACK WRITEBACK";
+
+  // Clocks and strobes
+  real core_period = 1.176;
+  real fabric_period = 2.5;
+  real tck_period = 20.0;
+  real strobe_skew = 0.1;
+
+  logic core_clk = 0;
+  logic fabric_clk = 0;
+  logic jtag_tck = 0;
+  logic core_sample = 0;
+  logic core_drive = 0;
+  logic fabric_sample = 0;
+  logic fabric_drive = 0;
+
+  // Resets
+  logic core_rst_n = 0;
+  logic fabric_rst_n = 0;
+  logic jtag_trst_n;
+  logic core_quiet = 0;
+  logic fabric_quiet = 0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int fabric_low_edges = 0;
+  int fabric_high_edges = 0;
+
+  // LSU ports
+  logic lsu0_req_valid, lsu0_req_ready;
+  logic [ADDR_W-1:0] lsu0_req_addr;
+  logic [DATA_W-1:0] lsu0_req_operand;
+  logic [OPCODE_W-1:0] lsu0_req_opcode;
+  logic [MASK_W-1:0] lsu0_req_mask;
+  logic [SCOPE_W-1:0] lsu0_req_scope;
+  logic [REQ_TAG_W-1:0] lsu0_req_tag;
+  logic lsu0_rsp_valid, lsu0_rsp_ready;
+  logic [DATA_W-1:0] lsu0_rsp_data;
+  logic [REQ_TAG_W-1:0] lsu0_rsp_tag;
+  logic [STATUS_W-1:0] lsu0_rsp_status;
+
+  logic lsu1_req_valid, lsu1_req_ready;
+  logic [ADDR_W-1:0] lsu1_req_addr;
+  logic [DATA_W-1:0] lsu1_req_operand;
+  logic [OPCODE_W-1:0] lsu1_req_opcode;
+  logic [MASK_W-1:0] lsu1_req_mask;
+  logic [SCOPE_W-1:0] lsu1_req_scope;
+  logic [REQ_TAG_W-1:0] lsu1_req_tag;
+  logic lsu1_rsp_valid, lsu1_rsp_ready;
+  logic [DATA_W-1:0] lsu1_rsp_data;
+  logic [REQ_TAG_W-1:0] lsu1_rsp_tag;
+  logic [STATUS_W-1:0] lsu1_rsp_status;
+
+  // L2 ports
+  logic l2_req_valid, l2_req_ready;
+  logic [ADDR_W-1:0] l2_req_addr;
+  logic [DATA_W-1:0] l2_req_data;
+  logic [L2_OPCODE_W-1:0] l2_req_opcode;
+  logic [MASK_W-1:0] l2_req_mask;
+  logic [SCOPE_W-1:0] l2_req_scope;
+  logic [L2_ID_W-1:0] l2_req_id;
+  logic l2_fill_valid, l2_fill_ready;
+  logic [DATA_W-1:0] l2_fill_data;
+  logic [L2_ID_W-1:0] l2_fill_id;
+  logic [FILL_KIND_W-1:0] l2_fill_kind;
+  logic l2_fill_last;
+
+  // AHB, TAP and test pins
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic jtag_tms, jtag_tdi, jtag_tdo;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  // A single slave, so the bus ready is its own
+  assign ahb_hready = ahb_hreadyout;
+
+  atomic_cache dut (.*);
+
+  atc_lsu_driver #(.PORT(0)) u_lsu0 (
+    .sample_strobe(core_sample), .drive_strobe(core_drive), .core_rst_n(core_rst_n),
+    .req_valid(lsu0_req_valid), .req_ready(lsu0_req_ready), .req_addr(lsu0_req_addr),
+    .req_operand(lsu0_req_operand), .req_opcode(lsu0_req_opcode), .req_mask(lsu0_req_mask),
+    .req_scope(lsu0_req_scope), .req_tag(lsu0_req_tag), .rsp_valid(lsu0_rsp_valid), .rsp_ready(lsu0_rsp_ready)
+  );
+
+  atc_lsu_driver #(.PORT(1)) u_lsu1 (
+    .sample_strobe(core_sample), .drive_strobe(core_drive), .core_rst_n(core_rst_n),
+    .req_valid(lsu1_req_valid), .req_ready(lsu1_req_ready), .req_addr(lsu1_req_addr),
+    .req_operand(lsu1_req_operand), .req_opcode(lsu1_req_opcode), .req_mask(lsu1_req_mask),
+    .req_scope(lsu1_req_scope), .req_tag(lsu1_req_tag), .rsp_valid(lsu1_rsp_valid), .rsp_ready(lsu1_rsp_ready)
+  );
+
+  atc_lsu_monitor #(.PORT(0)) u_mon0 (
+    .sample_strobe(core_sample), .core_rst_n(core_rst_n), .core_quiet(core_quiet),
+    .req_valid(lsu0_req_valid), .req_ready(lsu0_req_ready), .req_addr(lsu0_req_addr),
+    .req_operand(lsu0_req_operand), .req_opcode(lsu0_req_opcode), .req_mask(lsu0_req_mask),
+    .req_scope(lsu0_req_scope), .req_tag(lsu0_req_tag), .rsp_valid(lsu0_rsp_valid), .rsp_ready(lsu0_rsp_ready),
+    .rsp_data(lsu0_rsp_data), .rsp_tag(lsu0_rsp_tag), .rsp_status(lsu0_rsp_status)
+  );
+
+  atc_lsu_monitor #(.PORT(1)) u_mon1 (
+    .sample_strobe(core_sample), .core_rst_n(core_rst_n), .core_quiet(core_quiet),
+    .req_valid(lsu1_req_valid), .req_ready(lsu1_req_ready), .req_addr(lsu1_req_addr),
+    .req_operand(lsu1_req_operand), .req_opcode(lsu1_req_opcode), .req_mask(lsu1_req_mask),
+    .req_scope(lsu1_req_scope), .req_tag(lsu1_req_tag), .rsp_valid(lsu1_rsp_valid), .rsp_ready(lsu1_rsp_ready),
+    .rsp_data(lsu1_rsp_data), .rsp_tag(lsu1_rsp_tag), .rsp_status(lsu1_rsp_status)
+  );
+
+  atc_l2_model u_l2 (
+    .sample_strobe(core_sample), .drive_strobe(core_drive), .core_rst_n(core_rst_n), .core_quiet(core_quiet),
+    .l2_req_valid(l2_req_valid), .l2_req_ready(l2_req_ready), .l2_req_addr(l2_req_addr),
+    .l2_req_data(l2_req_data), .l2_req_opcode(l2_req_opcode), .l2_req_mask(l2_req_mask),
+    .l2_req_scope(l2_req_scope), .l2_req_id(l2_req_id), .l2_fill_valid(l2_fill_valid),
+    .l2_fill_ready(l2_fill_ready), .l2_fill_data(l2_fill_data), .l2_fill_id(l2_fill_id),
+    .l2_fill_kind(l2_fill_kind), .l2_fill_last(l2_fill_last)
+  );
+
+  atc_ahb_master u_ahb (
+    .sample_strobe(fabric_sample), .drive_strobe(fabric_drive), .ahb_hsel(ahb_hsel), .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans), .ahb_hwrite(ahb_hwrite), .ahb_hsize(ahb_hsize), .ahb_hwdata(ahb_hwdata),
+    .ahb_hrdata(ahb_hrdata), .ahb_hreadyout(ahb_hreadyout), .ahb_hresp(ahb_hresp)
+  );
+
+  atc_jtag_driver u_jtag (
+    .tck(jtag_tck), .trst_n(jtag_trst_n), .tms(jtag_tms), .tdi(jtag_tdi), .tdo(jtag_tdo)
+  );
+
+  // Core clock, sampled just before and driven just after each rising edge
+  initial begin : core_clock
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) core_period = period_ns;
+    #0.313;
+    forever begin
+      core_clk = 1;
+      #(strobe_skew);
+      core_drive = ~core_drive;
+      #(core_period / 2 - strobe_skew);
+      core_clk = 0;
+      #(core_period / 2 - strobe_skew);
+      core_sample = ~core_sample;
+      #(strobe_skew);
+    end
+  end
+
+  initial begin : fabric_clock
+    #0.771;
+    forever begin
+      fabric_clk = 1;
+      #(strobe_skew);
+      fabric_drive = ~fabric_drive;
+      #(fabric_period / 2 - strobe_skew);
+      fabric_clk = 0;
+      #(fabric_period / 2 - strobe_skew);
+      fabric_sample = ~fabric_sample;
+      #(strobe_skew);
+    end
+  end
+
+  initial begin : test_clock
+    #3.37;
+    forever begin
+      jtag_tck = 1;
+      #(tck_period / 2);
+      jtag_tck = 0;
+      #(tck_period / 2);
+    end
+  end
+
+  // Cycle count and reset windows; a domain counts as in reset from 4 edges after its pin falls. The pin is
+  // taken before each edge, because a pin that changes just after an edge must not count for it.
+  logic core_pin_at_edge = 0;
+  logic fabric_pin_at_edge = 0;
+
+  always @(core_sample) core_pin_at_edge = core_rst_n;
+  always @(fabric_sample) fabric_pin_at_edge = fabric_rst_n;
+
+  always @(core_drive) begin
+    core_cycle++;
+    if (!core_pin_at_edge) begin
+      if (core_high_edges > 0) core_low_edges = 0;
+      core_high_edges = 0;
+      core_low_edges++;
+    end else begin
+      core_high_edges++;
+    end
+    core_quiet <= core_low_edges >= 4 && (!core_pin_at_edge || core_high_edges <= 1);
+  end
+
+  always @(fabric_drive) begin
+    if (!fabric_pin_at_edge) begin
+      if (fabric_high_edges > 0) fabric_low_edges = 0;
+      fabric_high_edges = 0;
+      fabric_low_edges++;
+    end else begin
+      fabric_high_edges++;
+    end
+    fabric_quiet <= fabric_low_edges >= 4 && (!fabric_pin_at_edge || fabric_high_edges <= 1);
+  end
+
+  always @(fabric_sample) begin
+    if (checks_enabled && fabric_quiet && ahb_hreadyout !== 1'b0)
+      fail($sformatf("ahb_hreadyout is %b while the fabric domain is in reset", ahb_hreadyout));
+  end
+
+  // Run state
+  string test_name = "random";
+  int seed = 1;
+  real watchdog_ns = 200_000.0;
+  bit finished = 0;
+  logic [6:0] shadow_len = 7'd16;
+  logic [15:0] shadow_div = 16'd1024;
+  logic [1:0] shadow_policy = 2'b00;
+
+  // Finish with a verdict as the last line
+  function automatic void finish_bench();
+    if (finished) return;
+    finished = 1;
+    $display({"[%0t ps, cycle %0d] %s: port 0 took %0d answered %0d, port 1 took %0d answered %0d, ",
+              "status counts %0d/%0d/%0d, L2 messages %0d, fill beats %0d"},
+             $time, core_cycle, test_name, scoreboard.taken_count[0], scoreboard.answered_count[0],
+             scoreboard.taken_count[1], scoreboard.answered_count[1], scoreboard.status_count[0],
+             scoreboard.status_count[1], scoreboard.status_count[2], u_l2.messages_total, u_l2.beats_total);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endfunction
+
+  initial begin : watchdog
+    forever begin
+      #1000;
+      if (stop_requested) finish_bench();
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, watchdog_ns));
+        finish_bench();
+      end
+    end
+  end
+
+  // Waits
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(core_drive);
+  endtask
+
+  task automatic wait_fabric(int cycles);
+    repeat (cycles) @(fabric_drive);
+  endtask
+
+  // Frequent helpers run in one process, so that their code is not copied into every caller
+  typedef enum int {DO_WAIT_IDLE, DO_WAIT_READY, DO_CFG_WRITE, DO_CFG_READ} helper_t;
+
+  helper_t helper_kind;
+  logic [11:0] helper_offset;
+  logic [31:0] helper_value;
+  int helper_argument;
+  logic [31:0] helper_result;
+  bit helper_busy = 0;
+
+  task automatic helper(helper_t kind, logic [11:0] offset, logic [31:0] value, int argument);
+    while (helper_busy) @(core_drive);
+    helper_kind = kind;
+    helper_offset = offset;
+    helper_value = value;
+    helper_argument = argument;
+    helper_busy = 1;
+    wait (!helper_busy);
+  endtask
+
+  task automatic wait_idle(int timeout = 20000);
+    helper(DO_WAIT_IDLE, '0, '0, timeout);
+  endtask
+
+  task automatic wait_ready(int timeout = 4000);
+    helper(DO_WAIT_READY, '0, '0, timeout);
+  endtask
+
+  // Configuration through AHB, kept in the bench's shadow
+  task automatic cfg_write(logic [11:0] offset, logic [31:0] value, bit settle = 1);
+    helper(DO_CFG_WRITE, offset, value, settle);
+  endtask
+
+  task automatic cfg_read(input logic [11:0] offset, output logic [31:0] value);
+    helper(DO_CFG_READ, offset, '0, 0);
+    value = helper_result;
+  endtask
+
+  task automatic run_wait_idle(int timeout);
+    longint start = core_cycle;
+    while (!(u_lsu0.idle() && u_lsu1.idle() && scoreboard.pending() == 0)) begin
+      @(core_drive);
+      if (core_cycle - start > timeout) begin
+        fail($sformatf("%0d requests still unanswered after %0d cycles (queued %0d/%0d)", scoreboard.pending(),
+                       timeout, u_lsu0.queue.size(), u_lsu1.queue.size()));
+        note($sformatf({"state: req valid/ready %b%b %b%b, rsp valid/ready %b%b %b%b, L2 request valid/ready %b%b, ",
+                        "fill valid/ready %b%b, %0d L2 responses pending, %0d lines held, last L2 message at cycle %0d"},
+                       lsu0_req_valid, lsu0_req_ready, lsu1_req_valid, lsu1_req_ready, lsu0_rsp_valid, lsu0_rsp_ready,
+                       lsu1_rsp_valid, lsu1_rsp_ready, l2_req_valid, l2_req_ready, l2_fill_valid, l2_fill_ready,
+                       u_l2.pending_responses(), u_l2.held_count(),
+                       (u_l2.log.size() > 0) ? u_l2.log[u_l2.log.size() - 1].cycle : -1));
+        scoreboard.print_pending();
+        u_l2.print_responses();
+        u_lsu0.clear();
+        u_lsu1.clear();
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_wait_ready(int timeout);
+    longint start = core_cycle;
+    bit seen0 = 0;
+    bit seen1 = 0;
+    while (!(seen0 && seen1)) begin
+      @(core_drive);
+      seen0 |= lsu0_req_ready === 1'b1;
+      seen1 |= lsu1_req_ready === 1'b1;
+      if (core_cycle - start > timeout) begin
+        fail($sformatf("LSU ports not ready %0d cycles after reset", timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_cfg_write(logic [11:0] offset, logic [31:0] value, bit settle);
+    u_ahb.write(offset, value);
+    case (offset)
+      REG_LEASE_LEN: shadow_len = (value[6:0] == 0) ? 7'd1 : (value[6:0] > 64) ? 7'd64 : value[6:0];
+      REG_LEASE_DIV: shadow_div = (value[15:0] < 64) ? 16'd64 : value[15:0];
+      REG_SCOPE_POLICY: begin
+        shadow_policy = value[1:0];
+        scoreboard.set_policy(value[1:0], core_cycle);
+      end
+      default: ;
+    endcase
+    u_l2.set_lease(shadow_len, shadow_div);
+    if (settle) repeat (scoreboard.policy_margin + 10) @(core_drive);
+  endtask
+
+  initial begin : helpers
+    forever begin
+      wait (helper_busy);
+      case (helper_kind)
+        DO_WAIT_IDLE: run_wait_idle(helper_argument);
+        DO_WAIT_READY: run_wait_ready(helper_argument);
+        DO_CFG_WRITE: run_cfg_write(helper_offset, helper_value, helper_argument != 0);
+        DO_CFG_READ: u_ahb.read(helper_offset, helper_result);
+        default: ;
+      endcase
+      helper_busy = 0;
+    end
+  end
+
+  // Addresses
+  function automatic logic [ADDR_W-1:0] address(int bank, int set, int tag, int word = 0);
+    return make_address(TAG_W'(tag), set, bank, word);
+  endfunction
+
+  function automatic line_t line(int bank, int set, int tag);
+    return line_of(address(bank, set, tag));
+  endfunction
+
+  function automatic logic [ADDR_W-1:0] line_address(line_t line_number, int word = 0);
+    return {line_number, WORD_W'(word), 4'h0};
+  endfunction
+
+  // Request shortcuts
+  task automatic send(int port, logic [ADDR_W-1:0] addr, logic [OPCODE_W-1:0] opcode, logic [MASK_W-1:0] mask,
+                      logic [SCOPE_W-1:0] scope, int gap = 0, word_t operand = '0);
+    if (operand == '0) operand = random_word();
+    if (port == 0) u_lsu0.send(addr, operand, opcode, mask, scope, gap);
+    else u_lsu1.send(addr, operand, opcode, mask, scope, gap);
+  endtask
+
+  task automatic load(int port, logic [ADDR_W-1:0] addr, logic [SCOPE_W-1:0] scope = SCOPE_BLOCK, int gap = 0);
+    if (port == 0) u_lsu0.send(addr, random_word(), OP_ADD, 4'h0, scope, gap);
+    else u_lsu1.send(addr, random_word(), OP_ADD, 4'h0, scope, gap);
+  endtask
+
+  task automatic update(int port, logic [ADDR_W-1:0] addr, logic [SCOPE_W-1:0] scope = SCOPE_BLOCK, int gap = 0);
+    if (port == 0) u_lsu0.send(addr, random_word(), OP_XOR, 4'hF, scope, gap);
+    else u_lsu1.send(addr, random_word(), OP_XOR, 4'hF, scope, gap);
+  endtask
+
+  function automatic void cfg_defaults();
+    shadow_len = 7'd16;
+    shadow_div = 16'd1024;
+    shadow_policy = 2'b00;
+    scoreboard.set_policy(2'b00, core_cycle);
+    u_l2.set_lease(shadow_len, shadow_div);
+  endfunction
+
+  // Resets
+  task automatic core_reset(int cycles = 8, bit with_fabric = 0);
+    @(core_drive);
+    #0.2;
+    core_rst_n = 0;
+    if (with_fabric) fabric_rst_n = 0;
+    u_l2.core_reset_begin(with_fabric);
+    if (with_fabric) cfg_defaults();
+    if (with_fabric) note("core and fabric reset asserted");
+    else note("core reset asserted");
+    repeat (cycles) @(core_drive);
+    #0.2;
+    core_rst_n = 1;
+    if (with_fabric) fabric_rst_n = 1;
+    u_l2.core_reset_end();
+    scoreboard.flush();
+  endtask
+
+  task automatic fabric_reset(int cycles = 8);
+    @(fabric_drive);
+    #0.2;
+    fabric_rst_n = 0;
+    cfg_defaults();
+    note("fabric reset asserted");
+    repeat (cycles) @(fabric_drive);
+    #0.2;
+    fabric_rst_n = 1;
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 0;
+    fabric_rst_n = 0;
+    u_l2.core_reset_begin(1);
+    fork
+      u_jtag.reset_by_pin(6);
+    join_none
+    wait_core(6);
+    checks_enabled = 1;
+    wait_core(14);
+    @(core_drive);
+    #0.2;
+    core_rst_n = 1;
+    fabric_rst_n = 1;
+    u_l2.core_reset_end();
+    scoreboard.flush();
+    wait_ready();
+    while (u_jtag.operation_valid) @(core_drive);
+    note("reset done, LSU ports ready");
+  endtask
+
+  // Drain and compare
+  task automatic stop_streams();
+    u_lsu0.stream = 0;
+    u_lsu1.stream = 0;
+  endtask
+
+  // Forward a load of every held line at device scope so that each one is written back and released
+  task automatic sweep_lines(int limit = 1 << 30);
+    bit held[line_t];
+    int count = 0;
+    logic [1:0] saved = shadow_policy;
+
+    if (shadow_policy[0]) cfg_write(REG_SCOPE_POLICY, shadow_policy & 2'b10);
+    u_l2.held_lines(held);
+    foreach (held[line_number]) begin
+      if (count >= limit) break;
+      load(count % 2, line_address(line_number), SCOPE_DEVICE);
+      count++;
+    end
+    wait_idle();
+    note($sformatf("swept %0d held lines, %0d still held", count, u_l2.held_count()));
+    if (limit >= held.num() && u_l2.held_count() != 0)
+      fail($sformatf("%0d lines still held after a device-scope access to each under policy 0", u_l2.held_count()));
+    if (saved != shadow_policy) cfg_write(REG_SCOPE_POLICY, saved);
+  endtask
+
+  task automatic compare_image();
+    bit held[line_t];
+    int compared;
+
+    u_l2.held_lines(held);
+    compared = scoreboard.check_image(held);
+    note($sformatf("compared %0d words of the L2 image with the model (%0d lines still held)", compared, held.num()));
+  endtask
+
+  // Lines of history at L2, as command names
+  function automatic string history(line_t line_number, longint since);
+    string text = "";
+    foreach (u_l2.log[k]) begin
+      if (u_l2.log[k].cycle >= since && line_of(u_l2.log[k].addr) == line_number)
+        text = {text, (text == "") ? "" : " ", u_l2.command_name(u_l2.log[k].command)};
+    end
+    return text;
+  endfunction
+
+  function automatic void expect_history(string label, line_t line_number, longint since, string expected,
+                                         string alternative = "-");
+    string seen = history(line_number, since);
+    if (seen != expected && seen != alternative)
+      fail($sformatf("%s: line %h saw \"%s\" at L2, expected \"%s\"%s", label, {line_number, 6'h0}, seen, expected,
+                     (alternative == "-") ? "" : $sformatf(" or \"%s\"", alternative)));
+    else note($sformatf("%s: \"%s\"", label, seen));
+  endfunction
+
+  function automatic logic [SCOPE_W-1:0] last_scope(line_t line_number, logic [2:0] command);
+    for (int k = u_l2.log.size() - 1; k >= 0; k--) begin
+      if (line_of(u_l2.log[k].addr) == line_number && u_l2.log[k].command == command) return u_l2.log[k].scope;
+    end
+    return 2'd3;
+  endfunction
+
+  function automatic void expect_scope(string label, line_t line_number, logic [2:0] command, logic [1:0] scope);
+    if (last_scope(line_number, command) != scope)
+      fail($sformatf("%s: %s for line %h carried scope %0d, expected %0d", label, u_l2.command_name(command),
+                     {line_number, 6'h0}, last_scope(line_number, command), scope));
+  endfunction
+
+  // Full set of lines, four tags in every set of every bank
+  function automatic void all_lines(ref line_t lines[$], input int tag_base);
+    lines.delete();
+    for (int tag = 0; tag < WAYS; tag++)
+      for (int set = 0; set < SETS; set++)
+        for (int bank = 0; bank < BANKS; bank++) lines.push_back(line(bank, set, tag_base + tag));
+  endfunction
+
+  // Make lines resident with block-scope updates on both ports
+  task automatic warm_up(line_t lines[$]);
+    longint since = core_cycle;
+    foreach (lines[k]) update(k % 2, line_address(lines[k], random_below(4)));
+    wait_idle(40000);
+    note($sformatf("warm-up: %0d lines, %0d ACQ_LEASE, %0d RELEASE, %0d lines held", lines.size(),
+                   u_l2.count(L2_ACQ_LEASE, '1, since), u_l2.count(L2_RELEASE, '1, since), u_l2.held_count()));
+    if (u_l2.held_count() != lines.size())
+      note($sformatf("warm-up left %0d of %0d lines resident", u_l2.held_count(), lines.size()));
+  endtask
+
+  // Stream both ports over a set of lines
+  task automatic start_streams(line_t lines[$], int gap, int fadd_percent = 25, int port1_delay = 0);
+    u_lsu0.stream_lines = lines;
+    u_lsu1.stream_lines = lines;
+    u_lsu0.stream_gap = gap;
+    u_lsu1.stream_gap = gap;
+    u_lsu0.stream_fadd_percent = fadd_percent;
+    u_lsu1.stream_fadd_percent = fadd_percent;
+    u_lsu0.stream = 1;
+    wait_core(port1_delay);
+    u_lsu1.stream = 1;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Full load
+
+  task automatic test_workload();
+    line_t lines[$];
+    int window = 4000;
+    int answered;
+    longint since;
+    int messages;
+    real rate;
+
+    cfg_write(REG_LEASE_DIV, 65535);
+    cfg_write(REG_LEASE_LEN, 64);
+    u_l2.set_timing(4, 12, 100, 0);
+    all_lines(lines, 16'h100);
+    note($sformatf("workload: warming up %0d lines", lines.size()));
+    warm_up(lines);
+
+    // O2: two requests offered in every cycle, spread over all resident lines
+    note("workload: measured window");
+    start_streams(lines, 0);
+    wait_core(400);
+    answered = scoreboard.total_answered();
+    messages = u_l2.messages_total;
+    since = core_cycle;
+    $display("FIGURE window_start_ns %0.0f", $realtime);
+    for (int k = 0; k < window / 1000; k++) begin
+      wait_core(1000);
+      note($sformatf("workload: %0d responses in %0d cycles", scoreboard.total_answered() - answered,
+                     core_cycle - since));
+    end
+    $display("FIGURE window_end_ns %0.0f", $realtime);
+    answered = scoreboard.total_answered() - answered;
+    rate = real'(answered) / real'(core_cycle - since);
+    stop_streams();
+    $display("FIGURE ops_per_cycle %0.3f", rate);
+    if (u_l2.messages_total != messages)
+      note($sformatf("workload: %0d L2 messages in the window", u_l2.messages_total - messages));
+    if (rate < 1.9) fail($sformatf("sustained rate %0.3f operations per cycle, goal at least 1.9", rate));
+    wait_idle();
+    sweep_lines(64);
+    compare_image();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Partial load
+
+  task automatic test_partial();
+    line_t lines[$];
+    int window = 4000;
+    int answered;
+    longint since;
+
+    cfg_write(REG_LEASE_DIV, 65535);
+    cfg_write(REG_LEASE_LEN, 64);
+    u_l2.set_timing(4, 12, 100, 0);
+    all_lines(lines, 16'h180);
+    note("partial: warming up");
+    warm_up(lines);
+
+    // One request every four cycles, the ports taking turns
+    start_streams(lines, 7, 25, 4);
+    wait_core(100);
+    answered = scoreboard.total_answered();
+    since = core_cycle;
+    $display("FIGURE window_start_ns %0.0f", $realtime);
+    wait_core(window);
+    $display("FIGURE window_end_ns %0.0f", $realtime);
+    answered = scoreboard.total_answered() - answered;
+    note($sformatf("partial: %0d responses in %0d cycles, %0.3f per cycle", answered, core_cycle - since,
+                   real'(answered) / real'(core_cycle - since)));
+    stop_streams();
+    if (answered < window / 4 - 4 || answered > window / 4 + 4)
+      fail($sformatf("partial: %0d responses, expected about %0d", answered, window / 4));
+    wait_idle();
+    sweep_lines(64);
+    compare_image();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Idle
+
+  task automatic test_idle();
+    longint since;
+    int answered = scoreboard.total_answered();
+
+    cfg_write(REG_LEASE_DIV, 1024);
+    cfg_write(REG_LEASE_LEN, 16);
+    cfg_write(REG_POWER_CTRL, 32'h0803);
+    // B4: no requests, so no L2 traffic and no response
+    since = core_cycle;
+    note("idle: clocks running, no requests");
+    $display("FIGURE window_start_ns %0.0f", $realtime);
+    for (int k = 0; k < 6; k++) wait_core(1000);
+    $display("FIGURE window_end_ns %0.0f", $realtime);
+    if (u_l2.count_all(since) != 0) begin
+      fail($sformatf("idle: %0d L2 messages with no requests", u_l2.count_all(since)));
+      u_l2.print_log(since);
+    end
+    if (scoreboard.total_answered() != answered) fail("idle: responses with no requests");
+    if (lsu0_rsp_valid || lsu1_rsp_valid || l2_req_valid) fail("idle: a valid output is high");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Hit latency
+
+  task automatic test_latency();
+    line_t lines[$];
+    longint since;
+    int port = 0;
+    int worst;
+    int count;
+
+    cfg_write(REG_LEASE_DIV, 65535);
+    cfg_write(REG_LEASE_LEN, 64);
+    cfg_write(REG_POWER_CTRL, 32'h0803);
+    for (int bank = 0; bank < BANKS; bank++) lines.push_back(line(bank, 3 + bank, 16'h200));
+    foreach (lines[k]) update(k % 2, line_address(lines[k]));
+    wait_idle();
+
+    since = core_cycle;
+    u_mon0.clear_latency();
+    u_mon1.clear_latency();
+    u_mon0.measure = 1;
+    u_mon1.measure = 1;
+
+    // O5: single requests after gaps of every length, so both read-slot parities and both gate states occur
+    note("latency: isolated hits after idle gaps of 0 to 23 cycles");
+    for (int gap = 0; gap < 24; gap++) begin
+      for (int k = 0; k < 2; k++) begin
+        update(port, line_address(lines[random_below(BANKS)], random_below(4)));
+        wait_idle();
+        wait_core(gap);
+        port = 1 - port;
+      end
+    end
+
+    note($sformatf("latency: isolated hits took %0d to %0d cycles", (u_mon0.latency_min < u_mon1.latency_min) ?
+                   u_mon0.latency_min : u_mon1.latency_min, (u_mon0.latency_max > u_mon1.latency_max) ?
+                   u_mon0.latency_max : u_mon1.latency_max));
+
+    // Requests to different banks spaced by odd and even distances
+    note("latency: hits spaced 1 to 6 cycles apart, one bank each");
+    for (int spacing = 1; spacing <= 6; spacing++) begin
+      for (int k = 0; k < 16; k++) begin
+        if (spacing == 1) update(0, line_address(lines[k % BANKS], k % 4), SCOPE_BLOCK, 0);
+        else update(0, line_address(lines[k % BANKS], k % 4), SCOPE_BLOCK, spacing - 1);
+      end
+      wait_idle();
+      wait_core(30);
+    end
+
+    u_mon0.measure = 0;
+    u_mon1.measure = 0;
+    worst = (u_mon0.latency_max > u_mon1.latency_max) ? u_mon0.latency_max : u_mon1.latency_max;
+    count = u_mon0.latency_count + u_mon1.latency_count;
+    foreach (u_mon0.latency_histogram[cycles])
+      note($sformatf("latency: port 0, %0d cycles: %0d hits", cycles, u_mon0.latency_histogram[cycles]));
+    foreach (u_mon1.latency_histogram[cycles])
+      note($sformatf("latency: port 1, %0d cycles: %0d hits", cycles, u_mon1.latency_histogram[cycles]));
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    if (count == 0) fail("latency: no hit measured");
+    if (worst > 12) fail($sformatf("hit latency %0d cycles, limit 12", worst));
+    if (u_l2.count_all(since) != 0) begin
+      fail($sformatf("latency: %0d L2 messages while only resident lines were accessed", u_l2.count_all(since)));
+      u_l2.print_log(since);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Scopes and policies
+
+  task automatic test_scopes();
+    line_t a = line(3, 1, 16'h300), b = line(3, 2, 16'h300), c = line(3, 3, 16'h300), d = line(3, 4, 16'h300);
+    line_t e = line(3, 5, 16'h300), f = line(3, 6, 16'h300), g = line(3, 7, 16'h300), h = line(3, 8, 16'h300);
+    line_t i = line(4, 9, 16'h300), j = line(6, 10, 16'h300);
+    longint since;
+
+    cfg_write(REG_LEASE_DIV, 4096);
+    cfg_write(REG_LEASE_LEN, 64);
+    u_l2.set_timing(4, 16, 100, 0);
+
+    // Policy 0 forwards device and system scope
+    cfg_write(REG_SCOPE_POLICY, 0);
+    since = core_cycle;
+    update(0, line_address(a, 1), SCOPE_DEVICE);
+    wait_idle();
+    expect_history("device scope, absent line, policy 0", a, since, "ATOMIC");
+    expect_scope("device scope forwarded", a, L2_ATOMIC, SCOPE_DEVICE);
+    since = core_cycle;
+    update(1, line_address(b, 2), SCOPE_SYSTEM);
+    wait_idle();
+    expect_history("system scope, absent line, policy 0", b, since, "ATOMIC");
+    expect_scope("system scope forwarded", b, L2_ATOMIC, SCOPE_SYSTEM);
+
+    // Release on a wider scope with policy 0, dirty and clean
+    update(0, line_address(c, 0));
+    update(0, line_address(c, 3));
+    wait_idle();
+    since = core_cycle;
+    update(1, line_address(c, 3), SCOPE_DEVICE);
+    wait_idle();
+    expect_history("device scope on a leased dirty line, policy 0", c, since, {WRITEBACK4, " RELEASE ATOMIC"});
+    load(0, line_address(d, 2));
+    wait_idle();
+    since = core_cycle;
+    update(0, line_address(d, 2), SCOPE_SYSTEM);
+    wait_idle();
+    expect_history("system scope on a leased clean line, policy 0", d, since, "RELEASE ATOMIC",
+                   {WRITEBACK4, " RELEASE ATOMIC"});
+
+    // Both scopes exclusive in the block; the new policy must hold 40 core and 10 fabric cycles after the write
+    scoreboard.policy_margin = 63;
+    cfg_write(REG_SCOPE_POLICY, 3, 0);
+    wait_core(63);
+    scoreboard.policy_margin = 80;
+    since = core_cycle;
+    update(0, line_address(e, 0), SCOPE_DEVICE);
+    wait_idle();
+    expect_history("device scope, absent line, policy 1", e, since, "ACQ_EXCL");
+    expect_scope("device exclusive acquisition", e, L2_ACQ_EXCL, SCOPE_DEVICE);
+    since = core_cycle;
+    update(1, line_address(e, 1), SCOPE_DEVICE);
+    update(0, line_address(e, 2), SCOPE_BLOCK, 3);
+    wait_idle();
+    expect_history("device and block scope on a device-exclusive line", e, since, "");
+
+    // Promotion from device to system exclusive
+    since = core_cycle;
+    update(0, line_address(e, 3), SCOPE_SYSTEM);
+    wait_idle();
+    expect_history("system scope on a dirty device-exclusive line", e, since, {WRITEBACK4, " UPGRADE"});
+    expect_scope("promotion to system", e, L2_UPGRADE, SCOPE_SYSTEM);
+    since = core_cycle;
+    update(1, line_address(e, 0), SCOPE_DEVICE);
+    update(1, line_address(e, 1), SCOPE_SYSTEM, 2);
+    wait_idle();
+    expect_history("narrower and equal scope on a system-exclusive line", e, since, "");
+
+    since = core_cycle;
+    update(0, line_address(f, 1), SCOPE_SYSTEM);
+    wait_idle();
+    expect_history("system scope, absent line, policy 1", f, since, "ACQ_EXCL");
+    expect_scope("system exclusive acquisition", f, L2_ACQ_EXCL, SCOPE_SYSTEM);
+
+    // Promotion of a leased dirty line and of a leased clean line
+    update(0, line_address(g, 0));
+    update(0, line_address(g, 1), SCOPE_BLOCK, 2);
+    wait_idle();
+    since = core_cycle;
+    update(1, line_address(g, 2), SCOPE_DEVICE);
+    wait_idle();
+    expect_history("device scope on a leased dirty line, policy 1", g, since, {WRITEBACK4, " UPGRADE"});
+    expect_scope("promotion to device", g, L2_UPGRADE, SCOPE_DEVICE);
+    load(1, line_address(h, 0));
+    wait_idle();
+    since = core_cycle;
+    update(0, line_address(h, 0), SCOPE_SYSTEM);
+    wait_idle();
+    expect_history("system scope on a leased clean line, policy 1", h, since, "UPGRADE", {WRITEBACK4, " UPGRADE"});
+
+    // Device exclusive, system forwarded
+    cfg_write(REG_SCOPE_POLICY, 1);
+    since = core_cycle;
+    update(0, line_address(i, 0), SCOPE_SYSTEM);
+    update(1, line_address(j, 0), SCOPE_DEVICE);
+    wait_idle();
+    expect_history("system scope, policy 01", i, since, "ATOMIC");
+    expect_history("device scope, policy 01", j, since, "ACQ_EXCL");
+    since = core_cycle;
+    update(1, line_address(e, 2), SCOPE_SYSTEM);
+    wait_idle();
+    expect_history("system scope forwarded from a system-exclusive dirty line", e, since,
+                   {WRITEBACK4, " RELEASE ATOMIC"});
+
+    // Policy 0 releases an exclusive line
+    cfg_write(REG_SCOPE_POLICY, 0);
+    since = core_cycle;
+    update(0, line_address(g, 3), SCOPE_DEVICE);
+    wait_idle();
+    expect_history("device scope on a device-exclusive dirty line, policy 0", g, since,
+                   {WRITEBACK4, " RELEASE ATOMIC"});
+
+    // Same-cycle pairs on one word with mixed scopes
+    cfg_write(REG_SCOPE_POLICY, 2);
+    for (int k = 0; k < 8; k++) begin
+      send(0, line_address(line(3, 11, 16'h310 + k / 2), k % 4), OP_ADD, 4'hF, (k % 3 == 0) ? SCOPE_DEVICE :
+           SCOPE_BLOCK);
+      send(1, line_address(line(3, 11, 16'h310 + k / 2), k % 4), OP_XCHG, 4'h5, (k % 3 == 1) ? SCOPE_SYSTEM :
+           SCOPE_BLOCK);
+    end
+    wait_idle();
+
+    sweep_lines();
+    compare_image();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Misses, fills and victims
+
+  task automatic test_misses();
+    line_t set_lines[$];
+    line_t resident[$];
+    line_t victim;
+    longint since;
+    int bank = 5;
+    int victim_hits = 0;
+
+    cfg_write(REG_LEASE_DIV, 4096);
+    cfg_write(REG_LEASE_LEN, 64);
+    u_l2.set_timing(4, 16, 100, 0);
+
+    // O1: a miss evicts a leased dirty line and the next cycle names the evicted line
+    for (int k = 0; k < WAYS + 12; k++) set_lines.push_back(line(bank, 9, 16'h400 + k));
+    for (int k = 0; k < WAYS; k++) begin
+      update(0, line_address(set_lines[k], k), SCOPE_BLOCK, 2);
+      resident.push_back(set_lines[k]);
+    end
+    wait_idle();
+    for (int round = 0; round < 12; round++) begin
+      line_t incoming = set_lines[WAYS + round];
+      since = core_cycle;
+
+      // Two of the four residents, picked at random, follow the miss by one cycle on both ports
+      resident.shuffle();
+      update(0, line_address(incoming, round % 4));
+      update(0, line_address(resident[0], 1));
+      update(1, line_address(resident[1], 2), SCOPE_BLOCK, 1);
+      update(1, line_address(resident[2], 3));
+      wait_idle();
+      victim = '1;
+      foreach (u_l2.log[k]) begin
+        if (u_l2.log[k].cycle >= since && u_l2.log[k].command == L2_RELEASE) victim = line_of(u_l2.log[k].addr);
+      end
+      if (victim == resident[0] || victim == resident[1]) victim_hits++;
+      note($sformatf("misses: round %0d, miss on %h evicted %h, follow-ups %0d cycles apart", round, {incoming, 6'h0},
+                     {victim, 6'h0}, u_lsu1.last_taken_cycle - u_lsu0.last_taken_cycle));
+      resident.delete();
+      for (int k = 0; k <= WAYS + round; k++) if (u_l2.holds(set_lines[k])) resident.push_back(set_lines[k]);
+      while (resident.size() < WAYS) resident.push_back(set_lines[random_below(WAYS + round + 1)]);
+    end
+    note($sformatf("misses: %0d of 12 rounds named the evicted line in the next cycle", victim_hits));
+    if (victim_hits == 0) fail("misses: no round named the evicted line one cycle after the miss");
+
+    // O1: two misses to different lines of one empty set, one cycle apart
+    for (int round = 0; round < 4; round++) begin
+      line_t first = line(bank, 12 + round, 16'h480);
+      line_t second = line(bank, 12 + round, 16'h481);
+      update(0, line_address(first, 0));
+      update(1, line_address(second, 1), SCOPE_BLOCK, 1 + round % 2);
+      wait_idle();
+      since = core_cycle;
+      update(0, line_address(second, 2));
+      update(1, line_address(first, 3));
+      wait_idle();
+      expect_history("first miss of two in one set, accessed again", first, since, "");
+      expect_history("second miss of two in one set, accessed again", second, since, "");
+    end
+
+    // Two misses one cycle apart into a full set of dirty lines
+    for (int k = 0; k < WAYS; k++) update(k % 2, line_address(line(bank, 20, 16'h490 + k), 0));
+    wait_idle();
+    update(0, line_address(line(bank, 20, 16'h4A0), 1));
+    update(1, line_address(line(bank, 20, 16'h4A1), 2), SCOPE_BLOCK, 1);
+    update(0, line_address(line(bank, 20, 16'h490), 3));
+    update(1, line_address(line(bank, 20, 16'h491), 3));
+    wait_idle();
+
+    // Hits and misses back to back in one set, more lines than ways
+    note("misses: back-to-back traffic over six and then eight lines of one set");
+    for (int k = 0; k < 80; k++) begin
+      line_t target = line(bank, 21, 16'h4B0 + random_below(k < 40 ? 6 : 8));
+      send(k % 2, line_address(target, random_below(4)), random_below(2) ? OP_ADD : OP_XCHG,
+           4'(random32()), SCOPE_BLOCK);
+    end
+    wait_idle();
+    for (int k = 0; k < 60; k++) begin
+      line_t target = line(bank ^ 1, 22, 16'h4C0 + random_below(8));
+      send(k % 2, line_address(target, random_below(4)), OP_ADD | 5'(random_below(2) << OP_SIZE_BIT), 4'hF,
+           SCOPE_BLOCK, random_below(2));
+    end
+    wait_idle();
+
+    // A fill arrives while new requests to its line come in
+    note("misses: requests to a line while its fill arrives slowly");
+    u_l2.set_timing(24, 24, 100, 60);
+    for (int k = 0; k < 30; k++) send(k % 2, line_address(line(bank, 23, 16'h4D0), k % 4), OP_ADD, 4'hF,
+                                      SCOPE_BLOCK, k < 2 ? 0 : 1);
+    wait_idle();
+    u_l2.set_timing(6, 30, 100, 40);
+    for (int k = 0; k < 40; k++) send(k % 2, line_address(line(bank, 24 + k % 2, 16'h4E0 + k / 10), k % 4),
+                                      k % 3 ? OP_FADD : OP_ADD, 4'hF, SCOPE_BLOCK, random_below(2));
+    wait_idle();
+
+    // Requests to lines that are being written back, with L2 slow to take messages
+    note("misses: requests to lines being written back");
+    u_l2.set_timing(4, 16, 100, 0);
+    for (int k = 0; k < WAYS; k++) update(k % 2, line_address(line(bank, 26, 16'h4F0 + k), k));
+    wait_idle();
+    u_l2.set_timing(4, 16, 20, 0);
+    for (int round = 0; round < 4; round++) begin
+      update(0, line_address(line(bank, 26, 16'h500 + round), 0));
+      for (int k = 0; k < 8; k++) update(1 - k % 2, line_address(line(bank, 26, 16'h4F0 + k % 4), k % 4));
+      wait_idle();
+    end
+    u_l2.set_timing(4, 16, 100, 0);
+
+    sweep_lines();
+    compare_image();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Lease expiry
+
+  task automatic wait_released(string label, line_t line_number, longint limit_cycles, output longint released);
+    longint start = core_cycle;
+    while (u_l2.holds(line_number) && core_cycle - start < limit_cycles) wait_core(16);
+    released = core_cycle;
+    if (u_l2.holds(line_number))
+      fail($sformatf("%s: line %h not released within %0d cycles", label, {line_number, 6'h0}, limit_cycles));
+  endtask
+
+  task automatic test_expiry();
+    line_t clean = line(2, 5, 16'h600), dirty = line(6, 7, 16'h601), shortest = line(1, 9, 16'h602);
+    line_t longest = line(7, 11, 16'h603), exclusive = line(4, 13, 16'h604), slowed = line(3, 15, 16'h605);
+    longint granted, released, since, bound;
+    logic [31:0] value;
+    int tick = 64;
+
+    cfg_write(REG_LEASE_DIV, tick);
+    cfg_write(REG_LEASE_LEN, 4);
+    cfg_write(REG_POWER_CTRL, 32'h0803);
+    u_l2.set_timing(4, 12, 100, 0);
+    u_l2.deadline_margin = 300;
+
+    // O3: a clean lease expires, another SM writes the line, and the lease clock passes one wrap
+    load(0, line_address(clean, 1));
+    wait_idle();
+    granted = u_l2.grant_cycle(clean);
+    wait_released("clean lease", clean, (4 + 34) * tick + 300, released);
+    note($sformatf("expiry: clean line granted at %0d released after %0d cycles", granted, released - granted));
+    u_l2.external_write({clean, 2'd1}, random_word());
+    u_l2.external_write({clean, 2'd2}, random_word());
+
+    // L2: the dirty line is written back with the block idle and its gate closed
+    update(1, line_address(dirty, 2));
+    wait_idle();
+    granted = u_l2.grant_cycle(dirty);
+    bound = (4 + 32 + 2) * tick + 8 * (4 + 34) + 100;
+    wait_released("dirty lease with the block idle", dirty, bound + 200, released);
+    note($sformatf("expiry: dirty line released %0d cycles after its grant (bound %0d)", released - granted, bound));
+    if (released - granted > bound)
+      fail($sformatf("dirty lease released %0d cycles after its grant, bound %0d", released - granted, bound));
+    if (history(dirty, granted) != {WRITEBACK4, " RELEASE"})
+      fail($sformatf("dirty lease retired as \"%s\"", history(dirty, granted)));
+
+    // Exclusive grants end the same way
+    cfg_write(REG_SCOPE_POLICY, 1);
+    update(0, line_address(exclusive, 0), SCOPE_DEVICE);
+    wait_idle();
+    granted = u_l2.grant_cycle(exclusive);
+    wait_released("device-exclusive grant", exclusive, bound + 200, released);
+    note($sformatf("expiry: exclusive line released %0d cycles after its grant", released - granted));
+    cfg_write(REG_SCOPE_POLICY, 0);
+
+    // Wait until the clean line's expiry comes round again, then access it
+    granted = u_l2.log[0].cycle;
+    foreach (u_l2.log[k]) if (u_l2.log[k].command == L2_ACQ_LEASE && line_of(u_l2.log[k].addr) == clean)
+      granted = u_l2.log[k].cycle;
+    note("expiry: waiting for the lease clock to wrap");
+    while (core_cycle < granted + (256 + 2) * tick) wait_core(256);
+    since = core_cycle;
+    load(1, line_address(clean, 1));
+    load(0, line_address(clean, 2), SCOPE_BLOCK, 1);
+    wait_idle();
+    expect_history("access after the expiry field wrapped", clean, since, "ACQ_LEASE");
+
+    // LEASE_LEN saturation, in the register and in the lease itself
+    cfg_write(REG_LEASE_LEN, 0);
+    cfg_read(REG_LEASE_LEN, value);
+    if (value[6:0] != 1) fail($sformatf("LEASE_LEN written 0 reads %0d, expected 1", value[6:0]));
+    update(0, line_address(shortest, 0));
+    wait_idle();
+    granted = u_l2.grant_cycle(shortest);
+    wait_released("lease of one tick", shortest, (1 + 34) * tick + 300, released);
+    note($sformatf("expiry: one-tick lease released after %0d cycles", released - granted));
+
+    cfg_write(REG_LEASE_LEN, 100);
+    cfg_read(REG_LEASE_LEN, value);
+    if (value[6:0] != 64) fail($sformatf("LEASE_LEN written 100 reads %0d, expected 64", value[6:0]));
+    update(1, line_address(longest, 0));
+    wait_idle();
+    granted = u_l2.grant_cycle(longest);
+    while (core_cycle < granted + 60 * tick) wait_core(64);
+    since = core_cycle;
+    update(0, line_address(longest, 1));
+    wait_idle();
+    expect_history("access 60 ticks into a lease of 64", longest, since, "");
+    wait_released("lease of 64 ticks", longest, (64 + 34) * tick + 300, released);
+    note($sformatf("expiry: 64-tick lease released after %0d cycles", released - granted));
+    if (released - granted < 63 * tick) fail("64-tick lease released before it ended");
+
+    if (u_l2.held_count() != 0) wait_core((64 + 34) * tick);
+    compare_image();
+
+    // A lower LEASE_DIV takes effect at once: a lease granted before a slow spell still ends in time
+    cfg_write(REG_LEASE_LEN, 4);
+    update(0, line_address(slowed, 0));
+    wait_idle();
+    cfg_write(REG_LEASE_DIV, 65535);
+    wait_core(1000);
+    cfg_write(REG_LEASE_DIV, tick);
+    since = core_cycle;
+    wait_released("lease across a LEASE_DIV decrease", slowed, (4 + 34) * tick + 400, released);
+    note($sformatf("expiry: lease released %0d cycles after LEASE_DIV returned to %0d", released - since, tick));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets
+
+  // Random block and device traffic over a few banks
+  task automatic queue_traffic(int count, int tag_base, int gap_max = 2);
+    for (int k = 0; k < count; k++) begin
+      line_t target = line(random_below(BANKS), random_below(4), tag_base + random_below(6));
+      send(k % 2, line_address(target, random_below(4)), random_below(2) ? OP_ADD : OP_XOR, 4'hF,
+           chance(20) ? SCOPE_DEVICE : SCOPE_BLOCK, random_below(gap_max + 1));
+    end
+  endtask
+
+  task automatic test_resets();
+    line_t stale[$];
+    line_t fresh[$];
+    longint since;
+    logic [31:0] value;
+    logic [63:0] idcode;
+    logic [3:0] captured;
+
+    cfg_write(REG_LEASE_DIV, 4096);
+    cfg_write(REG_LEASE_LEN, 64);
+    u_l2.set_timing(4, 20, 90, 10);
+    scoreboard.policy_margin = 150;
+
+    // Core reset alone in mid-traffic, with an access in the first cycle after it
+    note("resets: core reset in mid-traffic");
+    queue_traffic(200, 16'h700);
+    wait_core(150);
+    core_reset();
+    u_lsu0.clear();
+    u_lsu1.clear();
+    load(0, address(1, 1, 16'h700, 1));
+    load(1, address(2, 1, 16'h701, 2));
+    wait_idle();
+    if (u_lsu0.last_taken_cycle < 0) fail("no request taken after the core reset");
+    queue_traffic(100, 16'h700);
+    wait_idle();
+
+    // Fabric reset alone in mid-traffic: registers return to their defaults and the policy with them
+    note("resets: fabric reset in mid-traffic");
+    cfg_write(REG_SCOPE_POLICY, 3);
+    cfg_write(REG_POWER_CTRL, 32'h2001);
+    queue_traffic(200, 16'h710);
+    wait_core(100);
+    fabric_reset();
+    cfg_read(REG_LEASE_LEN, value);
+    if (value[6:0] != 16) fail($sformatf("LEASE_LEN reads %0d after a fabric reset", value[6:0]));
+    cfg_read(REG_SCOPE_POLICY, value);
+    if (value[1:0] != 0) fail($sformatf("SCOPE_POLICY reads %0d after a fabric reset", value[1:0]));
+    cfg_read(REG_POWER_CTRL, value);
+    if (value[15:0] != 16'h0803) fail($sformatf("POWER_CTRL reads %h after a fabric reset", value[15:0]));
+    cfg_read(REG_LEASE_DIV, value);
+    if (value[15:0] != 1024) fail($sformatf("LEASE_DIV reads %0d after a fabric reset", value[15:0]));
+    wait_idle();
+    wait_core(200);
+    since = core_cycle;
+    for (int k = 0; k < 4; k++) update(k % 2, address(k, 30, 16'h720 + k), SCOPE_DEVICE);
+    wait_idle();
+    if (u_l2.count(L2_ATOMIC, '1, since) != 4)
+      fail("device scope not forwarded after the fabric reset returned the policy to 0");
+    cfg_write(REG_LEASE_DIV, 4096);
+    cfg_write(REG_LEASE_LEN, 64);
+
+    // TAP reset alone in mid-traffic, then IDCODE at once
+    note("resets: TAP reset in mid-traffic");
+    queue_traffic(150, 16'h730);
+    wait_core(50);
+    u_jtag.reset_by_pin(5);
+    u_jtag.shift_dr(64'h0, 32, idcode);
+    if (idcode[31:0] != JTAG_IDCODE) fail($sformatf("IDCODE %h after a TAP reset", idcode[31:0]));
+    wait_idle();
+    cfg_read(REG_BIST_STATUS, value);
+    if (value[0]) fail("BIST busy after a TAP reset");
+
+    // L1: responses outstanding over a core reset are dropped
+    note("resets: core reset with L2 responses outstanding");
+    u_l2.set_timing(4, 12, 100, 0);
+    for (int k = 0; k < 8; k++) begin
+      stale.push_back(line(k, 16, 16'h740 + k));
+      fresh.push_back(line(k, 16, 16'h750 + k));
+    end
+    u_l2.hold_responses = 1;
+    foreach (stale[k]) update(k % 2, line_address(stale[k], k % 4));
+    update(0, address(0, 17, 16'h760), SCOPE_DEVICE);
+    wait_core(60);
+    note($sformatf("resets: %0d L2 responses held", u_l2.pending_responses()));
+    core_reset();
+    u_lsu0.clear();
+    u_lsu1.clear();
+    wait_core(40);
+    u_l2.hold_responses = 0;
+    wait_ready();
+    check_stale_dropped(stale, fresh);
+
+    // R5: two core resets before the old responses arrive
+    note("resets: two core resets before the old responses arrive");
+    stale.delete();
+    fresh.delete();
+    for (int k = 0; k < 8; k++) begin
+      stale.push_back(line(k, 18, 16'h770 + k));
+      fresh.push_back(line(k, 18, 16'h780 + k));
+    end
+    u_l2.hold_responses = 1;
+    foreach (stale[k]) update(k % 2, line_address(stale[k], 0));
+    wait_core(60);
+    core_reset();
+    u_lsu0.clear();
+    u_lsu1.clear();
+    wait_core(30);
+    core_reset();
+    wait_core(30);
+    u_l2.hold_responses = 0;
+    wait_ready();
+    check_stale_dropped(stale, fresh);
+
+    // Core and fabric reset together: the count is cleared and RELEASE_ALL needs no drain
+    note("resets: core and fabric reset together");
+    u_l2.hold_responses = 1;
+    for (int k = 0; k < 4; k++) update(k % 2, address(k, 19, 16'h790 + k));
+    wait_core(40);
+    core_reset(16, 1);
+    u_lsu0.clear();
+    u_lsu1.clear();
+    wait_ready();
+    if (u_l2.awaiting_release_all) fail("no RELEASE_ALL after a joint reset with responses held");
+    u_l2.hold_responses = 0;
+    cfg_write(REG_LEASE_DIV, 4096);
+    cfg_write(REG_LEASE_LEN, 64);
+    queue_traffic(60, 16'h7A0);
+    wait_idle();
+
+    // TAP reset by TMS keeps IDCODE selected
+    u_jtag.shift_ir(JTAG_BYPASS_IR, captured);
+    u_jtag.reset_by_tms();
+    u_jtag.shift_dr(64'h0, 32, idcode);
+    if (idcode[31:0] != JTAG_IDCODE) fail($sformatf("IDCODE %h after five TCK cycles with TMS high", idcode[31:0]));
+
+    sweep_lines();
+    compare_image();
+  endtask
+
+  // Stale fills must be dropped: the stale lines miss again, and fresh lines reusing the slots read their own data
+  task automatic check_stale_dropped(line_t stale[$], line_t fresh[$]);
+    longint since = core_cycle;
+    foreach (fresh[k]) load(k % 2, line_address(fresh[k], k % 4));
+    wait_idle();
+    foreach (stale[k]) update(k % 2, line_address(stale[k], k % 4));
+    wait_idle();
+    foreach (stale[k]) begin
+      if (u_l2.count(L2_ACQ_LEASE, stale[k], since) != 1)
+        fail($sformatf("line %h hit after a core reset: its stale fill was installed", {stale[k], 6'h0}));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Registers and TAP
+
+  task automatic expect_register(string label, logic [11:0] offset, logic [31:0] mask, logic [31:0] expected);
+    logic [31:0] value;
+    cfg_read(offset, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", label, offset, value, expected, mask));
+  endtask
+
+  task automatic ahb_error_case(logic [11:0] offset, bit write, logic [2:0] size);
+    logic [31:0] data;
+    bit error;
+    u_ahb.transfer(offset, write, 32'h0000_0005, size, 2'b10, 1, data, error);
+    if (!error) fail($sformatf("AHB %s of size %0d at %h answered OKAY, expected ERROR", write ? "write" : "read",
+                               size, offset));
+  endtask
+
+  task automatic test_ahb_tap();
+    logic [11:0] unmapped[5] = '{12'h024, 12'h028, 12'h040, 12'h104, 12'hFFC};
+    logic [3:0] other_codes[4] = '{4'b0000, 4'b0101, 4'b1010, 4'b1110};
+    logic [31:0] value;
+    logic [63:0] data;
+    logic [3:0] captured;
+    bit error;
+
+    note("ahb: reset values");
+    expect_register("reset", REG_ID, '1, BLOCK_ID);
+    expect_register("reset", REG_LEASE_LEN, 32'h7F, 16);
+    expect_register("reset", REG_LEASE_DIV, 32'hFFFF, 1024);
+    expect_register("reset", REG_SCOPE_POLICY, 32'h3, 0);
+    expect_register("reset", REG_POWER_CTRL, 32'hFF03, 32'h0803);
+    expect_register("reset", REG_BIST_CTRL, 32'h1, 0);
+    expect_register("reset", REG_BIST_STATUS, 32'h7, 0);
+    expect_register("reset", REG_BIST_FAIL_LO, '1, 0);
+    expect_register("reset", REG_BIST_FAIL_HI, 32'hFF_FFFF, 0);
+
+    note("ahb: saturation and fields");
+    cfg_write(REG_LEASE_LEN, 0, 0);
+    expect_register("LEASE_LEN 0", REG_LEASE_LEN, 32'h7F, 1);
+    cfg_write(REG_LEASE_LEN, 100, 0);
+    expect_register("LEASE_LEN 100", REG_LEASE_LEN, 32'h7F, 64);
+    cfg_write(REG_LEASE_LEN, 65, 0);
+    expect_register("LEASE_LEN 65", REG_LEASE_LEN, 32'h7F, 64);
+    cfg_write(REG_LEASE_LEN, 64, 0);
+    expect_register("LEASE_LEN 64", REG_LEASE_LEN, 32'h7F, 64);
+    cfg_write(REG_LEASE_LEN, 1, 0);
+    expect_register("LEASE_LEN 1", REG_LEASE_LEN, 32'h7F, 1);
+    cfg_write(REG_LEASE_LEN, 37, 0);
+    expect_register("LEASE_LEN 37", REG_LEASE_LEN, 32'h7F, 37);
+    cfg_write(REG_LEASE_DIV, 0, 0);
+    expect_register("LEASE_DIV 0", REG_LEASE_DIV, 32'hFFFF, 64);
+    cfg_write(REG_LEASE_DIV, 63, 0);
+    expect_register("LEASE_DIV 63", REG_LEASE_DIV, 32'hFFFF, 64);
+    cfg_write(REG_LEASE_DIV, 64, 0);
+    expect_register("LEASE_DIV 64", REG_LEASE_DIV, 32'hFFFF, 64);
+    cfg_write(REG_LEASE_DIV, 65535, 0);
+    expect_register("LEASE_DIV 65535", REG_LEASE_DIV, 32'hFFFF, 65535);
+    cfg_write(REG_LEASE_DIV, 1000, 0);
+    expect_register("LEASE_DIV 1000", REG_LEASE_DIV, 32'hFFFF, 1000);
+    cfg_write(REG_SCOPE_POLICY, 2, 0);
+    expect_register("SCOPE_POLICY 2", REG_SCOPE_POLICY, 32'h3, 2);
+    cfg_write(REG_SCOPE_POLICY, 1, 0);
+    expect_register("SCOPE_POLICY 1", REG_SCOPE_POLICY, 32'h3, 1);
+    cfg_write(REG_POWER_CTRL, 32'hA502, 0);
+    expect_register("POWER_CTRL A502", REG_POWER_CTRL, 32'hFF03, 32'hA502);
+    cfg_write(REG_POWER_CTRL, 32'h5A01, 0);
+    expect_register("POWER_CTRL 5A01", REG_POWER_CTRL, 32'hFF03, 32'h5A01);
+
+    note("ahb: read-only and unmapped offsets");
+    u_ahb.write(REG_ID, 32'h0);
+    expect_register("ID after a write", REG_ID, '1, BLOCK_ID);
+    u_ahb.write(REG_BIST_STATUS, 32'h7);
+    expect_register("BIST_STATUS after a write", REG_BIST_STATUS, 32'h7, 0);
+    u_ahb.write(REG_BIST_FAIL_LO, '1);
+    expect_register("BIST_FAIL_LO after a write", REG_BIST_FAIL_LO, '1, 0);
+    u_ahb.write(REG_BIST_FAIL_HI, '1);
+    expect_register("BIST_FAIL_HI after a write", REG_BIST_FAIL_HI, 32'hFF_FFFF, 0);
+    foreach (unmapped[k]) begin
+      u_ahb.write(unmapped[k], 32'hFFFF_FFFF);
+      expect_register("unmapped", unmapped[k], '1, 0);
+    end
+    expect_register("LEASE_LEN after unmapped writes", REG_LEASE_LEN, 32'h7F, 37);
+    expect_register("LEASE_DIV after unmapped writes", REG_LEASE_DIV, 32'hFFFF, 1000);
+    expect_register("SCOPE_POLICY after unmapped writes", REG_SCOPE_POLICY, 32'h3, 1);
+    expect_register("POWER_CTRL after unmapped writes", REG_POWER_CTRL, 32'hFF03, 32'h5A01);
+
+    note("ahb: error responses");
+    ahb_error_case(REG_LEASE_LEN, 1, 3'd0);
+    ahb_error_case(REG_LEASE_DIV, 1, 3'd1);
+    ahb_error_case(REG_POWER_CTRL, 1, 3'd3);
+    ahb_error_case(REG_ID, 0, 3'd0);
+    ahb_error_case(REG_SCOPE_POLICY, 0, 3'd1);
+    expect_register("LEASE_LEN after an ERROR write", REG_LEASE_LEN, 32'h7F, 37);
+    expect_register("LEASE_DIV after an ERROR write", REG_LEASE_DIV, 32'hFFFF, 1000);
+    expect_register("POWER_CTRL after an ERROR write", REG_POWER_CTRL, 32'hFF03, 32'h5A01);
+
+    note("ahb: IDLE, BUSY and unselected transfers");
+    u_ahb.transfer(REG_LEASE_LEN, 1, 32'd5, 3'd2, 2'b00, 1, value, error);
+    if (error) fail("IDLE transfer answered with ERROR");
+    u_ahb.transfer(REG_LEASE_LEN, 1, 32'd6, 3'd2, 2'b01, 1, value, error);
+    if (error) fail("BUSY transfer answered with ERROR");
+    u_ahb.transfer(REG_LEASE_LEN, 1, 32'd7, 3'd2, 2'b10, 0, value, error);
+    u_ahb.transfer(REG_LEASE_LEN, 1, 32'd8, 3'd0, 2'b00, 1, value, error);
+    if (error) fail("IDLE transfer with a byte size answered with ERROR");
+    expect_register("LEASE_LEN after IDLE, BUSY and unselected writes", REG_LEASE_LEN, 32'h7F, 37);
+
+    note("ahb: pipelined write and read");
+    u_ahb.write_then_read(REG_LEASE_LEN, 32'd21, REG_LEASE_DIV, value);
+    if (value[15:0] != 1000) fail($sformatf("pipelined read of LEASE_DIV returned %0d", value[15:0]));
+    expect_register("LEASE_LEN after a pipelined write", REG_LEASE_LEN, 32'h7F, 21);
+    u_ahb.write_then_read(REG_SCOPE_POLICY, 32'd3, REG_ID, value);
+    if (value != BLOCK_ID) fail($sformatf("pipelined read of ID returned %h", value));
+    expect_register("SCOPE_POLICY after a pipelined write", REG_SCOPE_POLICY, 32'h3, 3);
+    if (u_ahb.wait_states != 0) fail($sformatf("%0d AHB wait states outside ERROR and reset", u_ahb.wait_states));
+
+    note("tap: IDCODE, IR capture, BYPASS, BIST_STATUS");
+    u_jtag.shift_dr(64'h0, 32, data);
+    if (data[31:0] != JTAG_IDCODE) fail($sformatf("IDCODE after reset reads %h", data[31:0]));
+    u_jtag.shift_ir(JTAG_BYPASS_IR, captured);
+    if (captured != 4'b0001) fail($sformatf("Capture-IR shifted out %b, expected 0001", captured));
+    u_jtag.shift_dr(64'hB5, 8, data);
+    if (data[7:0] != 8'h6A) fail($sformatf("BYPASS shifted out %h for B5, expected 6A", data[7:0]));
+    foreach (other_codes[k]) begin
+      logic [3:0] code;
+      code = other_codes[k];
+      u_jtag.shift_ir(code, captured);
+      if (captured != 4'b0001) fail($sformatf("Capture-IR shifted out %b, expected 0001", captured));
+      u_jtag.shift_dr(64'h3, 3, data);
+      if (data[2:0] != 3'b110) fail($sformatf("instruction %b: shifted out %b, expected BYPASS 110", code, data[2:0]));
+    end
+    u_jtag.shift_ir(JTAG_IDCODE_IR, captured);
+    u_jtag.shift_dr(64'h0, 32, data);
+    if (data[31:0] != JTAG_IDCODE) fail($sformatf("IDCODE instruction reads %h", data[31:0]));
+    u_jtag.shift_ir(JTAG_BIST_STATUS_IR, captured);
+    u_jtag.shift_dr(64'h0, JTAG_STATUS_W, data);
+    if (data[JTAG_STATUS_W-1:0] != 0) fail($sformatf("BIST_STATUS before any run reads %h", data));
+    u_jtag.shift_ir(JTAG_BIST_START_IR, captured);
+    u_jtag.shift_dr(64'h0, 1, data);
+    wait_core(200);
+    expect_register("BIST_START updated with 0", REG_BIST_STATUS, 32'h7, 0);
+    u_jtag.reset_by_tms();
+    u_jtag.shift_dr(64'h0, 32, data);
+    if (data[31:0] != JTAG_IDCODE) fail($sformatf("IDCODE after a TMS reset reads %h", data[31:0]));
+    if (u_jtag.tdo_checks == 0) fail("TDO never checked outside the shift states");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // BIST
+
+  task automatic bist_status(output logic [2:0] status, output logic [55:0] flags);
+    logic [31:0] low, high, value;
+    cfg_read(REG_BIST_STATUS, value);
+    cfg_read(REG_BIST_FAIL_LO, low);
+    cfg_read(REG_BIST_FAIL_HI, high);
+    status = value[2:0];
+    flags = {high[23:0], low};
+  endtask
+
+  task automatic tap_bist_status(output logic [2:0] status, output logic [55:0] flags);
+    logic [3:0] captured;
+    logic [63:0] data;
+    u_jtag.shift_ir(JTAG_BIST_STATUS_IR, captured);
+    u_jtag.shift_dr(64'h0, JTAG_STATUS_W, data);
+    status = data[2:0];
+    flags = data[JTAG_STATUS_W-1:3];
+  endtask
+
+  task automatic tap_bist_start();
+    logic [3:0] captured;
+    logic [63:0] data;
+    u_jtag.shift_ir(JTAG_BIST_START_IR, captured);
+    u_jtag.shift_dr(64'h1, 1, data);
+  endtask
+
+  // Poll one side until the run is done; returns the cycles from the call
+  task automatic wait_bist_done(string label, bit from_tap, output longint cycles, input int limit = 80000);
+    logic [2:0] status;
+    logic [55:0] flags;
+    longint start = core_cycle;
+    bit seen_busy = 0;
+    do begin
+      wait_core(500);
+      if (from_tap) tap_bist_status(status, flags);
+      else bist_status(status, flags);
+      if (status[0]) seen_busy = 1;
+      if (status[0] && (lsu0_req_ready || lsu1_req_ready)) fail($sformatf("%s: LSU port ready during BIST", label));
+      if (status[0] && u_l2.held_count() != 0 && core_cycle - start > 2000)
+        fail($sformatf("%s: %0d lines still held while BIST runs", label, u_l2.held_count()));
+    end while (!status[1] && core_cycle - start < limit);
+    cycles = core_cycle - start;
+    if (!status[1]) fail($sformatf("%s: BIST not done after %0d cycles", label, limit));
+    if (!seen_busy && cycles > 1000) note($sformatf("%s: BIST busy never seen", label));
+    note($sformatf("%s: BIST done after about %0d cycles, status %b, flags %h", label, cycles, status, flags));
+  endtask
+
+  task automatic expect_no_bist(string label, int cycles);
+    logic [2:0] status;
+    logic [55:0] flags;
+    longint start = core_cycle;
+    while (core_cycle - start < cycles) begin
+      bist_status(status, flags);
+      if (status[0]) begin
+        fail($sformatf("%s: a BIST run started", label));
+        return;
+      end
+      wait_core(200);
+    end
+  endtask
+
+  task automatic test_bist();
+    logic [2:0] status;
+    logic [55:0] flags;
+    longint cycles, single, since;
+    line_t lines[$];
+
+    cfg_write(REG_LEASE_DIV, 65535);
+    cfg_write(REG_LEASE_LEN, 64);
+    u_l2.set_timing(4, 16, 100, 0);
+
+    // A clean run started from AHB
+    note("bist: clean run from AHB");
+    u_ahb.write(REG_BIST_CTRL, 1);
+    wait_bist_done("AHB start", 0, single);
+    bist_status(status, flags);
+    if (status != 3'b010 || flags != 0) fail($sformatf("clean BIST ended with status %b flags %h", status, flags));
+    wait_ready();
+
+    // L3: a run started while traffic flows; the first 16 lines stay out of the streams and must miss afterwards
+    note("bist: run started during traffic");
+    for (int k = 0; k < 48; k++) lines.push_back(line(k % BANKS, k / BANKS, 16'h800 + k % 3));
+    foreach (lines[k]) update(k % 2, line_address(lines[k], k % 4));
+    wait_idle();
+    cfg_write(REG_SCOPE_POLICY, 1);
+    start_streams(lines[16:$], 1, 10);
+    wait_core(200);
+    u_ahb.write(REG_BIST_CTRL, 1);
+    wait_core(300);
+    stop_streams();
+    u_lsu0.clear();
+    u_lsu1.clear();
+    wait_bist_done("start during traffic", 0, cycles);
+    wait_idle();
+    bist_status(status, flags);
+    if (status != 3'b010 || flags != 0) fail($sformatf("BIST during traffic ended with status %b flags %h", status,
+                                                       flags));
+    since = core_cycle;
+    for (int k = 0; k < 16; k++) load(k % 2, line_address(lines[k], 0));
+    wait_idle();
+    for (int k = 0; k < 16; k++) begin
+      if (u_l2.count(L2_ACQ_LEASE, lines[k], since) != 1)
+        fail($sformatf("line %h did not miss after BIST", {lines[k], 6'h0}));
+    end
+    compare_image();
+
+    // AHB and TAP start together: one run, and both see it done
+    note("bist: AHB and TAP start together");
+    fork
+      u_ahb.write(REG_BIST_CTRL, 1);
+      tap_bist_start();
+    join
+    wait_bist_done("joint start", 0, cycles);
+    if (cycles > single + single / 2) fail($sformatf("joint start took %0d cycles, a single run %0d", cycles, single));
+    tap_bist_status(status, flags);
+    if (status != 3'b010) fail($sformatf("TAP sees status %b after the joint run", status));
+    bist_status(status, flags);
+    if (status != 3'b010) fail($sformatf("AHB sees status %b after the joint run", status));
+
+    // L3: a reset of each domain alone after a completed run starts nothing
+    note("bist: resets of each domain after a completed run");
+    wait_ready();
+    core_reset();
+    wait_ready();
+    expect_no_bist("core reset after BIST", 3000);
+    u_jtag.reset_by_pin(5);
+    expect_no_bist("TAP reset after BIST", 3000);
+    fabric_reset();
+    wait_fabric(8);
+    bist_status(status, flags);
+    if (status != 0) fail($sformatf("BIST_STATUS %b after a fabric reset", status));
+    expect_no_bist("fabric reset after BIST", 3000);
+    bist_status(status, flags);
+    if (status[1]) fail("BIST reports done after a fabric reset with no run");
+    tap_bist_status(status, flags);
+    if (status[0]) fail("TAP sees BIST busy after the resets");
+
+    cfg_write(REG_LEASE_DIV, 4096);
+    queue_traffic(40, 16'h820);
+    wait_idle();
+    sweep_lines();
+    compare_image();
+  endtask
+
+  // TAP start with a stuck-at fault in one data macro
+  task automatic test_bist_fault();
+    logic [2:0] status;
+    logic [55:0] flags;
+    longint cycles;
+    string fault;
+    int expected_flag = 7 * 2 + 4;
+
+    if (!$value$plusargs("sram_fault=%s", fault)) fault = "(none)";
+    note($sformatf("bist_fault: TAP start with fault %s", fault));
+    tap_bist_start();
+    wait_bist_done("TAP start", 1, cycles);
+    tap_bist_status(status, flags);
+    note($sformatf("bist_fault: TAP status %b flags %h", status, flags));
+    if (status != 3'b110) fail($sformatf("TAP status %b after a faulty run, expected done and fail", status));
+    if (flags != 56'd1 << expected_flag)
+      fail($sformatf("fail flags %h, expected only flag %0d (%h)", flags, expected_flag, 56'd1 << expected_flag));
+    bist_status(status, flags);
+    note($sformatf("bist_fault: AHB side reads status %b flags %h", status, flags));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Random traffic
+
+  function automatic lsu_request_t random_request(line_t hot[$], line_t warm[$]);
+    lsu_request_t request;
+    line_t target;
+    int pick = random_below(100);
+    word_addr_t word;
+    word_t current;
+    int element;
+
+    if (pick < 40) target = hot[random_below(hot.size())];
+    else if (pick < 85) target = warm[random_below(warm.size())];
+    else target = line(random_below(BANKS), random_below(SETS), 16'hA00 + random_below(64));
+    request.addr = line_address(target, random_below(4));
+    word = word_of(request.addr);
+    current = scoreboard.expected(word);
+    request.operand = random_word();
+    request.gap = random_below(3);
+
+    pick = random_below(100);
+    request.scope = (pick < 60) ? SCOPE_BLOCK : (pick < 78) ? SCOPE_DEVICE : (pick < 97) ? SCOPE_SYSTEM : 2'd3;
+    request.opcode = 5'(random_below(11)) | 5'((random_below(2)) << OP_SIZE_BIT);
+    if (chance(4)) request.opcode = 5'(random_range(11, 15)) | 5'(random_below(2) << OP_SIZE_BIT);
+    if (request.opcode == (OP_FADD | 5'h10) && !chance(10)) request.opcode = OP_FADD;
+    request.mask = 4'(random32());
+    if (request.opcode[OP_SIZE_BIT] && !chance(8)) request.mask = {{2{request.mask[2]}}, {2{request.mask[0]}}};
+
+    // Compare and swap that often succeeds
+    if (request.opcode[3:0] == OP_CAS[3:0]) begin
+      if (request.opcode[OP_SIZE_BIT]) begin
+        if (!chance(8)) request.mask = random_below(2) ? 4'b0011 : 4'b1100;
+        element = request.mask[0] ? 0 : 1;
+        if (chance(60)) request.operand[127:64] = current[64*element +: 64];
+      end else begin
+        element = random_below(4);
+        if (!chance(8)) request.mask = 4'b0001 << element;
+        if (chance(60)) request.operand[95:64] = current[32*element +: 32];
+      end
+    end
+
+    // Floats with cancellation, specials and subnormals
+    if (request.opcode == OP_FADD) begin
+      for (int i = 0; i < 4; i++) begin
+        logic [31:0] bits;
+        bits = random32();
+        pick = random_below(100);
+        if (pick < 20) request.operand[32*i +: 32] = current[32*i +: 32] ^ 32'h8000_0000;
+        else if (pick < 30) request.operand[32*i +: 32] = (current[32*i +: 32] ^ 32'h8000_0000) + random_range(-3, 3);
+        else if (pick < 40) request.operand[32*i +: 32] = {bits[31], 8'h00, bits[22:0]};
+        else if (pick < 48) request.operand[32*i +: 32] = {bits[31], 8'hFF, random_below(2) ? 23'd0 : bits[22:0]};
+        else if (pick < 56) request.operand[32*i +: 32] = {bits[31], 8'hFE, bits[22:0]};
+        else if (pick < 64) request.operand[32*i +: 32] = {bits[31], 8'h01, bits[22:0]};
+        else request.operand[32*i +: 32] = (bits & 32'hBFFF_FFFF) | 32'h3000_0000;
+      end
+    end
+    return request;
+  endfunction
+
+  task automatic test_random();
+    line_t hot[$];
+    line_t warm[$];
+    lsu_request_t request;
+    int length, divider;
+    logic [1:0] policy;
+    longint since;
+
+    // A few hot lines, several sets with more lines than ways
+    hot.push_back(line(0, 0, 16'h900));
+    hot.push_back(line(0, 0, 16'h901));
+    hot.push_back(line(1, 0, 16'h900));
+    hot.push_back(line(7, 31, 16'h902));
+    for (int k = 0; k < 24; k++) warm.push_back(line(k % 3, 5 + k % 2, 16'h910 + k));
+    for (int k = 0; k < 16; k++) warm.push_back(line(4 + k % 4, 9, 16'h930 + k));
+
+    length = random_range(2, 8);
+    divider = random_range(64, 96);
+    cfg_write(REG_LEASE_DIV, divider);
+    cfg_write(REG_LEASE_LEN, length);
+    cfg_write(REG_SCOPE_POLICY, random_below(4));
+    cfg_write(REG_POWER_CTRL, chance(50) ? 32'h0803 : 32'h0203);
+    note($sformatf("random: seed %0d, lease %0d ticks of %0d cycles, policy %b", seed, length, divider, shadow_policy));
+
+    for (int phase = 0; phase < 6; phase++) begin
+      int latency_max = random_range(4, 48);
+      u_l2.set_timing(random_range(2, 4), latency_max, random_range(50, 100), random_range(0, 40));
+
+      // R4: random response and L2 ready, with every response checked exactly once
+      u_lsu0.ready_percent = (phase % 3 == 2) ? 100 : random_range(30, 100);
+      u_lsu1.ready_percent = (phase % 3 == 1) ? 100 : random_range(30, 100);
+      note($sformatf("random: phase %0d, L2 latency up to %0d, ready %0d%% and %0d%%", phase, latency_max,
+                     u_lsu0.ready_percent, u_lsu1.ready_percent));
+      for (int k = 0; k < 500; k++) begin
+        request = random_request(hot, warm);
+        if (k % 2 == 0) u_lsu0.push(request);
+        else u_lsu1.push(request);
+      end
+
+      // Policy switches while requests are in flight
+      if (phase % 2 == 1) begin
+        wait_core(random_range(100, 400));
+        policy = 2'(random_below(4));
+        cfg_write(REG_SCOPE_POLICY, policy, 0);
+        note($sformatf("random: policy %b", policy));
+      end
+      wait_idle(30000);
+    end
+    u_lsu0.ready_percent = 100;
+    u_lsu1.ready_percent = 100;
+
+    // R3: port 0 streams CAS into one bank and port 1 must still get in
+    note("random: fairness, CAS stream on port 0 into bank 4");
+    u_l2.set_timing(4, 12, 100, 0);
+    fairness(0, 4);
+    fairness(1, 6);
+
+    // R1: retire everything by expiry, then compare L2
+    since = core_cycle;
+    while (u_l2.held_count() != 0 && core_cycle - since < (64 + 40) * divider + 2000) wait_core(100);
+    if (u_l2.held_count() != 0) fail($sformatf("%0d lines still held after every lease ended", u_l2.held_count()));
+    compare_image();
+  endtask
+
+  // Grants of one port while the other waits to be taken
+  int fair_waiter = -1;
+  int fair_count = 0;
+  int fair_max = 0;
+  int fair_wait = 0;
+  int fair_wait_max = 0;
+
+  always @(core_sample) begin
+    logic waiter_valid, waiter_ready, other_taken;
+    if (fair_waiter >= 0) begin
+      waiter_valid = (fair_waiter == 0) ? lsu0_req_valid : lsu1_req_valid;
+      waiter_ready = (fair_waiter == 0) ? lsu0_req_ready : lsu1_req_ready;
+      other_taken = (fair_waiter == 0) ? lsu1_req_valid && lsu1_req_ready : lsu0_req_valid && lsu0_req_ready;
+      if (waiter_valid && !waiter_ready) begin
+        fair_wait++;
+        if (other_taken) fair_count++;
+      end else begin
+        fair_wait = 0;
+        fair_count = 0;
+      end
+      if (fair_count > fair_max) fair_max = fair_count;
+      if (fair_wait > fair_wait_max) fair_wait_max = fair_wait;
+    end
+  end
+
+  // R3: one port streams CAS into a bank while the other sends a burst of exchanges to the same bank
+  task automatic fairness(int streaming, int bank);
+    line_t lines[$];
+    int other = 1 - streaming;
+    longint start;
+    logic [6:0] saved_len = shadow_len;
+
+    // Keep the lines resident, so that only arbitration can hold a request back
+    cfg_write(REG_LEASE_LEN, 64);
+    for (int k = 0; k < 4; k++) lines.push_back(line(bank, 2 + k, 16'h950 + streaming));
+    foreach (lines[k]) update(k % 2, line_address(lines[k]));
+    wait_idle();
+    if (streaming == 0) begin
+      u_lsu0.stream_lines = lines;
+      u_lsu0.stream_opcode = OP_CAS;
+      u_lsu0.stream_gap = 0;
+      u_lsu0.stream = 1;
+    end else begin
+      u_lsu1.stream_lines = lines;
+      u_lsu1.stream_opcode = OP_CAS;
+      u_lsu1.stream_gap = 0;
+      u_lsu1.stream = 1;
+    end
+    wait_core(60);
+
+    // Each exchange after the first is taken only once the one before it has a queue entry
+    fair_max = 0;
+    fair_wait_max = 0;
+    fair_waiter = other;
+    start = core_cycle;
+    for (int k = 0; k < 8; k++) send(other, line_address(lines[k % 4], k / 2), OP_XCHG, 4'hF, SCOPE_BLOCK);
+    while (!((other == 0) ? u_lsu0.idle() : u_lsu1.idle()) && core_cycle - start < 400) @(core_drive);
+    fair_waiter = -1;
+    u_lsu0.stream = 0;
+    u_lsu1.stream = 0;
+    u_lsu0.stream_opcode = -1;
+    u_lsu1.stream_opcode = -1;
+    wait_idle();
+    note($sformatf("random: port %0d waited at most %0d cycles, during which port %0d was taken %0d times at most",
+                   other, fair_wait_max, streaming, fair_max));
+    if (fair_wait_max > 64 || fair_max > 4)
+      fail($sformatf("port %0d waited %0d cycles for bank %0d while port %0d was taken %0d times (bounds 64 and 4)",
+                     other, fair_wait_max, bank, streaming, fair_max));
+    cfg_write(REG_LEASE_LEN, saved_len);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Main sequence
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($test$plusargs("verbose")) verbose = 1;
+    random_seed(seed);
+    l2_image = new();
+    scoreboard = new();
+
+    case (test_name)
+      "bist", "bist_fault": watchdog_ns = 400_000.0;
+      "expiry": watchdog_ns = 150_000.0;
+      default: watchdog_ns = 120_000.0;
+    endcase
+    note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period));
+
+    power_on();
+    // Each run is a process of its own, which keeps the simulator's generated code small
+    case (test_name)
+      "workload": fork test_workload(); join
+      "partial": fork test_partial(); join
+      "idle": fork test_idle(); join
+      "latency": fork test_latency(); join
+      "scopes": fork test_scopes(); join
+      "misses": fork test_misses(); join
+      "expiry": fork test_expiry(); join
+      "resets": fork test_resets(); join
+      "ahb_tap": fork test_ahb_tap(); join
+      "bist": fork test_bist(); join
+      "bist_fault": fork test_bist_fault(); join
+      "random": fork test_random(); join
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle();
+    u_l2.final_check(0);
+    finish_bench();
+  end
+
+endmodule
