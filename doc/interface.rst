@@ -609,7 +609,8 @@ Ordering and collisions
        The run then takes place, and afterwards the cache is empty, as after reset.
    * - AHB and TAP both start BIST.
      - One run takes place. A start during a run joins that run, and both sides see it
-       done.
+       done. Each side's status and fail flags show only the runs that side started or
+       joined.
 
 Resets
 ------
@@ -664,7 +665,8 @@ Performance
    * - Figure
      - Value
    * - Block-scope hit latency, no contention
-     - 8 cycles, or 9 when the data read waits for its slot; at most 12.
+     - 9 cycles, or 10 when the data read waits for its slot, and one more when the
+       request wakes the block clock gate; at most 12.
    * - Sustained rate, both ports busy, addresses spread over resident lines
      - at least 1.9 operations per cycle
    * - One bank, 128-bit operations
@@ -697,7 +699,8 @@ pins are on its south edge.
    * - ``req_valid``, ``req_ready``
      - in, out
      - 1, 1
-     - Request handshake. ``req_ready`` is driven from a register.
+     - Request handshake. ``req_ready`` is driven from a register and is low in the
+       cycle after a transfer, because the top sees it one cycle late.
    * - ``req_line``
      - in
      - 39
@@ -717,7 +720,8 @@ pins are on its south edge.
    * - ``rsp_valid``, ``rsp_ready``
      - out, in
      - 1, 1
-     - Response handshake. ``rsp_ready`` is the top's grant, in the same cycle.
+     - Response handshake. ``rsp_ready`` is driven from a register of the top's
+       buffer under the bank's column.
    * - ``rsp_data``, ``rsp_tag``, ``rsp_status``, ``rsp_port``
      - out
      - 128, 16, 2, 1
@@ -725,7 +729,8 @@ pins are on its south edge.
    * - ``l2_req_valid``, ``l2_req_ready``
      - out, in
      - 1, 1
-     - L2 message handshake. ``l2_req_ready`` is the top's grant, in the same cycle.
+     - L2 message handshake. ``l2_req_ready`` is driven from a register of the top's
+       buffer under the bank's column.
    * - ``l2_req_line``, ``l2_req_word``
      - out
      - 39, 2
@@ -741,7 +746,8 @@ pins are on its south edge.
    * - ``l2_fill_valid``, ``l2_fill_ready``
      - in, out
      - 1, 1
-     - Fill handshake. ``l2_fill_ready`` is driven from a register.
+     - Fill handshake. ``l2_fill_ready`` is driven from a register and is low in the
+       cycle after a transfer.
    * - ``l2_fill_data``, ``l2_fill_slot``, ``l2_fill_kind``, ``l2_fill_last``
      - in
      - 128, 2, 2, 1

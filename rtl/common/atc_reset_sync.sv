@@ -9,6 +9,7 @@ module atc_reset_sync (
   logic stage1;
   logic stage2;
   logic stage3;
+  logic test_mode_n;
 
   // Assert and release through three stages
   always_ff @(posedge clk) begin
@@ -17,7 +18,20 @@ module atc_reset_sync (
     stage3 <= stage2;
   end
 
-  // Take the pin directly in test mode so that scan controls the reset
-  assign rst_n = test_mode ? rst_pin_n : stage3;
+  // Take the pin directly in test mode so that scan controls the reset.
+  // The bypass is built from kit cells so that synthesis cannot merge it into other logic, and the
+  // timer can then cut the pin's path through it when test_mode is held low.
+  INVx1_ASAP7_75t_R u_test_mode_inv (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_pin_n),
+    .B1(test_mode_n),
+    .B2(stage3),
+    .Y(rst_n)
+  );
 
 endmodule

@@ -14,16 +14,17 @@ module atc_lease_clock
   logic                   tick_q;
   logic                   wrap;
 
-  assign wrap = count_q == '0;
+  // Compare against the divisor each cycle, so that a smaller divisor takes effect at once
+  assign wrap = count_q >= divisor - 1'b1;
 
-  // Count down the core cycles of one tick
+  // Count the core cycles of one tick
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count_q <= LEASE_DIV_W'(LEASE_DIV_RESET - 1);
+      count_q <= '0;
     end else if (wrap) begin
-      count_q <= divisor - 1'b1;
+      count_q <= '0;
     end else begin
-      count_q <= count_q - 1'b1;
+      count_q <= count_q + 1'b1;
     end
   end
 

@@ -17,10 +17,12 @@ module atc_clock_ctrl
   output logic             block_clk,
   output logic             block_on,
   output logic [BANKS-1:0] bank_clk,
-  output logic [BANKS-1:0] bank_on
+  output logic [BANKS-1:0] bank_on,
+  output logic             bank_work
 );
 
-  localparam int HOLD_CYCLES = 2;
+  // One cycle more than the bank's own two, because busy arrives here through a column register
+  localparam int HOLD_CYCLES = 3;
 
   logic [1:0]       hold [BANKS];
   logic [BANKS-1:0] hold_start;
@@ -29,7 +31,7 @@ module atc_clock_ctrl
   logic [7:0]       idle;
   logic [7:0]       idle_next;
 
-  // Keep a bank clocked for two cycles after a tick or a transfer, until its busy output can follow
+  // Keep a bank clocked after a tick or a transfer until its registered busy can follow
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       hold_start[b] = (lease_tick & lease_live[b]) | bank_offered[b];
@@ -59,7 +61,8 @@ module atc_clock_ctrl
   end
 
   // Close the block gate after the idle delay
-  assign activity = block_busy | (|bank_need);
+  assign bank_work = |bank_need;
+  assign activity = block_busy | bank_work;
   assign idle_next = activity ? 8'd0 : idle + {7'd0, idle != 8'hFF};
 
   always_ff @(posedge clk) begin

@@ -16,7 +16,7 @@ module atc_fill_port
   input  logic                   l2_fill_last,
   output logic                   fill_last_taken,
   output logic                   pending,
-  input  logic [BANKS-1:0]       bank_ready,
+  input  logic [BANKS-1:0]       bank_taken,
   output logic [BANKS-1:0]       bank_valid,
   output logic [BANKS-1:0]       bank_valid_next,
   output logic [DATA_W-1:0]      bank_data,
@@ -67,7 +67,8 @@ module atc_fill_port
 
   // Drop beats of another epoch, and every beat while old responses drain
   assign drop = draining | (head_id[L2_ID_W-1] != epoch);
-  assign taken = |(bank_valid & bank_ready);
+  // A bank takes the offered beat one cycle before this port sees it, and its ready is low in between
+  assign taken = |bank_taken;
   assign forward = head_valid & !drop & block_on & (!(|bank_valid) | taken);
   assign head_take = head_valid & (drop | forward);
   assign pending = head_valid | (|bank_valid);

@@ -12,15 +12,14 @@ module atc_l2_port
   input  logic                   outstanding_zero,
   output logic                   release_sent,
   output logic                   response_sent,
-  input  logic [BANKS-1:0]       bank_on,
-  input  logic [BANKS-1:0]       bank_valid,
-  input  logic [LINE_ADDR_W-1:0] bank_line [BANKS],
-  input  logic [WORD_W-1:0]      bank_word [BANKS],
-  input  logic [DATA_W-1:0]      bank_data [BANKS],
-  input  logic [L2_OPCODE_W-1:0] bank_opcode [BANKS],
-  input  logic [MASK_W-1:0]      bank_mask [BANKS],
-  input  logic [SCOPE_W-1:0]     bank_scope [BANKS],
-  input  logic [L2_SLOT_W-1:0]   bank_slot [BANKS],
+  input  logic [BANKS-1:0]       head_valid,
+  input  logic [LINE_ADDR_W-1:0] head_line [BANKS],
+  input  logic [WORD_W-1:0]      head_word [BANKS],
+  input  logic [DATA_W-1:0]      head_data [BANKS],
+  input  logic [L2_OPCODE_W-1:0] head_opcode [BANKS],
+  input  logic [MASK_W-1:0]      head_mask [BANKS],
+  input  logic [SCOPE_W-1:0]     head_scope [BANKS],
+  input  logic [L2_SLOT_W-1:0]   head_slot [BANKS],
   output logic [BANKS-1:0]       grant,
   output logic                   l2_req_valid,
   input  logic                   l2_req_ready,
@@ -36,9 +35,8 @@ module atc_l2_port
   localparam int CHAIN_W = PLACE_W + L2_SLOT_W + DATA_W + L2_OPCODE_W + MASK_W + SCOPE_W;
   localparam int ENTRY_W = PLACE_W + DATA_W + L2_OPCODE_W + MASK_W + SCOPE_W + L2_ID_W;
 
-  logic [BANKS-1:0]       request;
   logic                   room;
-  logic [CHAIN_W-1:0]     bank_payload [BANKS];
+  logic [CHAIN_W-1:0]     head_payload [BANKS];
   logic [CHAIN_W-1:0]     selected;
   logic [PLACE_W-1:0]     place;
   logic [BANK_W-1:0]      bank;
@@ -54,23 +52,21 @@ module atc_l2_port
   logic [ENTRY_W-1:0]     out_data;
   logic [PLACE_W-1:0]     out_place;
 
-  // Grant bank messages once the old responses have drained
-  assign request = bank_valid & bank_on;
-
+  // Grant column heads once the old responses have drained
   atc_round_robin #(
     .N(BANKS)
   ) u_arbiter (
     .clk(clk),
     .rst_n(rst_n),
     .enable(room & !draining),
-    .request(request),
+    .request(head_valid),
     .grant(grant)
   );
 
   // Select along the strip, with the bank number inserted in the address
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_payload[b] = {bank_line[b], BANK_W'(b), bank_word[b], bank_slot[b], bank_data[b], bank_opcode[b], bank_mask[b], bank_scope[b]};
+      head_payload[b] = {head_line[b], BANK_W'(b), head_word[b], head_slot[b], head_data[b], head_opcode[b], head_mask[b], head_scope[b]};
     end
   end
 
@@ -79,7 +75,7 @@ module atc_l2_port
     .END_COLUMN(END_COLUMN)
   ) u_chain (
     .grant(grant),
-    .bank_data(bank_payload),
+    .bank_data(head_payload),
     .merged(selected)
   );
 

@@ -7,12 +7,11 @@ module atc_response_path
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic [BANKS-1:0]     bank_on,
-  input  logic [BANKS-1:0]     bank_valid,
-  input  logic [BANKS-1:0]     bank_port,
-  input  logic [DATA_W-1:0]    bank_data [BANKS],
-  input  logic [REQ_TAG_W-1:0] bank_tag [BANKS],
-  input  logic [STATUS_W-1:0]  bank_status [BANKS],
+  input  logic [BANKS-1:0]     head_valid,
+  input  logic [BANKS-1:0]     head_port,
+  input  logic [DATA_W-1:0]    head_data [BANKS],
+  input  logic [REQ_TAG_W-1:0] head_tag [BANKS],
+  input  logic [STATUS_W-1:0]  head_status [BANKS],
   output logic [BANKS-1:0]     grant,
   output logic                 rsp_valid,
   input  logic                 rsp_ready,
@@ -25,14 +24,14 @@ module atc_response_path
 
   logic [BANKS-1:0] request;
   logic             room;
-  logic [WIDTH-1:0] bank_payload [BANKS];
+  logic [WIDTH-1:0] head_payload [BANKS];
   logic [WIDTH-1:0] selected;
   logic [WIDTH-1:0] out_data;
 
-  // Grant one bank with a response for this port while the FIFO has room
+  // Grant one column head with a response for this port while the FIFO has room
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      request[b] = bank_valid[b] & (bank_port[b] == PORT) & bank_on[b];
+      request[b] = head_valid[b] & (head_port[b] == PORT);
     end
   end
 
@@ -49,7 +48,7 @@ module atc_response_path
   // Select along the strip
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_payload[b] = {bank_data[b], bank_tag[b], bank_status[b]};
+      head_payload[b] = {head_data[b], head_tag[b], head_status[b]};
     end
   end
 
@@ -58,7 +57,7 @@ module atc_response_path
     .END_COLUMN(END_COLUMN)
   ) u_chain (
     .grant(grant),
-    .bank_data(bank_payload),
+    .bank_data(head_payload),
     .merged(selected)
   );
 

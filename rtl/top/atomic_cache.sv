@@ -80,6 +80,8 @@ module atomic_cache
   localparam int REQ_IN_W = LINE_ADDR_W + BANK_W + WORD_W + DATA_W + OPCODE_W + MASK_W + SCOPE_W + REQ_TAG_W;
   localparam int QUEUE_W = 1 + LINE_ADDR_W + WORD_W + DATA_W + OPCODE_W + MASK_W + SCOPE_W + REQ_TAG_W;
   localparam int L2_QUEUE_DEPTH = 2;
+  localparam int RSP_ENTRY_W = 1 + DATA_W + REQ_TAG_W + STATUS_W;
+  localparam int L2_ENTRY_W = LINE_ADDR_W + WORD_W + L2_SLOT_W + DATA_W + L2_OPCODE_W + MASK_W + SCOPE_W;
   localparam int BANK_SCAN_W = BANKS * BANK_SCAN_CHAINS;
 
   // End each merge chain in the column under the pins of its bus
@@ -172,7 +174,40 @@ module atomic_cache
   logic                     bank_fill_last;
   logic [BANKS-1:0]         bank_busy;
   logic [BANKS-1:0]         bank_lease_live;
+  logic [BANKS-1:0]         bank_bist_done_pin;
+  logic [BIST_FLAGS-1:0]    bank_bist_fail_pin;
+
+  // Column registers on the bank outputs
+  logic [BANKS-1:0]         busy_seen;
+  logic [BANKS-1:0]         live_seen;
+  logic [BANKS-1:0]         rsp_offered;
+  logic [BANKS-1:0]         l2_offered;
+  logic [BANKS-1:0]         req_ready_seen;
+  logic [BANKS-1:0]         req_offered;
+  logic [BANKS-1:0]         req_taken;
+  logic [BANKS-1:0]         fill_ready_seen;
+  logic [BANKS-1:0]         fill_offered;
+  logic [BANKS-1:0]         fill_taken;
   logic [BANKS-1:0]         bank_active;
+  logic                     bank_work;
+
+  // Column buffers
+  logic [BANKS-1:0]         rsp_head_valid;
+  logic [RSP_ENTRY_W-1:0]   rsp_head [BANKS];
+  logic [BANKS-1:0]         rsp_head_port;
+  logic [DATA_W-1:0]        rsp_head_data [BANKS];
+  logic [REQ_TAG_W-1:0]     rsp_head_tag [BANKS];
+  logic [STATUS_W-1:0]      rsp_head_status [BANKS];
+  logic [BANKS-1:0]         l2_head_valid;
+  logic [L2_ENTRY_W-1:0]    l2_head [BANKS];
+  logic [LINE_ADDR_W-1:0]   l2_head_line [BANKS];
+  logic [WORD_W-1:0]        l2_head_word [BANKS];
+  logic [L2_SLOT_W-1:0]     l2_head_slot [BANKS];
+  logic [DATA_W-1:0]        l2_head_data [BANKS];
+  logic [L2_OPCODE_W-1:0]   l2_head_opcode [BANKS];
+  logic [MASK_W-1:0]        l2_head_mask [BANKS];
+  logic [SCOPE_W-1:0]       l2_head_scope [BANKS];
+  logic [BANKS-1:0]         l2_grant;
 
   // Response and L2 paths
   logic [BANKS-1:0]         rsp0_grant;
@@ -228,7 +263,7 @@ module atomic_cache
 
   // Clock gates
   assign top_busy = (|port_head_valid) | fill_pending | (|queue_valid) | lsu0_rsp_valid | lsu1_rsp_valid | l2_req_valid | draining;
-  assign bank_active = bank_busy | bank_rsp_valid | bank_l2_req_valid;
+  assign bank_active = busy_seen | rsp_offered | l2_offered | rsp_head_valid | l2_head_valid;
 
   // Grant a bank only at an edge that reaches it, or it would miss the handshake
   assign bank_clocked = bank_on & {BANKS{block_on}};
@@ -240,7 +275,7 @@ module atomic_cache
     .gate_allow(cfg_gate_allow),
     .idle_delay(cfg_idle_delay),
     .lease_tick(lease_tick),
-    .lease_live(bank_lease_live),
+    .lease_live(live_seen),
     .bank_active(bank_active),
     .bank_offered(queue_valid | bank_fill_valid),
     .bank_offered_next(queue_valid_next | bank_fill_valid_next),
@@ -249,7 +284,8 @@ module atomic_cache
     .block_clk(block_clk),
     .block_on(block_on),
     .bank_clk(bank_clk),
-    .bank_on(bank_on)
+    .bank_on(bank_on),
+    .bank_work(bank_work)
   );
 
   // Report the drain to the BIST sequencer
@@ -257,7 +293,7 @@ module atomic_cache
     if (!core_rst_sync_n) begin
       bist_drained <= 1'b0;
     end else begin
-      bist_drained <= bist_hold & !top_busy & !(|bank_active);
+      bist_drained <= bist_hold & !top_busy & !bank_work;
     end
   end
 
@@ -337,12 +373,11 @@ module atomic_cache
   ) u_response0 (
     .clk(block_clk),
     .rst_n(core_rst_sync_n),
-    .bank_on(bank_clocked),
-    .bank_valid(bank_rsp_valid),
-    .bank_port(bank_rsp_port),
-    .bank_data(bank_rsp_data),
-    .bank_tag(bank_rsp_tag),
-    .bank_status(bank_rsp_status),
+    .head_valid(rsp_head_valid),
+    .head_port(rsp_head_port),
+    .head_data(rsp_head_data),
+    .head_tag(rsp_head_tag),
+    .head_status(rsp_head_status),
     .grant(rsp0_grant),
     .rsp_valid(lsu0_rsp_valid),
     .rsp_ready(lsu0_rsp_ready),
@@ -357,12 +392,11 @@ module atomic_cache
   ) u_response1 (
     .clk(block_clk),
     .rst_n(core_rst_sync_n),
-    .bank_on(bank_clocked),
-    .bank_valid(bank_rsp_valid),
-    .bank_port(bank_rsp_port),
-    .bank_data(bank_rsp_data),
-    .bank_tag(bank_rsp_tag),
-    .bank_status(bank_rsp_status),
+    .head_valid(rsp_head_valid),
+    .head_port(rsp_head_port),
+    .head_data(rsp_head_data),
+    .head_tag(rsp_head_tag),
+    .head_status(rsp_head_status),
     .grant(rsp1_grant),
     .rsp_valid(lsu1_rsp_valid),
     .rsp_ready(lsu1_rsp_ready),
@@ -370,8 +404,6 @@ module atomic_cache
     .rsp_tag(lsu1_rsp_tag),
     .rsp_status(lsu1_rsp_status)
   );
-
-  assign bank_rsp_ready = rsp0_grant | rsp1_grant;
 
   // L2 request port
   atc_l2_port #(
@@ -385,16 +417,15 @@ module atomic_cache
     .outstanding_zero(outstanding_zero),
     .release_sent(release_sent),
     .response_sent(response_sent),
-    .bank_on(bank_clocked),
-    .bank_valid(bank_l2_req_valid),
-    .bank_line(bank_l2_req_line),
-    .bank_word(bank_l2_req_word),
-    .bank_data(bank_l2_req_data),
-    .bank_opcode(bank_l2_req_opcode),
-    .bank_mask(bank_l2_req_mask),
-    .bank_scope(bank_l2_req_scope),
-    .bank_slot(bank_l2_req_slot),
-    .grant(bank_l2_req_ready),
+    .head_valid(l2_head_valid),
+    .head_line(l2_head_line),
+    .head_word(l2_head_word),
+    .head_data(l2_head_data),
+    .head_opcode(l2_head_opcode),
+    .head_mask(l2_head_mask),
+    .head_scope(l2_head_scope),
+    .head_slot(l2_head_slot),
+    .grant(l2_grant),
     .l2_req_valid(l2_req_valid),
     .l2_req_ready(l2_req_ready),
     .l2_req_addr(l2_req_addr),
@@ -434,7 +465,7 @@ module atomic_cache
     .l2_fill_last(l2_fill_last),
     .fill_last_taken(fill_last_taken),
     .pending(fill_pending),
-    .bank_ready(bank_fill_ready),
+    .bank_taken(fill_taken),
     .bank_valid(bank_fill_valid),
     .bank_valid_next(bank_fill_valid_next),
     .bank_data(bank_fill_data),
@@ -443,7 +474,45 @@ module atomic_cache
     .bank_last(bank_fill_last)
   );
 
-  // Banks, each with its queue under its column
+  // Register the bank outputs under each column before any logic.
+  // The request queue and the fill port learn of a transfer one cycle late, which is safe because a
+  // bank holds its ready low in the cycle after it takes a request or a fill beat.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      busy_seen <= '0;
+      live_seen <= '0;
+      rsp_offered <= '0;
+      l2_offered <= '0;
+      req_ready_seen <= '0;
+      req_offered <= '0;
+      fill_ready_seen <= '0;
+      fill_offered <= '0;
+      bank_bist_done <= '0;
+    end else begin
+      busy_seen <= bank_busy;
+      live_seen <= bank_lease_live;
+      rsp_offered <= bank_rsp_valid;
+      l2_offered <= bank_l2_req_valid;
+      req_ready_seen <= bank_req_ready;
+      req_offered <= queue_valid & bank_clocked;
+      fill_ready_seen <= bank_fill_ready;
+      fill_offered <= bank_fill_valid & bank_clocked;
+      bank_bist_done <= bank_bist_done_pin;
+    end
+  end
+
+  // Capture the fail flags with done, which qualifies them
+  always_ff @(posedge core_clk) begin
+    bank_bist_fail <= bank_bist_fail_pin;
+  end
+
+  assign req_taken = req_ready_seen & req_offered;
+  assign fill_taken = fill_ready_seen & fill_offered;
+
+  a_req_ready_low: assert property (@(posedge core_clk) disable iff (!core_rst_sync_n) !(|(req_taken & bank_req_ready)));
+  a_fill_ready_low: assert property (@(posedge core_clk) disable iff (!core_rst_sync_n) !(|(fill_taken & bank_fill_ready)));
+
+  // Banks, each with its queues and buffers under its column
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     atc_bank_queue #(
       .WIDTH(QUEUE_W),
@@ -458,11 +527,44 @@ module atomic_cache
       .room_two(queue_room_two[b]),
       .out_valid(queue_valid[b]),
       .out_data(queue_data[b]),
-      .out_ready(bank_req_ready[b]),
+      .out_ready(req_taken[b]),
       .out_valid_next(queue_valid_next[b])
     );
 
     assign {bank_req_port[b], bank_req_line[b], bank_req_word[b], bank_req_operand[b], bank_req_opcode[b], bank_req_mask[b], bank_req_scope[b], bank_req_tag[b]} = queue_data[b];
+
+    // Response and L2 buffers under the column
+    atc_column_buffer #(
+      .WIDTH(RSP_ENTRY_W)
+    ) u_rsp_buffer (
+      .clk(block_clk),
+      .rst_n(core_rst_sync_n),
+      .in_valid(bank_rsp_valid[b]),
+      .in_ready(bank_rsp_ready[b]),
+      .in_clocked(bank_clocked[b]),
+      .in_data({bank_rsp_port[b], bank_rsp_data[b], bank_rsp_tag[b], bank_rsp_status[b]}),
+      .out_valid(rsp_head_valid[b]),
+      .out_data(rsp_head[b]),
+      .out_take(rsp0_grant[b] | rsp1_grant[b])
+    );
+
+    assign {rsp_head_port[b], rsp_head_data[b], rsp_head_tag[b], rsp_head_status[b]} = rsp_head[b];
+
+    atc_column_buffer #(
+      .WIDTH(L2_ENTRY_W)
+    ) u_l2_buffer (
+      .clk(block_clk),
+      .rst_n(core_rst_sync_n),
+      .in_valid(bank_l2_req_valid[b]),
+      .in_ready(bank_l2_req_ready[b]),
+      .in_clocked(bank_clocked[b]),
+      .in_data({bank_l2_req_line[b], bank_l2_req_word[b], bank_l2_req_slot[b], bank_l2_req_data[b], bank_l2_req_opcode[b], bank_l2_req_mask[b], bank_l2_req_scope[b]}),
+      .out_valid(l2_head_valid[b]),
+      .out_data(l2_head[b]),
+      .out_take(l2_grant[b])
+    );
+
+    assign {l2_head_line[b], l2_head_word[b], l2_head_slot[b], l2_head_data[b], l2_head_opcode[b], l2_head_mask[b], l2_head_scope[b]} = l2_head[b];
 
     cache_bank u_bank (
       .core_clk(bank_clk[b]),
@@ -502,8 +604,8 @@ module atomic_cache
       .cfg_scope_policy(cfg_scope_policy),
       .cfg_lease_now(lease_now),
       .bist_run(bist_run),
-      .bist_done(bank_bist_done[b]),
-      .bist_fail(bank_bist_fail[b*BANK_MACROS +: BANK_MACROS]),
+      .bist_done(bank_bist_done_pin[b]),
+      .bist_fail(bank_bist_fail_pin[b*BANK_MACROS +: BANK_MACROS]),
       .busy(bank_busy[b]),
       .lease_live(bank_lease_live[b]),
       .scan_en(scan_en),

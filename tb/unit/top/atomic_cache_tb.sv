@@ -487,8 +487,8 @@ module atomic_cache_tb;
     bank_fills_at_reset = bank_fills_seen;
   endfunction
 
-  // Latency from the pins to the bank input register
-  task automatic measure_latency(string label, int limit);
+  // Latency from the pins to the bank input register, and on to the response
+  task automatic measure_latency(string label, int limit, int response_limit);
     request_t r;
     int start;
     r = make_request(0, 2, 2'd0, 1'b0);
@@ -503,6 +503,12 @@ module atomic_cache_tb;
                last_pin_edge[0], arrival_edge[r.tag], arrival_edge[r.tag] - last_pin_edge[0]);
       if (arrival_edge[r.tag] - last_pin_edge[0] != limit) fail($sformatf("%s: latency %0d, expected %0d", label, arrival_edge[r.tag] - last_pin_edge[0], limit));
     end
+
+    // Count edges until the response is offered at the pins
+    while (!(lsu_rsp_valid[0] && lsu_rsp_tag[0] == r.tag) && edges - start < 100) @(negedge core_clk);
+    checks++;
+    $display("%s: response offered after edge %0d (%0d cycles)", label, edges, edges - last_pin_edge[0]);
+    if (edges - last_pin_edge[0] != response_limit) fail($sformatf("%s: response latency %0d, expected %0d", label, edges - last_pin_edge[0], response_limit));
     wait_idle(200);
   endtask
 
@@ -536,12 +542,12 @@ module atomic_cache_tb;
     $display("latency");
     set_gates(2'b00, 8'd8);
     wait_edges(4);
-    measure_latency("gates open", 2);
+    measure_latency("gates open", 2, 7);
     set_gates(2'b11, 8'd8);
     wait_edges(20);
     if (dut.block_on) fail("block gate still open after the idle delay");
-    measure_latency("block gate closed", 3);
-    measure_latency("after a wake, within the idle delay", 2);
+    measure_latency("block gate closed", 3, 8);
+    measure_latency("after a wake, within the idle delay", 2, 7);
 
     $display("same-cycle order behind a full queue");
     bank_stall[5] = 1'b1;
