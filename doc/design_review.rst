@@ -24,7 +24,7 @@ R1 to R6. Testbench runs are named by their ``+test=`` plusarg.
        compare cycle, so the next lookup sees every state change. A tag SRAM write takes
        its cycle's lookup slot. A victim is invalidated when chosen, and requests to it
        wait behind its write-back.
-     - run ``misses``, pipeline model
+     - run ``misses``, pipeline models (planned and as built)
    * - O2
      - One register per port: the head requests collide on a bank in one cycle of eight,
        capping the rate at 1.875 per cycle.
@@ -74,14 +74,15 @@ R1 to R6. Testbench runs are named by their ``+test=`` plusarg.
        at full load.
      - medium
      - Each engine enables its macro in one cycle of four on average.
-     - memory unit bench (enable duty); power script on a BIST run (open)
+     - memory unit bench (enable duty), ``make sram-enables`` (BIST against full load)
    * - B2
      - Per-bank crossbar buses need about 2,485 wires across the middle cut against 1,458
        tracks.
      - high
      - Response and L2-request buses are chains merged by column, requests and fills are
        broadcast, and the strip is 48 um.
-     - global route of the first full pass (open)
+     - global route of the top (open: the first trial overflows where bank 2's pins meet
+       the strip, run r03)
    * - B3
      - The stated heights did not add up, and the strip height was frozen before any
        congestion map.
@@ -92,7 +93,7 @@ R1 to R6. Testbench runs are named by their ``+test=`` plusarg.
      - A post-reset tag sweep makes 1,024 SRAM enables in the idle run.
      - medium
      - Valid bits in flops, cleared by reset.
-     - run ``idle`` with the power script's enable count (open), wrapper assertions
+     - run ``idle`` with ``make sram-enables`` (zero enables), wrapper assertions
    * - R1
      - A dirty line is written back after its grant has ended and overwrites the update of
        an SM that got the line meanwhile.
@@ -110,7 +111,7 @@ R1 to R6. Testbench runs are named by their ``+test=`` plusarg.
        never released.
      - high
      - The grant of a contested last entry alternates between the ports.
-     - run ``random`` (fairness case)
+     - run ``random`` (fairness case), top unit bench
    * - R4
      - A registered ``rsp_ready`` or ``l2_req_ready`` loses or duplicates responses, or
        halves the rate.

@@ -24,11 +24,11 @@ Levels
      - Macros
    * - top
      - ``atomic_cache``
-     - 17,000
+     - 17,000 planned, 46,488 synthesized
      - 8 x ``cache_bank``
    * - partition
      - ``cache_bank``
-     - 24,000
+     - 24,000 planned, 20,152 synthesized
      - 7 SRAMs
    * - block
      -
@@ -79,17 +79,20 @@ register.
      - bank output
      - old value into the response register, ALU stage 1
    * - 7
+     - top, column buffer
+     - response into the two-entry buffer under the bank's column
+   * - 8
      - top, response chain
      - 8-to-1 selection along the strip, response output register
-   * - 8
+   * - 9
      - LSU port
      - response valid at the pins
 
 The data SRAMs are read on even cycles and written on odd ones, so a read that falls on an
-odd cycle waits one cycle. An uncontended hit therefore takes 8 or 9 cycles against the
-limit of 12. Three cycles are left for retiming registers on the crossbar trunks, and one
-more for waking the block clock gate. The testbench measures hits at both parities of the
-read slot and reports the worst.
+odd cycle waits one cycle. An uncontended hit therefore takes 9 or 10 cycles, and one more
+when it wakes the block clock gate, against the limit of 12. The column buffer at cycle 7
+is the first of the retiming registers that the budget allows. The testbench measures
+hits at both parities of the read slot and reports the worst.
 
 The ALU has two stages, because FP32 add does not fit one cycle after an SRAM read at SS.
 The new word is written back in the first odd cycle after stage 2, three cycles after the
@@ -127,12 +130,15 @@ that streams requests to one bank cannot starve the other.
 Response crossbar and L2 request
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each LSU port has an arbiter that grants one bank per cycle, and the grant is the bank's
-``rsp_ready`` in the same cycle. The selection is a chain along the strip in which each
-column merges its two banks into the passing bus. The port's response FIFO feeds the output
+Each bank's responses first enter a two-entry buffer in the strip under the bank's
+column, whose registered ready is the bank's ``rsp_ready``. A grant that travelled from the
+strip to a north-row bank and back in the same cycle missed timing by about 400 ps after
+placement (run r03). Each LSU port has an arbiter that grants one column buffer per cycle.
+The selection is a chain along the strip in which each column merges its two banks into
+the passing bus. The port's response FIFO feeds the output
 register, whose load is controlled by ``lsuK_rsp_ready`` directly. A registered ready would
-either lose a response or return it twice, or halve the rate. The L2 request bus is a
-chain of the same kind into the L2 output register.
+either lose a response or return it twice, or halve the rate. The L2 request bus has the
+same column buffers and a chain of the same kind into the L2 output register.
 
 Memories
 --------
@@ -337,18 +343,12 @@ gate logic, which run along the strip.
    * - Ports
      - Budget
      - Reason
-   * - ``req_*``, ``l2_fill_*``, ``cfg_*``, ``bist_run`` in
+   * - every input
      - arrive 0.70 ns after the clock
      - register in the strip, trunk of up to 200 um
-   * - ``rsp_ready``, ``l2_req_ready`` in
-     - arrive 0.82 ns after the clock
-     - the top's arbiter grant in the same cycle
-   * - ``rsp_valid``, ``l2_req_valid`` out
-     - valid 0.85 ns before the edge
-     - they feed the arbiter, whose grant returns in the same cycle
-   * - other outputs
+   * - other outputs, ``rsp_valid`` and ``l2_req_valid`` among them
      - valid 0.75 ns before the edge
-     - chain merge along the strip into a top register
+     - column registers and buffers in the strip
    * - every port in ``shift``
      - 2.0 ns of the 10 ns period
      - as the top
