@@ -85,7 +85,7 @@ module atc_alu
 
     // Check the issue interval
     // A second pass owns the lanes, so a new operation must not arrive in that cycle.
-    assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> !second_pass);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> !second_pass);
 
     assign pass_load = in_valid || second_pass;
     assign pass_opcode = second_pass ? held_opcode : in_opcode;

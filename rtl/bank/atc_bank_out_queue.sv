@@ -74,6 +74,6 @@ module atc_bank_out_queue #(
   assign count = ($clog2(DEPTH+2))'(fill) + ($clog2(DEPTH+2))'(out_valid);
 
   // The producers reserve room ahead, so a push never meets a full queue
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(stored && !popped && (int'(fill) == DEPTH)));
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(stored && !popped && (int'(fill) == DEPTH)));
 
 endmodule

@@ -53,6 +53,6 @@ module atc_column_buffer #(
   end
 
   // A full buffer holds its ready low, so it never takes a third entry
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(spare_valid & push));
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(spare_valid & push));
 
 endmodule

@@ -509,8 +509,8 @@ module atomic_cache
   assign req_taken = req_ready_seen & req_offered;
   assign fill_taken = fill_ready_seen & fill_offered;
 
-  a_req_ready_low: assert property (@(posedge core_clk) disable iff (!core_rst_sync_n) !(|(req_taken & bank_req_ready)));
-  a_fill_ready_low: assert property (@(posedge core_clk) disable iff (!core_rst_sync_n) !(|(fill_taken & bank_fill_ready)));
+  a_req_ready_low: assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1) !(|(req_taken & bank_req_ready)));
+  a_fill_ready_low: assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1) !(|(fill_taken & bank_fill_ready)));
 
   // Banks, each with its queues and buffers under its column
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
