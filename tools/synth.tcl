@@ -11,6 +11,11 @@ read_lef {*}$::env(SYNTH_LEFS)
 set_dont_use $::env(SYNTH_DONT_USE)
 set_thread_count $::env(SYNTH_THREADS)
 
+# Modules that keep their borders, for fences that find their cells by instance name
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
+}
+
 # Sources
 read_rtl -top $top -unit_per_file {*}$rtl_files
 
