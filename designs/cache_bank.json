@@ -49,6 +49,7 @@
       "rtl/ctl/atc_tap.sv",
       "rtl/top/atc_bank_queue.sv",
       "rtl/top/atc_clock_ctrl.sv",
+      "rtl/top/atc_column_buffer.sv",
       "rtl/top/atc_fill_port.sv",
       "rtl/top/atc_input_skid.sv",
       "rtl/top/atc_l2_epoch.sv",

@@ -1,9 +1,18 @@
 # Macro placement checks
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
-set halo [expr {round($::env(MACRO_ROWS_HALO_X) * [$block getDbUnitsPerMicron])}]
+
+# Least gap between two macros: both keep-outs, or MACRO_MIN_GAP where channels set it
+if {[info exists ::env(MACRO_MIN_GAP)]} {
+  set min_gap $::env(MACRO_MIN_GAP)
+} else {
+  set min_gap [expr {2 * $::env(MACRO_ROWS_HALO_X)}]
+}
+set gap [expr {round($min_gap * $dbu)}]
+set site_grid [expr {![info exists ::env(MACRO_SITE_GRID)] || $::env(MACRO_SITE_GRID)}]
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -23,17 +32,18 @@ foreach inst $macros {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend faults "$name lies outside the core"
   }
-  if {([$box xMin] - [$core xMin]) % [$site getWidth] != 0 || ([$box yMin] - [$core yMin]) % [$site getHeight] != 0} {
+  if {$site_grid && (([$box xMin] - [$core xMin]) % [$site getWidth] != 0 || ([$box yMin] - [$core yMin]) % [$site getHeight] != 0)} {
     lappend faults "$name is off the site grid"
   }
   foreach other $macros {
-    if {$other eq $inst || [string compare [$other getName] $name] < 0} {
+    if {[string compare [$other getName] $name] <= 0} {
       continue
     }
     set near [$other getBBox]
-    if {[$box xMin] < [$near xMax] + 2 * $halo && [$near xMin] < [$box xMax] + 2 * $halo &&
-        [$box yMin] < [$near yMax] + 2 * $halo && [$near yMin] < [$box yMax] + 2 * $halo} {
-      lappend faults "$name and [$other getName] are closer than their keep-outs"
+    set gap_x [expr {max([$near xMin] - [$box xMax], [$box xMin] - [$near xMax])}]
+    set gap_y [expr {max([$near yMin] - [$box yMax], [$box yMin] - [$near yMax])}]
+    if {max($gap_x, $gap_y) < $gap} {
+      lappend faults [format "%s and %s are %.3f um apart" $name [$other getName] [expr {double(max($gap_x, $gap_y)) / $dbu}]]
     }
   }
 }
@@ -43,4 +53,4 @@ if {[llength $faults] > 0} {
   }
   utl::error FLW 925 "[llength $faults] illegal macro placements."
 }
-utl::info FLW 926 "[llength $macros] macros are legal."
+utl::info FLW 926 "[llength $macros] macros are fixed inside the core, at least $min_gap um apart."

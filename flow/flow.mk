@@ -41,11 +41,20 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(@F:.sum=) changed"; fi
 endef
 
-# Write the DEF of a saved stage
+# Write the DEF and netlist of a saved stage: $(call stage_def,ORFS,RESULTS,STAGE)
 define stage_def
-	@echo "Writing the DEF and netlist of $(1)"
-	@ODB_FILE=$(abspath $(BANK_RESULTS))/$(1).odb DEF_FILE=$(abspath $(BANK_RESULTS))/$(1).def \
-	$(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=$(1)_def > /dev/null
+	@echo "Writing the DEF and netlist of $(3)"
+	@ODB_FILE=$(abspath $(2))/$(3).odb DEF_FILE=$(abspath $(2))/$(3).def \
+	$(1) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=$(3)_def > /dev/null
+endef
+
+# Check that every name in each constraint file matches the netlist: $(call check_sdc_names,ORFS,NETLIST,SDC_FILES)
+define check_sdc_names
+	@for sdc in $(3); do \
+	  echo "Checking the names in $$sdc"; \
+	  CHECK_SDC=$(CURDIR)/$$sdc CHECK_NETLIST=$(abspath $(2)) \
+	    $(1) run RUN_SCRIPT=$(abspath flow/check_sdc.tcl) RUN_LOG_NAME_STEM=check_sdc_$$(basename $$sdc .sdc) || exit 1; \
+	done
 endef
 
 .PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-equivalence bank-early bank-check FORCE
@@ -62,28 +71,24 @@ bank-synth: $(BANK_SYNTH)/synth.v
 
 # Floorplan: constraint names, outline, scan flops, pins, macros, taps and grid
 BANK_FLOORPLAN_INPUTS = $(BANK_SYNTH)/synth.v $(BANK_CONFIG) $(BANK_SDC) $(BANK_MODE_SDC) flow/pins/cache_bank.pins \
-  $(addprefix flow/,check_sdc.tcl scan_swap.tcl pins.tcl cache_bank/macros.tcl check_macros.tcl tapcell.tcl cache_bank/pdn.tcl check_supplies.tcl write_def.tcl)
+  $(addprefix flow/,check_sdc.tcl scan_clock.tcl scan_swap.tcl pin_order.tcl pins.tcl cache_bank/macros.tcl check_macros.tcl tapcell.tcl cache_bank/pdn.tcl check_supplies.tcl write_def.tcl)
 
 $(BANK_STAMPS)/floorplan.sum: $(BANK_SYNTH)/synth.v FORCE
 	$(call content_stamp,$(BANK_FLOORPLAN_INPUTS),$(BANK_ORFS))
 
 $(BANK_RESULTS)/2_floorplan.def: $(BANK_STAMPS)/floorplan.sum
 	@mkdir -p $(BANK_RESULTS)
-	@for sdc in $(BANK_SDC) $(BANK_MODE_SDC); do \
-	  echo "Checking the names in $$sdc"; \
-	  CHECK_SDC=$(abspath $$sdc) CHECK_NETLIST=$(abspath $(BANK_SYNTH)/synth.v) \
-	    $(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/check_sdc.tcl) RUN_LOG_NAME_STEM=check_sdc_$$(basename $$sdc .sdc) || exit 1; \
-	done
+	$(call check_sdc_names,$(BANK_ORFS),$(BANK_SYNTH)/synth.v,$(BANK_SDC) $(BANK_MODE_SDC))
 	@cp $(BANK_SYNTH)/synth.v $(BANK_RESULTS)/1_2_yosys.v
 	@cp $(BANK_SDC) $(BANK_RESULTS)/1_2_yosys.sdc
 	@echo "Floorplan of cache_bank"
 	@$(BANK_ORFS) do-1_synth do-floorplan
-	$(call stage_def,2_floorplan)
+	$(call stage_def,$(BANK_ORFS),$(BANK_RESULTS),2_floorplan)
 
 bank-floorplan: $(BANK_RESULTS)/2_floorplan.def
 
 # Global placement: a first placement, scan stitching, then the timed placement
-BANK_GPL_INPUTS = $(BANK_RESULTS)/2_floorplan.odb $(BANK_CONFIG) flow/scan_stitch.tcl flow/check_constraints.tcl
+BANK_GPL_INPUTS = $(BANK_RESULTS)/2_floorplan.odb $(BANK_CONFIG) $(addprefix flow/,scan_clock.tcl scan_stitch.tcl check_constraints.tcl)
 
 $(BANK_STAMPS)/gpl.sum: $(BANK_RESULTS)/2_floorplan.def FORCE
 	$(call content_stamp,$(BANK_GPL_INPUTS),$(BANK_ORFS))
@@ -91,8 +96,8 @@ $(BANK_STAMPS)/gpl.sum: $(BANK_RESULTS)/2_floorplan.def FORCE
 $(BANK_RESULTS)/3_3_place_gp.def: $(BANK_STAMPS)/gpl.sum
 	@echo "Global placement of cache_bank"
 	@$(BANK_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(call stage_def,3_1_place_gp_skip_io)
-	$(call stage_def,3_3_place_gp)
+	$(call stage_def,$(BANK_ORFS),$(BANK_RESULTS),3_1_place_gp_skip_io)
+	$(call stage_def,$(BANK_ORFS),$(BANK_RESULTS),3_3_place_gp)
 
 bank-gpl: $(BANK_RESULTS)/3_3_place_gp.def
 
@@ -103,8 +108,8 @@ $(BANK_STAMPS)/place.sum: $(BANK_RESULTS)/3_3_place_gp.def FORCE
 $(BANK_RESULTS)/3_5_place_dp.def: $(BANK_STAMPS)/place.sum
 	@echo "Repair and detailed placement of cache_bank"
 	@$(BANK_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(call stage_def,3_4_place_resized)
-	$(call stage_def,3_5_place_dp)
+	$(call stage_def,$(BANK_ORFS),$(BANK_RESULTS),3_4_place_resized)
+	$(call stage_def,$(BANK_ORFS),$(BANK_RESULTS),3_5_place_dp)
 
 bank-place: $(BANK_RESULTS)/3_5_place_dp.def
 
@@ -129,4 +134,4 @@ bank-early: $(BANK_EARLY_DEF)
 BANK_CHECK_DEF ?= $(BANK_RESULTS)/3_3_place_gp.def
 
 bank-check: $(BANK_CHECK_DEF)
-	$(PYTHON) scripts/check_floorplan.py --config $(BANK_CONFIG) --def $(BANK_CHECK_DEF) --chains $(BANK_RESULTS)/scan_chains.txt
+	$(PYTHON) scripts/check_floorplan.py --level bank --config $(BANK_CONFIG) --def $(BANK_CHECK_DEF) --chains $(BANK_RESULTS)/scan_chains.txt

@@ -4,44 +4,8 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Read the order, one port or bus a line
-set order {}
-set file [open $::env(PIN_ORDER_FILE)]
-foreach line [split [read $file] "\n"] {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  lappend order $line
-}
-close $file
-
-# Group the signal ports by bus name, bits LSB first
-set bits [dict create]
-foreach bterm [$block getBTerms] {
-  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$bterm getName]
-  if {[regexp {^(.*)\[(\d+)\]$} $name -> bus index]} {
-    dict lappend bits $bus [list $index $name]
-  } else {
-    dict lappend bits $name [list 0 $name]
-  }
-}
-set pins {}
-foreach bus $order {
-  if {![dict exists $bits $bus]} {
-    utl::error FLW 901 "Pin order names $bus, which the netlist lacks."
-  }
-  foreach bit [lsort -integer -index 0 [dict get $bits $bus]] {
-    lappend pins [lindex $bit 1]
-  }
-  dict unset bits $bus
-}
-if {[dict size $bits] > 0} {
-  utl::error FLW 902 "Pin order leaves out [dict keys $bits]."
-}
+source [file join [file dirname [info script]] pin_order.tcl]
+set pins [dict get [pin_order $::env(PIN_ORDER_FILE) south] south]
 
 # Centre the pins on the edge, two vertical tracks apart
 set layer [$tech findLayer $::env(PIN_LAYER)]

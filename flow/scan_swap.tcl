@@ -1,24 +1,32 @@
 # Scan flop swap
 
+source [file join [file dirname [info script]] scan_clock.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Swap each plain flop for the scan flop of the same size and threshold. A synchronizer's first stage
-# stays plain, because no chain may pass through it
-set sync_first_stage {*sync*.stage1*}
+# Swap each plain flop for the scan flop of the same size and threshold.
+# Flops on the clocks of SCAN_OFF_CLOCKS and the synchronizers' first
+# stages keep their plain cells, because no chain may pass through them.
+set off_chain_clocks [expr {[info exists ::env(SCAN_OFF_CLOCKS)] ? $::env(SCAN_OFF_CLOCKS) : ""}]
+set first_stage {*.stage1*}
 set swapped 0
+set kept 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
-    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match SDFH* $master] && ![string match ICG* $master]} {
-      lappend plain "[$inst getName] ($master)"
-    }
+  if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential] || [string match SDFH* $master] || [string match ICG* $master]} {
     continue
   }
   set name [$inst getName]
-  if {[string match $sync_first_stage $name]} {
+  set clock [clock_source [$inst findITerm CLK]]
+  if {$clock in $off_chain_clocks || [string match $first_stage $name]} {
+    incr kept
+    continue
+  }
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
+    lappend plain "$name ($master, $clock)"
     continue
   }
   set nets [dict create]
@@ -65,4 +73,4 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 910 "Swapped $swapped flops for scan flops and tied $gates clock gates to scan_en."
+utl::info FLW 910 "Swapped $swapped flops for scan flops, kept $kept off the chains, and tied $gates clock gates to scan_en."

@@ -1,7 +1,7 @@
 # Atomic cache top flow through detailed placement
 
-ifndef TOOLS_DIR
-include tools/tools.mk
+ifndef BANK_VIEW_DIR
+include flow/views.mk
 endif
 
 TOP_THREADS := 6
@@ -17,10 +17,9 @@ TOP_MODE_SDC := $(foreach mode,func shift mbist,constraints/atomic_cache/$(mode)
 TOP_RTL = rtl/atc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/ctl/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
 # Bank views from the bank flow's abstract, one Liberty file per corner
-BANK_VIEWS ?= build/cache_bank/views
-BANK_LEF = $(BANK_VIEWS)/cache_bank.lef
-BANK_LIB_SLOW = $(BANK_VIEWS)/cache_bank_slow.lib
-BANK_LIB_FAST = $(BANK_VIEWS)/cache_bank_fast.lib
+BANK_LEF = $(BANK_VIEW_DIR)/cache_bank.lef
+BANK_LIB_SLOW = $(BANK_VIEW_DIR)/cache_bank_slow.lib
+BANK_LIB_FAST = $(BANK_VIEW_DIR)/cache_bank_fast.lib
 
 # Kit views: slow corner for synthesis, RVT ahead of LVT, the bank last
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
@@ -37,29 +36,22 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   SYNTH_NETLIST_FILES=$(abspath $(TOP_SYNTH)/synth.v) BANK_LEF=$(abspath $(BANK_LEF)) \
   BANK_LIB_SLOW=$(abspath $(BANK_LIB_SLOW)) BANK_LIB_FAST=$(abspath $(BANK_LIB_FAST)) $(ORFS_TOOL_VARS)
 
-# Rewrite a stamp only when the sums of its inputs or settings change
-define top_stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(@F:.sum=) changed"; fi
-endef
-
 # Write the DEF of a saved stage, and copy both under the build folder's stage names
 define top_stage_def
-	ODB_FILE=$(abspath $(TOP_RESULTS))/$(1).odb DEF_FILE=$(abspath $(TOP_RESULTS))/$(1).def \
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=$(1)_def > /dev/null
-	cp $(TOP_RESULTS)/$(1).odb $(TOP_BUILD)/$(2).odb
-	cp $(TOP_RESULTS)/$(1).def $(TOP_BUILD)/$(2).def
+	$(call stage_def,$(TOP_ORFS),$(TOP_RESULTS),$(1))
+	@cp $(TOP_RESULTS)/$(1).odb $(TOP_BUILD)/$(2).odb
+	@cp $(TOP_RESULTS)/$(1).def $(TOP_BUILD)/$(2).def
 endef
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-early top-picture FORCE
+.PHONY: top-synth top-floorplan top-gpl top-place top-early top-check top-picture FORCE
 
-# Synthesis
-$(TOP_STAMPS)/synth.sum: FORCE
-	$(call top_stamp,$(TOP_RTL) $(TOP_SDC) $(BANK_LIB_SLOW) $(BANK_LEF) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(TOP_SYNTH_DONT_USE) $(TOP_SYNTH_LIBS))
+# Synthesis, after the bank's views
+$(TOP_STAMPS)/synth.sum: $(BANK_VIEW_FILES) FORCE
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(BANK_LIB_SLOW) $(BANK_LEF) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(TOP_SYNTH_DONT_USE) $(TOP_SYNTH_LIBS))
 
-# The merge stages keep their borders, so that the chains along the strip keep their order
-$(TOP_SYNTH)/synth.v: export SYNTH_KEEP_MODULES := atc_merge_stage
+# The merge stages keep their borders, so that the chains along the strip keep their order.
+# The setting is private, or the bank's synthesis would inherit it as a prerequisite and fail on the unknown module.
+$(TOP_SYNTH)/synth.v: private export SYNTH_KEEP_MODULES := atc_merge_stage
 $(TOP_SYNTH)/synth.v: $(TOP_STAMPS)/synth.sum
 	@echo "Synthesizing atomic_cache from $(words $(TOP_RTL)) files, cache_bank as a macro"
 	$(call run_synthesis,atomic_cache,$(TOP_SYNTH),$(TOP_RTL),$(abspath $(TOP_SDC)),$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),$(TOP_SYNTH_DONT_USE),$(TOP_THREADS),core_rst_n fabric_rst_n jtag_trst_n)
@@ -69,44 +61,44 @@ top-synth: $(TOP_SYNTH)/synth.v
 
 # Floorplan: constraint names, outline, pins, scan flops, banks, rows, taps and grid
 TOP_FLOORPLAN_INPUTS = $(TOP_SYNTH)/synth.v $(TOP_CONFIG) $(TOP_SDC) $(TOP_MODE_SDC) flow/pins/atomic_cache.pins $(BANK_LEF) $(BANK_LIB_SLOW) \
-  $(BANK_LIB_FAST) $(addprefix flow/atomic_cache/,pins.tcl scan_clock.tcl scan_swap.tcl macros.tcl check_banks.tcl tapcell.tcl pdn.tcl) \
-  $(addprefix flow/,check_sdc.tcl tapcell.tcl check_supplies.tcl write_def.tcl)
+  $(BANK_LIB_FAST) $(addprefix flow/atomic_cache/,pins.tcl macros.tcl check_banks.tcl tapcell.tcl pdn.tcl) \
+  $(addprefix flow/,check_sdc.tcl pin_order.tcl scan_clock.tcl scan_swap.tcl check_macros.tcl tapcell.tcl check_supplies.tcl write_def.tcl)
 
-$(TOP_STAMPS)/floorplan.sum: $(TOP_SYNTH)/synth.v FORCE
-	$(call top_stamp,$(TOP_FLOORPLAN_INPUTS),$(TOP_ORFS))
+$(TOP_STAMPS)/floorplan.sum: $(TOP_SYNTH)/synth.v $(BANK_VIEW_FILES) FORCE
+	$(call content_stamp,$(TOP_FLOORPLAN_INPUTS),$(TOP_ORFS))
 
 $(TOP_RESULTS)/2_floorplan.def: $(TOP_STAMPS)/floorplan.sum
 	@mkdir -p $(TOP_RESULTS)
-	@for sdc in $(TOP_SDC) $(TOP_MODE_SDC); do \
-	  echo "Checking the names in $$sdc"; \
-	  CHECK_SDC=$(abspath $$sdc) CHECK_NETLIST=$(abspath $(TOP_SYNTH)/synth.v) \
-	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/check_sdc.tcl) RUN_LOG_NAME_STEM=check_sdc_$$(basename $$sdc .sdc) || exit 1; \
-	done
-	cp $(TOP_SYNTH)/synth.v $(TOP_RESULTS)/1_2_yosys.v
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
-	$(TOP_ORFS) do-1_synth do-floorplan
+	$(call check_sdc_names,$(TOP_ORFS),$(TOP_SYNTH)/synth.v,$(TOP_SDC) $(TOP_MODE_SDC))
+	@cp $(TOP_SYNTH)/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	@cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	@echo "Floorplan of atomic_cache"
+	@$(TOP_ORFS) do-1_synth do-floorplan
 	$(call top_stage_def,2_floorplan,floorplan)
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.def
 
 # Global placement: a first placement, scan stitching, then the timed placement
-TOP_GPL_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(addprefix flow/atomic_cache/,regions.tcl scan_clock.tcl scan_stitch.tcl check_constraints.tcl)
+TOP_GPL_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) flow/atomic_cache/regions.tcl \
+  $(addprefix flow/,scan_clock.tcl scan_stitch.tcl check_constraints.tcl)
 
 $(TOP_STAMPS)/gpl.sum: $(TOP_RESULTS)/2_floorplan.def FORCE
-	$(call top_stamp,$(TOP_GPL_INPUTS),$(TOP_ORFS))
+	$(call content_stamp,$(TOP_GPL_INPUTS),$(TOP_ORFS))
 
 $(TOP_RESULTS)/3_3_place_gp.def: $(TOP_STAMPS)/gpl.sum
-	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@echo "Global placement of atomic_cache"
+	@$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call top_stage_def,3_3_place_gp,place_gp)
 
 top-gpl: $(TOP_RESULTS)/3_3_place_gp.def
 
 # Repair and detailed placement
 $(TOP_STAMPS)/place.sum: $(TOP_RESULTS)/3_3_place_gp.def FORCE
-	$(call top_stamp,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_CONFIG),$(TOP_ORFS))
+	$(call content_stamp,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_CONFIG),$(TOP_ORFS))
 
 $(TOP_RESULTS)/3_5_place_dp.def: $(TOP_STAMPS)/place.sum
-	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	@echo "Repair and detailed placement of atomic_cache"
+	@$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call top_stage_def,3_5_place_dp,placed)
 
 top-place: $(TOP_RESULTS)/3_5_place_dp.def
@@ -121,7 +113,16 @@ $(TOP_BUILD)/placed.png: $(TOP_RESULTS)/3_5_place_dp.def flow/atomic_cache/pictu
 
 top-picture: $(TOP_BUILD)/placed.png
 
-# Constraints and taps of the placed top
-top-early: $(TOP_RESULTS)/3_5_place_dp.def
-	signoff run signoff/atomic_cache.toml --early $(TOP_BUILD)/placed.def -D bank_views=$(BANK_VIEWS) -j $(TOP_THREADS) \
-	  --out build/signoff/atomic_cache.early
+# Early sign-off of the constraints on the synthesized top, with the bank's views
+TOP_EARLY_INPUT ?= $(TOP_SYNTH)/synth.v
+
+top-early: $(TOP_EARLY_INPUT)
+	signoff run signoff/atomic_cache.toml -j $(TOP_THREADS) --early $(TOP_EARLY_INPUT) -D bank_views=$(BANK_VIEW_DIR) \
+	  --out $(TOP_BUILD)/early
+
+# Floorplan and scan targets of the placed top
+TOP_CHECK_DEF ?= $(TOP_RESULTS)/3_5_place_dp.def
+
+top-check: $(TOP_CHECK_DEF) $(BANK_LEF)
+	$(PYTHON) scripts/check_floorplan.py --level top --config $(TOP_CONFIG) --def $(TOP_CHECK_DEF) --lef $(BANK_LEF) \
+	  --chains $(TOP_RESULTS)/scan_chains.txt

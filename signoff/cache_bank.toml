@@ -20,7 +20,8 @@ sdc = ["constraints/cache_bank/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/cache_bank/mbist.sdc"]
 
-# Port budgets from the top floorplan: top registers drive the inputs over trunks of up to 400 um
+# Port budgets from the top floorplan: every input comes from a register in the strip
+# under the bank's column, and every output goes into one, the grants and valids included
 [[timing.port]]
 name = ["*"]
 modes = ["func", "mbist"]
@@ -29,18 +30,6 @@ output_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 against = "mean"
-
-# The top's same-cycle grants
-[[timing.port]]
-name = ["rsp_ready", "l2_req_ready"]
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.82]
-
-# Valids also reach the top's arbiters in the same cycle
-[[timing.port]]
-name = ["rsp_valid", "l2_req_valid"]
-modes = ["func", "mbist"]
-output_ns = [0.0, 0.85]
 
 # L2 ports drive the longer trunks of the strip
 [[timing.port]]

@@ -34,30 +34,21 @@ set_load 20 [get_ports {l2_req_valid l2_req_line* l2_req_word* l2_req_data* l2_r
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set in_ports [get_ports -filter "direction == input" {req_* l2_fill_* cfg_* bist_run core_rst_n scan_en test_mode scan_in*}]
-set grant_ports [get_ports {rsp_ready l2_req_ready}]
+set in_ports [get_ports -filter "direction == input" {req_* rsp_ready l2_req_ready l2_fill_* cfg_* bist_run core_rst_n scan_en test_mode scan_in*}]
 set out_ports [get_ports -filter "direction == output" {req_ready rsp_* l2_req_* l2_fill_ready bist_done bist_fail* busy lease_live scan_out*}]
-set valid_ports [get_ports {rsp_valid l2_req_valid}]
 
 if {$bank_mode eq "shift"} {
   # Scan shift at the top's test pins
-  set_input_delay {*}$outside -max 2000 [concat $in_ports $grant_ports]
-  set_input_delay {*}$outside -min 0 [concat $in_ports $grant_ports]
+  set_input_delay {*}$outside -max 2000 $in_ports
+  set_input_delay {*}$outside -min 0 $in_ports
   set_output_delay {*}$outside -max 2000 $out_ports
   set_output_delay {*}$outside -min 0 $out_ports
 } else {
-  # Top registers over the strip's trunks
+  # Inputs from registers in the strip, the grants from the column buffers' ready registers
   set_input_delay {*}$outside -max 700 $in_ports
   set_input_delay {*}$outside -min 0 $in_ports
 
-  # Same-cycle grants from the top's arbiters
-  set_input_delay {*}$outside -max 820 $grant_ports
-  set_input_delay {*}$outside -min 0 $grant_ports
-
-  # Registered outputs to the top's crossbars
+  # Outputs into registers in the strip, the valids into the column buffers
   set_output_delay {*}$outside -max 750 $out_ports
   set_output_delay {*}$outside -min 0 $out_ports
-
-  # Valids also feed the top's arbiters in the same cycle
-  set_output_delay {*}$outside -max 850 $valid_ports
 }

@@ -40,12 +40,15 @@ export WEST_PIN_LAYER = M4
 export SOUTH_PIN_LAYER = M5
 
 # Scan flops, with the TAP's clock left off the chains
-export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_OFF_CLOCKS = jtag_tck
 
-# Banks, and the rows left free beside them
+# Banks, and the rows left free beside them. place_macro puts the banks' pins on
+# their tracks, which leaves the banks off the site grid and up to 0.1 um off their slots.
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/check_banks.tcl
+export MACRO_SITE_GRID = 0
+export MACRO_MIN_GAP = 11.8
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -65,10 +68,11 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export REGION_DENSITY = 0.5
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
-export TOP_SCAN_CHAINS = core_clk:32-38 fabric_clk:39-39
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = core_clk:32-38 fabric_clk:39-39
+export SCAN_ORDER = bands
 export SCAN_BAND = 2.16
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/check_constraints.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_constraints.tcl
 export ASYNC_INPUTS = core_rst_n fabric_rst_n jtag_trst_n
 
 # Clock tree and repair

@@ -5,57 +5,8 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# Read the order, one port or bus a line, under the edge it goes to
-set order [dict create south {} west {}]
-set edge ""
-set file [open $::env(PIN_ORDER_FILE)]
-foreach line [split [read $file] "\n"] {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  if {[regexp {^edge\s+(\w+)$} $line -> edge]} {
-    if {![dict exists $order $edge]} {
-      utl::error FLW 971 "Pin order names the edge $edge, which the flow does not place."
-    }
-    continue
-  }
-  if {$edge eq ""} {
-    utl::error FLW 972 "Pin order names $line before any edge."
-  }
-  dict lappend order $edge $line
-}
-close $file
-
-# Group the signal ports by bus name, bits LSB first
-set bits [dict create]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$bterm getName]
-  if {[regexp {^(.*)\[(\d+)\]$} $name -> bus index]} {
-    dict lappend bits $bus [list $index $name]
-  } else {
-    dict lappend bits $name [list 0 $name]
-  }
-}
-set pins [dict create]
-dict for {edge buses} $order {
-  dict set pins $edge {}
-  foreach bus $buses {
-    if {![dict exists $bits $bus]} {
-      utl::error FLW 973 "Pin order names $bus, which the netlist lacks."
-    }
-    foreach bit [lsort -integer -index 0 [dict get $bits $bus]] {
-      dict lappend pins $edge [lindex $bit 1]
-    }
-    dict unset bits $bus
-  }
-}
-if {[dict size $bits] > 0} {
-  utl::error FLW 974 "Pin order leaves out [dict keys $bits]."
-}
+source [file join [file dirname [info script]] .. pin_order.tcl]
+set pins [pin_order $::env(PIN_ORDER_FILE) {south west}]
 
 # Spread a row of pins evenly over a span of one layer's tracks, at a whole number of tracks apart
 proc place_row {pins layer_name low high edge} {

@@ -57,7 +57,8 @@ export PLACE_DENSITY = 0.60
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW_DIR)/check_constraints.tcl
-export SCAN_CHAINS = 4
+export SCAN_CHAINS = core_clk:0-3
+export SCAN_ORDER = loop
 
 # Clock tree of RVT buffers; timing is repaired once the port budgets follow the tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
