@@ -4,6 +4,7 @@
     "rtl/atc_pkg.sv",
     "rtl/common/atc_clock_gate.sv",
     "rtl/common/atc_reset_sync.sv",
+    "rtl/common/atc_reset_stage.sv",
     "rtl/common/atc_sync.sv",
     "rtl/mem/atc_bank_bist.sv",
     "rtl/mem/atc_data_ram.sv",
@@ -30,10 +31,12 @@
     "rtl/ctl/atc_fourphase_requester.sv",
     "rtl/ctl/atc_lease_clock.sv",
     "rtl/ctl/atc_tap.sv",
+    "rtl/top/atc_bank_gate.sv",
     "rtl/top/atc_bank_queue.sv",
     "rtl/top/atc_clock_ctrl.sv",
     "rtl/top/atc_column_buffer.sv",
     "rtl/top/atc_fill_port.sv",
+    "rtl/top/atc_fill_stage.sv",
     "rtl/top/atc_input_skid.sv",
     "rtl/top/atc_l2_epoch.sv",
     "rtl/top/atc_l2_port.sv",

@@ -484,7 +484,7 @@ AHB-Lite slave
      - RW
      - 0x0803
      - [0] allow the block clock gate to close, [1] allow the bank clock gates to close,
-       [15:8] idle cycles before the block gate closes.
+       [15:8] idle cycles before the block gate closes (values below 4 act as 4).
    * - 0x014
      - BIST_CTRL
      - W1S

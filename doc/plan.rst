@@ -138,7 +138,11 @@ The selection is a chain along the strip in which each column merges its two ban
 the passing bus. The port's response FIFO feeds the output
 register, whose load is controlled by ``lsuK_rsp_ready`` directly. A registered ready would
 either lose a response or return it twice, or halve the rate. The L2 request bus has the
-same column buffers and a chain of the same kind into the L2 output register.
+same column buffers, an arbiter and a two-entry buffer for each half of the strip, and a
+final arbiter at the east end in front of the L2 output register. Fill beats are held
+under each bank's column for one cycle on their way from the fill port at the east end.
+The synchronized core reset reaches the far registers through a register under each
+column and one at each bank's pin, each with its own test-mode bypass.
 
 Memories
 --------

@@ -1,21 +1,28 @@
 // Reset synchronizer
-module atc_reset_sync (
+module atc_reset_sync #(
+  parameter int STAGES = 3
+) (
   input  logic clk,
   input  logic rst_pin_n,
   input  logic test_mode,
   output logic rst_n
 );
 
-  logic stage1;
-  logic stage2;
-  logic stage3;
-  logic test_mode_n;
+  logic              stage1;
+  logic [STAGES-1:0] stage;
+  logic              test_mode_n;
 
-  // Assert and release through three stages
+  // Assert and release through the stages, the first kept by name for the scan flow
   always_ff @(posedge clk) begin
     stage1 <= rst_pin_n;
-    stage2 <= stage1;
-    stage3 <= stage2;
+  end
+
+  assign stage[0] = stage1;
+
+  for (genvar s = 1; s < STAGES; s++) begin : g_stage
+    always_ff @(posedge clk) begin
+      stage[s] <= stage[s-1];
+    end
   end
 
   // Take the pin directly in test mode so that scan controls the reset.
@@ -30,7 +37,7 @@ module atc_reset_sync (
     .A1(test_mode),
     .A2(rst_pin_n),
     .B1(test_mode_n),
-    .B2(stage3),
+    .B2(stage[STAGES-1]),
     .Y(rst_n)
   );
 

@@ -25,6 +25,7 @@ module atc_control
   input  logic                   jtag_tms,
   input  logic                   jtag_tdi,
   output logic                   jtag_tdo,
+  output logic                   core_rst_root_n,
   output logic                   core_rst_sync_n,
   output logic                   full_reset,
   output logic                   cfg_valid,
@@ -41,6 +42,7 @@ module atc_control
   input  logic [BIST_FLAGS-1:0]  bank_bist_fail
 );
 
+  logic                   core_rst_n_early;
   logic                   core_rst_n_sync;
   logic                   fabric_rst_n_sync;
   logic                   fabric_rst_n_core;
@@ -60,10 +62,21 @@ module atc_control
   logic [BIST_FLAGS-1:0]  bist_fail_flags;
   logic                   bist_fail_any;
 
-  // Synchronize the core and fabric resets
-  atc_reset_sync u_core_reset (
+  // Synchronize the core and fabric resets.
+  // The core synchronizer's third stage is repeated near each group of loads, this unit's own
+  // included, so that no single register drives the reset across the die.
+  atc_reset_sync #(
+    .STAGES(2)
+  ) u_core_reset (
     .clk(core_clk),
     .rst_pin_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_n(core_rst_n_early)
+  );
+
+  atc_reset_stage u_core_reset_local (
+    .clk(core_clk),
+    .rst_in_n(core_rst_n_early),
     .test_mode(test_mode),
     .rst_n(core_rst_n_sync)
   );
@@ -82,6 +95,7 @@ module atc_control
     .sync_out(fabric_rst_n_core)
   );
 
+  assign core_rst_root_n = core_rst_n_early;
   assign core_rst_sync_n = core_rst_n_sync;
   assign full_reset = ~core_rst_n_sync & ~fabric_rst_n_core;
 

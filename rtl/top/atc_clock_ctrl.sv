@@ -4,6 +4,7 @@ module atc_clock_ctrl
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic [BANKS-1:0] bank_rst_n,
   input  logic             scan_en,
   input  logic [1:0]       gate_allow,
   input  logic [7:0]       idle_delay,
@@ -13,58 +14,36 @@ module atc_clock_ctrl
   input  logic [BANKS-1:0] bank_offered,
   input  logic [BANKS-1:0] bank_offered_next,
   input  logic             bist_active,
+  input  logic             request_waiting,
   input  logic             block_busy,
+  input  logic             block_live,
   output logic             block_clk,
   output logic             block_on,
+  output logic             block_quiet,
   output logic [BANKS-1:0] bank_clk,
   output logic [BANKS-1:0] bank_on,
-  output logic             bank_work
+  output logic [BANKS-1:0] bank_need
 );
 
-  // One cycle more than the bank's own two, because busy arrives here through a column register
-  localparam int HOLD_CYCLES = 3;
+  // The busy and live terms reach this gate through two register levels, so an idle reading shows the
+  // strip as it was two cycles before. The gate therefore waits for four idle readings in a row at least,
+  // which covers work that entered the strip while its terms were on their way here.
+  localparam logic [7:0] IDLE_MIN = 8'd4;
 
-  logic [1:0]       hold [BANKS];
-  logic [BANKS-1:0] hold_start;
-  logic [BANKS-1:0] bank_need;
-  logic             activity;
-  logic [7:0]       idle;
-  logic [7:0]       idle_next;
+  logic       wake;
+  logic       activity;
+  logic [7:0] idle;
+  logic [7:0] idle_next;
+  logic [7:0] idle_limit;
 
-  // Keep a bank clocked after a tick or a transfer until its registered busy can follow
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      hold_start[b] = (lease_tick & lease_live[b]) | bank_offered[b];
-      bank_need[b] = hold_start[b] | (hold[b] > 2'd1) | bank_offered_next[b] | bank_active[b];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (!rst_n) begin
-        hold[b] <= '0;
-      end else if (hold_start[b]) begin
-        hold[b] <= 2'(HOLD_CYCLES);
-      end else if (hold[b] != '0) begin
-        hold[b] <= hold[b] - 2'd1;
-      end
-    end
-  end
-
-  // Enable the bank gates one cycle ahead of use
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bank_on <= '1;
-    end else begin
-      bank_on <= bank_need | {BANKS{!gate_allow[1] | bist_active}};
-    end
-  end
+  // Open at once for a waiting request or a tick that a bank with live lines must see
+  assign wake = request_waiting | (lease_tick & block_live);
+  assign activity = wake | block_busy;
+  assign idle_next = activity ? 8'd0 : idle + {7'd0, idle != 8'hFF};
+  assign idle_limit = (idle_delay > IDLE_MIN) ? idle_delay : IDLE_MIN;
+  assign block_quiet = idle_next >= IDLE_MIN;
 
   // Close the block gate after the idle delay
-  assign bank_work = |bank_need;
-  assign activity = block_busy | bank_work;
-  assign idle_next = activity ? 8'd0 : idle + {7'd0, idle != 8'hFF};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle <= '0;
@@ -73,11 +52,11 @@ module atc_clock_ctrl
       if (idle_next != idle) begin
         idle <= idle_next;
       end
-      block_on <= !gate_allow[0] | bist_active | activity | (idle_next < idle_delay);
+      block_on <= !gate_allow[0] | bist_active | activity | (idle_next < idle_limit);
     end
   end
 
-  // Gate near the root, then one gate per bank
+  // Gate near the root, then one gate per bank under its column
   atc_clock_gate u_block_gate (
     .clk(clk),
     .enable(block_on),
@@ -86,11 +65,20 @@ module atc_clock_ctrl
   );
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_gate
-    atc_clock_gate u_gate (
-      .clk(block_clk),
-      .enable(bank_on[b]),
-      .test_enable(scan_en),
-      .gated_clk(bank_clk[b])
+    atc_bank_gate u_bank_gate (
+      .clk(clk),
+      .block_clk(block_clk),
+      .rst_n(bank_rst_n[b]),
+      .scan_en(scan_en),
+      .force_on(!gate_allow[1] | bist_active),
+      .lease_tick(lease_tick),
+      .lease_live(lease_live[b]),
+      .active(bank_active[b]),
+      .offered(bank_offered[b]),
+      .offered_next(bank_offered_next[b]),
+      .bank_clk(bank_clk[b]),
+      .bank_on(bank_on[b]),
+      .need(bank_need[b])
     );
   end
 

@@ -3,7 +3,6 @@ module atc_fill_port
   import atc_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   block_clk,
   input  logic                   rst_n,
   input  logic                   block_on,
   input  logic                   epoch,
@@ -17,12 +16,12 @@ module atc_fill_port
   output logic                   fill_last_taken,
   output logic                   pending,
   input  logic [BANKS-1:0]       bank_taken,
-  output logic [BANKS-1:0]       bank_valid,
-  output logic [BANKS-1:0]       bank_valid_next,
-  output logic [DATA_W-1:0]      bank_data,
-  output logic [L2_SLOT_W-1:0]   bank_slot,
-  output logic [FILL_KIND_W-1:0] bank_kind,
-  output logic                   bank_last
+  output logic                   forward,
+  output logic [BANKS-1:0]       target,
+  output logic [DATA_W-1:0]      beat_data,
+  output logic [L2_SLOT_W-1:0]   beat_slot,
+  output logic [FILL_KIND_W-1:0] beat_kind,
+  output logic                   beat_last
 );
 
   localparam int WIDTH = DATA_W + L2_ID_W + FILL_KIND_W + 1;
@@ -30,14 +29,10 @@ module atc_fill_port
   logic                   head_valid;
   logic [WIDTH-1:0]       head_data;
   logic                   head_take;
-  logic [DATA_W-1:0]      head_beat;
   logic [L2_ID_W-1:0]     head_id;
-  logic [FILL_KIND_W-1:0] head_kind;
-  logic                   head_last;
   logic                   drop;
-  logic                   taken;
-  logic                   forward;
-  logic [BANKS-1:0]       target;
+  logic                   taken_seen;
+  logic                   outstanding;
   logic [1:0]             unused_count;
   logic [1:0]             unused_order;
   logic [WIDTH-1:0]       unused_newest;
@@ -63,39 +58,40 @@ module atc_fill_port
   );
 
   assign fill_last_taken = l2_fill_valid & l2_fill_ready & l2_fill_last;
-  assign {head_beat, head_id, head_kind, head_last} = head_data;
+  assign {beat_data, head_id, beat_kind, beat_last} = head_data;
+  assign beat_slot = head_id[L2_SLOT_W-1:0];
+
+  // Learn of a bank's take through its column register and one more here, so that no wire crosses the strip twice
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_seen <= 1'b0;
+    end else begin
+      taken_seen <= |bank_taken;
+    end
+  end
 
   // Drop beats of another epoch, and every beat while old responses drain
   assign drop = draining | (head_id[L2_ID_W-1] != epoch);
-  // A bank takes the offered beat one cycle before this port sees it, and its ready is low in between
-  assign taken = |bank_taken;
-  assign forward = head_valid & !drop & block_on & (!(|bank_valid) | taken);
-  assign head_take = head_valid & (drop | forward);
-  assign pending = head_valid | (|bank_valid);
 
-  // Offer the beat to its bank only
+  // Keep one beat at a time between this port and the banks, loaded into its column stage only at a block clock edge
+  assign forward = head_valid & !drop & block_on & (!outstanding | taken_seen);
+  assign head_take = head_valid & (drop | forward);
+  assign pending = head_valid | outstanding;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= 1'b0;
+    end else if (forward) begin
+      outstanding <= 1'b1;
+    end else if (taken_seen) begin
+      outstanding <= 1'b0;
+    end
+  end
+
+  // Address the beat to its bank only
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       target[b] = head_id[L2_SLOT_W +: BANK_W] == BANK_W'(b);
-    end
-  end
-
-  assign bank_valid_next = forward ? target : (taken ? '0 : bank_valid);
-
-  always_ff @(posedge block_clk) begin
-    if (!rst_n) begin
-      bank_valid <= '0;
-    end else if (forward | taken) begin
-      bank_valid <= bank_valid_next;
-    end
-  end
-
-  always_ff @(posedge block_clk) begin
-    if (forward) begin
-      bank_data <= head_beat;
-      bank_slot <= head_id[L2_SLOT_W-1:0];
-      bank_kind <= head_kind;
-      bank_last <= head_last;
     end
   end
 

@@ -26,6 +26,7 @@ module atc_response_path
   logic             room;
   logic [WIDTH-1:0] head_payload [BANKS];
   logic [WIDTH-1:0] selected;
+  logic [WIDTH-1:0] unused_west;
   logic [WIDTH-1:0] out_data;
 
   // Grant one column head with a response for this port while the FIFO has room
@@ -58,7 +59,8 @@ module atc_response_path
   ) u_chain (
     .grant(grant),
     .bank_data(head_payload),
-    .merged(selected)
+    .merged(selected),
+    .merged_west(unused_west)
   );
 
   atc_output_fifo #(

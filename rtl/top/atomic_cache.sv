@@ -83,6 +83,7 @@ module atomic_cache
   localparam int RSP_ENTRY_W = 1 + DATA_W + REQ_TAG_W + STATUS_W;
   localparam int L2_ENTRY_W = LINE_ADDR_W + WORD_W + L2_SLOT_W + DATA_W + L2_OPCODE_W + MASK_W + SCOPE_W;
   localparam int BANK_SCAN_W = BANKS * BANK_SCAN_CHAINS;
+  localparam int COLUMNS = BANKS / 2;
 
   // End each merge chain in the column under the pins of its bus
   localparam int RSP0_END_COLUMN = 1;
@@ -90,6 +91,7 @@ module atomic_cache
   localparam int L2_END_COLUMN = 3;
 
   // Control and configuration
+  logic                   core_rst_root_n;
   logic                   core_rst_sync_n;
   logic                   full_reset;
   logic                   cfg_valid;
@@ -105,12 +107,33 @@ module atomic_cache
   logic [BANKS-1:0]       bank_bist_done;
   logic [BIST_FLAGS-1:0]  bank_bist_fail;
 
+  // Reset tree
+  logic [COLUMNS-1:0]     column_rst_n;
+  logic [BANKS-1:0]       bank_column_rst_n;
+  logic [BANKS-1:0]       bank_rst_n;
+  logic                   port0_rst_n;
+  logic                   port1_rst_n;
+  logic                   response0_rst_n;
+  logic                   response1_rst_n;
+  logic                   l2_rst_n;
+
   // Clocks
   logic                   block_clk;
   logic                   block_on;
+  logic                   block_quiet;
   logic [BANKS-1:0]       bank_clk;
   logic [BANKS-1:0]       bank_on;
   logic [BANKS-1:0]       bank_clocked;
+  logic [BANKS-1:0]       bank_need;
+
+  // Activity tree
+  logic [COLUMNS-1:0]     column_term;
+  logic [COLUMNS-1:0]     column_busy;
+  logic [COLUMNS-1:0]     column_live;
+  logic                   west_busy;
+  logic                   east_busy;
+  logic                   west_live;
+  logic                   east_live;
 
   // Port inputs
   logic [1:0]               port_open;
@@ -168,10 +191,10 @@ module atomic_cache
   logic [BANKS-1:0]         bank_fill_valid;
   logic [BANKS-1:0]         bank_fill_valid_next;
   logic [BANKS-1:0]         bank_fill_ready;
-  logic [DATA_W-1:0]        bank_fill_data;
-  logic [L2_SLOT_W-1:0]     bank_fill_slot;
-  logic [FILL_KIND_W-1:0]   bank_fill_kind;
-  logic                     bank_fill_last;
+  logic [DATA_W-1:0]        bank_fill_data [COLUMNS];
+  logic [L2_SLOT_W-1:0]     bank_fill_slot [COLUMNS];
+  logic [FILL_KIND_W-1:0]   bank_fill_kind [COLUMNS];
+  logic [COLUMNS-1:0]       bank_fill_last;
   logic [BANKS-1:0]         bank_busy;
   logic [BANKS-1:0]         bank_lease_live;
   logic [BANKS-1:0]         bank_bist_done_pin;
@@ -189,7 +212,6 @@ module atomic_cache
   logic [BANKS-1:0]         fill_offered;
   logic [BANKS-1:0]         fill_taken;
   logic [BANKS-1:0]         bank_active;
-  logic                     bank_work;
 
   // Column buffers
   logic [BANKS-1:0]         rsp_head_valid;
@@ -219,7 +241,13 @@ module atomic_cache
   logic                     response_sent;
   logic                     fill_last_taken;
   logic                     fill_pending;
-  logic                     top_busy;
+  logic                     fill_forward;
+  logic [BANKS-1:0]         fill_target;
+  logic [DATA_W-1:0]        fill_beat_data;
+  logic [L2_SLOT_W-1:0]     fill_beat_slot;
+  logic [FILL_KIND_W-1:0]   fill_beat_kind;
+  logic                     fill_beat_last;
+  logic                     l2_busy;
   logic                     unused;
 
   // Control, configuration, TAP and BIST sequencer
@@ -245,6 +273,7 @@ module atomic_cache
     .jtag_tms(jtag_tms),
     .jtag_tdi(jtag_tdi),
     .jtag_tdo(jtag_tdo),
+    .core_rst_root_n(core_rst_root_n),
     .core_rst_sync_n(core_rst_sync_n),
     .full_reset(full_reset),
     .cfg_valid(cfg_valid),
@@ -261,8 +290,73 @@ module atomic_cache
     .bank_bist_fail(bank_bist_fail)
   );
 
+  // Repeat the last reset stage under each column, then once more at each bank's pin
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column_reset
+    atc_reset_stage u_stage (
+      .clk(core_clk),
+      .rst_in_n(core_rst_root_n),
+      .test_mode(test_mode),
+      .rst_n(column_rst_n[c])
+    );
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_reset
+    assign bank_column_rst_n[b] = column_rst_n[b % COLUMNS];
+
+    atc_reset_stage u_stage (
+      .clk(core_clk),
+      .rst_in_n(bank_column_rst_n[b]),
+      .test_mode(test_mode),
+      .rst_n(bank_rst_n[b])
+    );
+  end
+
+  // Reset each port unit from the column under its pins
+  assign port0_rst_n = core_rst_sync_n;
+  assign response0_rst_n = column_rst_n[RSP0_END_COLUMN];
+  assign port1_rst_n = column_rst_n[1];
+  assign response1_rst_n = column_rst_n[RSP1_END_COLUMN];
+  assign l2_rst_n = column_rst_n[L2_END_COLUMN];
+
+  // Gather the strip's activity through a register at each column and one for each half of the strip
+  assign column_term[0] = bank_need[0] | bank_need[4] | port_head_valid[0];
+  assign column_term[1] = bank_need[1] | bank_need[5] | port_head_valid[1] | lsu0_rsp_valid;
+  assign column_term[2] = bank_need[2] | bank_need[6] | lsu1_rsp_valid;
+  assign column_term[3] = bank_need[3] | bank_need[7] | l2_req_valid | l2_busy | fill_pending | draining;
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column_activity
+    always_ff @(posedge core_clk) begin
+      if (!column_rst_n[c]) begin
+        column_busy[c] <= 1'b1;
+        column_live[c] <= 1'b1;
+      end else begin
+        column_busy[c] <= column_term[c];
+        column_live[c] <= live_seen[c] | live_seen[c+COLUMNS];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!column_rst_n[0]) begin
+      west_busy <= 1'b1;
+      west_live <= 1'b1;
+    end else begin
+      west_busy <= column_busy[0] | column_busy[1];
+      west_live <= column_live[0] | column_live[1];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!column_rst_n[2]) begin
+      east_busy <= 1'b1;
+      east_live <= 1'b1;
+    end else begin
+      east_busy <= column_busy[2] | column_busy[3];
+      east_live <= column_live[2] | column_live[3];
+    end
+  end
+
   // Clock gates
-  assign top_busy = (|port_head_valid) | fill_pending | (|queue_valid) | lsu0_rsp_valid | lsu1_rsp_valid | l2_req_valid | draining;
   assign bank_active = busy_seen | rsp_offered | l2_offered | rsp_head_valid | l2_head_valid;
 
   // Grant a bank only at an edge that reaches it, or it would miss the handshake
@@ -271,6 +365,7 @@ module atomic_cache
   atc_clock_ctrl u_clock_ctrl (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .bank_rst_n(bank_column_rst_n),
     .scan_en(scan_en),
     .gate_allow(cfg_gate_allow),
     .idle_delay(cfg_idle_delay),
@@ -280,12 +375,15 @@ module atomic_cache
     .bank_offered(queue_valid | bank_fill_valid),
     .bank_offered_next(queue_valid_next | bank_fill_valid_next),
     .bist_active(bist_hold | bist_run),
-    .block_busy(top_busy),
+    .request_waiting(|port_head_valid),
+    .block_busy(west_busy | east_busy),
+    .block_live(west_live | east_live),
     .block_clk(block_clk),
     .block_on(block_on),
+    .block_quiet(block_quiet),
     .bank_clk(bank_clk),
     .bank_on(bank_on),
-    .bank_work(bank_work)
+    .bank_need(bank_need)
   );
 
   // Report the drain to the BIST sequencer
@@ -293,7 +391,7 @@ module atomic_cache
     if (!core_rst_sync_n) begin
       bist_drained <= 1'b0;
     end else begin
-      bist_drained <= bist_hold & !top_busy & !bank_work;
+      bist_drained <= bist_hold & block_quiet;
     end
   end
 
@@ -307,7 +405,7 @@ module atomic_cache
     .WIDTH(REQ_IN_W)
   ) u_port0 (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(port0_rst_n),
     .open(port_open[0]),
     .in_valid(lsu0_req_valid),
     .in_ready(lsu0_req_ready),
@@ -326,7 +424,7 @@ module atomic_cache
     .WIDTH(REQ_IN_W)
   ) u_port1 (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(port1_rst_n),
     .open(port_open[1]),
     .in_valid(lsu1_req_valid),
     .in_ready(lsu1_req_ready),
@@ -372,7 +470,7 @@ module atomic_cache
     .END_COLUMN(RSP0_END_COLUMN)
   ) u_response0 (
     .clk(block_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(response0_rst_n),
     .head_valid(rsp_head_valid),
     .head_port(rsp_head_port),
     .head_data(rsp_head_data),
@@ -391,7 +489,7 @@ module atomic_cache
     .END_COLUMN(RSP1_END_COLUMN)
   ) u_response1 (
     .clk(block_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(response1_rst_n),
     .head_valid(rsp_head_valid),
     .head_port(rsp_head_port),
     .head_data(rsp_head_data),
@@ -411,7 +509,8 @@ module atomic_cache
     .END_COLUMN(L2_END_COLUMN)
   ) u_l2_port (
     .clk(block_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(l2_rst_n),
+    .block_on(block_on),
     .epoch(epoch),
     .draining(draining),
     .outstanding_zero(outstanding_zero),
@@ -426,6 +525,7 @@ module atomic_cache
     .head_scope(l2_head_scope),
     .head_slot(l2_head_slot),
     .grant(l2_grant),
+    .busy(l2_busy),
     .l2_req_valid(l2_req_valid),
     .l2_req_ready(l2_req_ready),
     .l2_req_addr(l2_req_addr),
@@ -439,7 +539,7 @@ module atomic_cache
   // Epoch and outstanding responses, kept through a core reset
   atc_l2_epoch u_l2_epoch (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(l2_rst_n),
     .full_reset(full_reset),
     .response_sent(response_sent),
     .fill_last_taken(fill_last_taken),
@@ -452,8 +552,7 @@ module atomic_cache
   // L2 fill port
   atc_fill_port u_fill_port (
     .clk(core_clk),
-    .block_clk(block_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(l2_rst_n),
     .block_on(block_on),
     .epoch(epoch),
     .draining(draining),
@@ -466,38 +565,61 @@ module atomic_cache
     .fill_last_taken(fill_last_taken),
     .pending(fill_pending),
     .bank_taken(fill_taken),
-    .bank_valid(bank_fill_valid),
-    .bank_valid_next(bank_fill_valid_next),
-    .bank_data(bank_fill_data),
-    .bank_slot(bank_fill_slot),
-    .bank_kind(bank_fill_kind),
-    .bank_last(bank_fill_last)
+    .forward(fill_forward),
+    .target(fill_target),
+    .beat_data(fill_beat_data),
+    .beat_slot(fill_beat_slot),
+    .beat_kind(fill_beat_kind),
+    .beat_last(fill_beat_last)
   );
+
+  // Hold each fill beat in a register under its bank's column
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_fill_column
+    atc_fill_stage u_fill_stage (
+      .clk(core_clk),
+      .rst_n(column_rst_n[c]),
+      .forward(fill_forward),
+      .target({fill_target[c+COLUMNS], fill_target[c]}),
+      .taken({fill_taken[c+COLUMNS], fill_taken[c]}),
+      .beat_data(fill_beat_data),
+      .beat_slot(fill_beat_slot),
+      .beat_kind(fill_beat_kind),
+      .beat_last(fill_beat_last),
+      .valid({bank_fill_valid[c+COLUMNS], bank_fill_valid[c]}),
+      .valid_next({bank_fill_valid_next[c+COLUMNS], bank_fill_valid_next[c]}),
+      .data(bank_fill_data[c]),
+      .slot(bank_fill_slot[c]),
+      .kind(bank_fill_kind[c]),
+      .last(bank_fill_last[c])
+    );
+  end
 
   // Register the bank outputs under each column before any logic.
   // The request queue and the fill port learn of a transfer one cycle late, which is safe because a
   // bank holds its ready low in the cycle after it takes a request or a fill beat.
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
-      busy_seen <= '0;
-      live_seen <= '0;
-      rsp_offered <= '0;
-      l2_offered <= '0;
-      req_ready_seen <= '0;
-      req_offered <= '0;
-      fill_ready_seen <= '0;
-      fill_offered <= '0;
-      bank_bist_done <= '0;
-    end else begin
-      busy_seen <= bank_busy;
-      live_seen <= bank_lease_live;
-      rsp_offered <= bank_rsp_valid;
-      l2_offered <= bank_l2_req_valid;
-      req_ready_seen <= bank_req_ready;
-      req_offered <= queue_valid & bank_clocked;
-      fill_ready_seen <= bank_fill_ready;
-      fill_offered <= bank_fill_valid & bank_clocked;
-      bank_bist_done <= bank_bist_done_pin;
+  for (genvar b = 0; b < BANKS; b++) begin : g_column_register
+    always_ff @(posedge core_clk) begin
+      if (!bank_column_rst_n[b]) begin
+        busy_seen[b] <= 1'b0;
+        live_seen[b] <= 1'b0;
+        rsp_offered[b] <= 1'b0;
+        l2_offered[b] <= 1'b0;
+        req_ready_seen[b] <= 1'b0;
+        req_offered[b] <= 1'b0;
+        fill_ready_seen[b] <= 1'b0;
+        fill_offered[b] <= 1'b0;
+        bank_bist_done[b] <= 1'b0;
+      end else begin
+        busy_seen[b] <= bank_busy[b];
+        live_seen[b] <= bank_lease_live[b];
+        rsp_offered[b] <= bank_rsp_valid[b];
+        l2_offered[b] <= bank_l2_req_valid[b];
+        req_ready_seen[b] <= bank_req_ready[b];
+        req_offered[b] <= queue_valid[b] & bank_clocked[b];
+        fill_ready_seen[b] <= bank_fill_ready[b];
+        fill_offered[b] <= bank_fill_valid[b] & bank_clocked[b];
+        bank_bist_done[b] <= bank_bist_done_pin[b];
+      end
     end
   end
 
@@ -509,8 +631,8 @@ module atomic_cache
   assign req_taken = req_ready_seen & req_offered;
   assign fill_taken = fill_ready_seen & fill_offered;
 
-  a_req_ready_low: assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1) !(|(req_taken & bank_req_ready)));
-  a_fill_ready_low: assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1) !(|(fill_taken & bank_fill_ready)));
+  a_req_ready_low: assert property (@(posedge core_clk) disable iff ((&column_rst_n) !== 1'b1) !(|(req_taken & bank_req_ready)));
+  a_fill_ready_low: assert property (@(posedge core_clk) disable iff ((&column_rst_n) !== 1'b1) !(|(fill_taken & bank_fill_ready)));
 
   // Banks, each with its queues and buffers under its column
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -519,7 +641,7 @@ module atomic_cache
       .DEPTH(BANK_QUEUE_DEPTH)
     ) u_queue (
       .clk(block_clk),
-      .rst_n(core_rst_sync_n),
+      .rst_n(bank_column_rst_n[b]),
       .accept({port_accept[1][b], port_accept[0][b]}),
       .port0_data(port_entry[0]),
       .port1_data(port_entry[1]),
@@ -538,7 +660,7 @@ module atomic_cache
       .WIDTH(RSP_ENTRY_W)
     ) u_rsp_buffer (
       .clk(block_clk),
-      .rst_n(core_rst_sync_n),
+      .rst_n(bank_column_rst_n[b]),
       .in_valid(bank_rsp_valid[b]),
       .in_ready(bank_rsp_ready[b]),
       .in_clocked(bank_clocked[b]),
@@ -554,7 +676,7 @@ module atomic_cache
       .WIDTH(L2_ENTRY_W)
     ) u_l2_buffer (
       .clk(block_clk),
-      .rst_n(core_rst_sync_n),
+      .rst_n(bank_column_rst_n[b]),
       .in_valid(bank_l2_req_valid[b]),
       .in_ready(bank_l2_req_ready[b]),
       .in_clocked(bank_clocked[b]),
@@ -568,7 +690,7 @@ module atomic_cache
 
     cache_bank u_bank (
       .core_clk(bank_clk[b]),
-      .core_rst_n(core_rst_sync_n),
+      .core_rst_n(bank_rst_n[b]),
       .req_valid(queue_valid[b]),
       .req_ready(bank_req_ready[b]),
       .req_line(bank_req_line[b]),
@@ -596,10 +718,10 @@ module atomic_cache
       .l2_req_slot(bank_l2_req_slot[b]),
       .l2_fill_valid(bank_fill_valid[b]),
       .l2_fill_ready(bank_fill_ready[b]),
-      .l2_fill_data(bank_fill_data),
-      .l2_fill_slot(bank_fill_slot),
-      .l2_fill_kind(bank_fill_kind),
-      .l2_fill_last(bank_fill_last),
+      .l2_fill_data(bank_fill_data[b % COLUMNS]),
+      .l2_fill_slot(bank_fill_slot[b % COLUMNS]),
+      .l2_fill_kind(bank_fill_kind[b % COLUMNS]),
+      .l2_fill_last(bank_fill_last[b % COLUMNS]),
       .cfg_lease_len(cfg_lease_len),
       .cfg_scope_policy(cfg_scope_policy),
       .cfg_lease_now(lease_now),

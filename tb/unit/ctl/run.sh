@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/topctl/unit}
-rtl=("$root/rtl/atc_pkg.sv" "$root/rtl/common/atc_sync.sv" "$root/rtl/common/atc_reset_sync.sv" "$root"/rtl/ctl/*.sv)
+rtl=("$root/rtl/atc_pkg.sv" "$root/rtl/common/atc_sync.sv" "$root/rtl/common/atc_reset_sync.sv" "$root/rtl/common/atc_reset_stage.sv" "$root"/rtl/ctl/*.sv "$root"/tb/cells/*.sv)
 mkdir -p "$build"
 
 echo "lint: atc_control"

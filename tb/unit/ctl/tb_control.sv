@@ -45,6 +45,7 @@ module tb_control;
   logic                  jtag_tms = 1'b1;
   logic                  jtag_tdi = 1'b0;
   logic                  jtag_tdo;
+  logic                  core_rst_root_n;
   logic                  core_rst_sync_n;
   logic                  full_reset;
   logic                  cfg_valid;
@@ -82,6 +83,7 @@ module tb_control;
     .jtag_tms(jtag_tms),
     .jtag_tdi(jtag_tdi),
     .jtag_tdo(jtag_tdo),
+    .core_rst_root_n(core_rst_root_n),
     .core_rst_sync_n(core_rst_sync_n),
     .full_reset(full_reset),
     .cfg_valid(cfg_valid),
