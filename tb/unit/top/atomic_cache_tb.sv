@@ -146,6 +146,7 @@ module atomic_cache_tb;
   logic [BANKS-1:0] bank_arrival;
   logic [15:0]      bank_arrival_tag [BANKS];
   logic [BANKS-1:0] bank_fill_offer;
+  logic [BANKS-1:0] bank_fill_arrival;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_control
     assign dut.g_bank[b].u_bank.stall = bank_stall[b];
@@ -154,6 +155,7 @@ module atomic_cache_tb;
     assign bank_arrival[b] = dut.g_bank[b].u_bank.in_valid;
     assign bank_arrival_tag[b] = dut.g_bank[b].u_bank.in_tag;
     assign bank_fill_offer[b] = dut.g_bank[b].u_bank.l2_fill_valid & dut.g_bank[b].u_bank.l2_fill_ready;
+    assign bank_fill_arrival[b] = dut.g_bank[b].u_bank.fill_seen;
   end
 
   // Bench state
@@ -178,6 +180,12 @@ module atomic_cache_tb;
   int               release_all_edge = -1;
   int               first_message_edge = -1;
   int               last_old_fill_edge = -1;
+  int               last_fill_edge = -1;
+  int               fill_arrival_edge [BANKS];
+  int               port_release_edge = -1;
+  int               bank_release_edge [BANKS];
+  bit               port_rst_seen;
+  bit [BANKS-1:0]   bank_rst_seen;
   int               old_fills_taken = 0;
   bit               old_mark = 1'b0;
   bit               old_id_set [64];
@@ -325,7 +333,18 @@ module atomic_cache_tb;
   always @(negedge core_clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (bank_edges[b] != bank_edges_checked[b] && bank_arrival[b]) check_arrival(b, bank_arrival_tag[b]);
+      if (bank_edges[b] != bank_edges_checked[b] && bank_fill_arrival[b]) fill_arrival_edge[b] = edges;
       bank_edges_checked[b] = bank_edges[b];
+    end
+  end
+
+  // Note the edge after which the ports and each bank pin leave reset
+  always @(negedge core_clk) begin
+    if (dut.port0_rst_n === 1'b1 && !port_rst_seen) port_release_edge = edges;
+    port_rst_seen = dut.port0_rst_n === 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      if (dut.bank_rst_n[b] === 1'b1 && !bank_rst_seen[b]) bank_release_edge[b] = edges;
+      bank_rst_seen[b] = dut.bank_rst_n[b] === 1'b1;
     end
   end
 
@@ -376,6 +395,7 @@ module atomic_cache_tb;
       old_fills_taken++;
       last_old_fill_edge = edges;
     end
+    last_fill_edge = edges;
     l2_pending[l2_active].beats--;
     if (l2_pending[l2_active].beats == 0) l2_pending.delete(l2_active);
     l2_active = -1;
@@ -416,7 +436,19 @@ module atomic_cache_tb;
     ahb_hwdata = {16'd0, delay, 6'd0, allow};
   endtask
 
+  // Check the reset tree depth, counted from the pin release at edge pin_edge
+  task automatic check_release(string label, int pin_edge);
+    checks++;
+    if (port_release_edge - pin_edge != 3)
+      fail($sformatf("%s: ports left reset %0d cycles after the pin, expected 3", label, port_release_edge - pin_edge));
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_release_edge[b] - pin_edge != 4)
+        fail($sformatf("%s: bank %0d left reset %0d cycles after the pin, expected 4", label, b, bank_release_edge[b] - pin_edge));
+    end
+  endtask
+
   task automatic core_reset(int cycles, bit with_fabric);
+    int pin_edge;
     @(negedge core_clk);
     core_rst_n = 1'b0;
     if (with_fabric) fabric_rst_n = 1'b0;
@@ -434,7 +466,9 @@ module atomic_cache_tb;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
+    pin_edge = edges;
     wait_edges(8);
+    check_release("core reset", pin_edge);
   endtask
 
   task automatic mark_old_ids();
@@ -512,6 +546,37 @@ module atomic_cache_tb;
     wait_idle(200);
   endtask
 
+  // Latency of a forwarded request to its L2 message, and of its fill beat to the bank and the response
+  task automatic measure_forward_latency(string label, int message_limit, int fill_limit, int response_limit);
+    request_t r;
+    int start;
+    int fill_edge;
+    r = make_request(0, 6, 2'd1, 1'b0);
+    l2_hold = 1'b1;
+    send_queue[0].push_back(r);
+    start = edges;
+    while (!(l2_req_valid && l2_req_data == r.operand) && edges - start < 100) @(negedge core_clk);
+    checks++;
+    $display("%s: request taken at edge %0d, L2 message offered after edge %0d (%0d cycles)", label, last_pin_edge[0], edges, edges - last_pin_edge[0]);
+    if (edges - last_pin_edge[0] != message_limit) fail($sformatf("%s: message latency %0d, expected %0d", label, edges - last_pin_edge[0], message_limit));
+
+    // Let L2 answer and follow the beat into the bank
+    fill_arrival_edge[6] = -1;
+    last_fill_edge = -1;
+    l2_hold = 1'b0;
+    while (last_fill_edge < 0 && edges - start < 200) @(negedge core_clk);
+    fill_edge = last_fill_edge;
+    while (fill_arrival_edge[6] < 0 && edges - start < 200) @(negedge core_clk);
+    checks++;
+    $display("%s: fill taken at edge %0d, in the bank after edge %0d (%0d cycles)", label, fill_edge, fill_arrival_edge[6], fill_arrival_edge[6] - fill_edge);
+    if (fill_arrival_edge[6] - fill_edge != fill_limit) fail($sformatf("%s: fill latency %0d, expected %0d", label, fill_arrival_edge[6] - fill_edge, fill_limit));
+    while (!(lsu_rsp_valid[0] && lsu_rsp_tag[0] == r.tag) && edges - start < 200) @(negedge core_clk);
+    checks++;
+    $display("%s: response offered after edge %0d (%0d cycles after the fill)", label, edges, edges - fill_edge);
+    if (edges - fill_edge != response_limit) fail($sformatf("%s: fill to response %0d, expected %0d", label, edges - fill_edge, response_limit));
+    wait_idle(200);
+  endtask
+
   initial begin
     int seed;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -530,7 +595,12 @@ module atomic_cache_tb;
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
     start_reset_watch();
-    wait_edges(6);
+    begin
+      int pin_edge;
+      pin_edge = edges;
+      wait_edges(6);
+      check_release("first reset", pin_edge);
+    end
     ahb_hsel = 1'b1;
     wait_edges(10);
     checks++;
@@ -543,6 +613,7 @@ module atomic_cache_tb;
     set_gates(2'b00, 8'd8);
     wait_edges(4);
     measure_latency("gates open", 2, 7);
+    measure_forward_latency("forwarded, gates open", 5, 2, 5);
     set_gates(2'b11, 8'd8);
     wait_edges(20);
     if (dut.block_on) fail("block gate still open after the idle delay");
@@ -644,6 +715,21 @@ module atomic_cache_tb;
     end
     wait_idle(2000);
 
+    $display("stray fill of the other epoch");
+    begin
+      int fills_before;
+      int start;
+      fills_before = bank_fills_seen;
+      start = edges;
+      l2_pending.push_back('{id: {!dut.epoch, 3'd3, 2'd0}, beats: 1, kind: FILL_ATOMIC, data: '1, sent_edge: edges});
+      while (l2_pending.size() > 0 && edges - start < 100) @(posedge core_clk);
+      wait_edges(10);
+      checks++;
+      if (l2_pending.size() != 0) fail("stray fill never taken");
+      else if (bank_fills_seen != fills_before) fail("stray fill of the other epoch reached a bank");
+      else $display("stray fill: taken and dropped at edge %0d", last_fill_edge);
+    end
+
     $display("BIST drain");
     for (int i = 0; i < 200; i++) begin
       send_queue[0].push_back(make_request(0, $urandom_range(BANKS - 1), 2'($urandom_range(2)), 1'b0));
@@ -656,7 +742,7 @@ module atomic_cache_tb;
     if (lsu_req_ready != 2'b00) fail("ports still ready during the BIST hold");
     while (!dut.bist_run && edges < 1000000) @(posedge core_clk);
     checks++;
-    if (dut.top_busy || dut.bank_busy != '0) fail("BIST run started before the drain");
+    if (dut.west_busy || dut.east_busy || dut.bank_busy != '0) fail("BIST run started before the drain");
     if (dut.bank_bist_done != '0) fail("bist_done before the run");
     wait_edges(3);
     if (dut.bank_bist_done != '1) fail("bist_done not collected from every bank");
