@@ -118,9 +118,9 @@ package atc_scoreboard_pkg;
 
     function string describe(int serial);
       record_t r = records[serial];
-      return $sformatf({"port %0d tag %h addr %h op %h mask %h scope %0d operand %h taken %0d answered %0d ",
-                        "status %0d old %h"}, r.port, r.tag, r.addr, r.opcode, r.mask, r.scope, r.operand, r.taken, r.answered,
-                       r.status, r.old);
+      return {$sformatf("port %0d tag %h addr %h op %h mask %h scope %0d operand %h ", r.port, r.tag, r.addr, r.opcode,
+                        r.mask, r.scope, r.operand),
+              $sformatf("taken %0d answered %0d status %0d old %h", r.taken, r.answered, r.status, r.old)};
     endfunction
 
     // Take a response; returns the cycle its request was taken, or -1 (R4: none lost or repeated)

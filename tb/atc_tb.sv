@@ -189,8 +189,9 @@ module atc_tb;
     end
   end
 
-  // Cycle count and reset windows; a domain counts as in reset from 4 edges after its pin falls. The pin is
-  // taken before each edge, because a pin that changes just after an edge must not count for it.
+  // Cycle count and reset windows; a domain counts as in reset from 4 edges after its pin falls, or from 2 in test
+  // mode, where the pin acts at once. The pin is taken before each edge, because a pin that changes just after an
+  // edge must not count for it.
   logic core_pin_at_edge = 0;
   logic fabric_pin_at_edge = 0;
 
@@ -206,7 +207,8 @@ module atc_tb;
     end else begin
       core_high_edges++;
     end
-    core_quiet <= core_low_edges >= 4 && (!core_pin_at_edge || core_high_edges <= 1);
+    if (test_mode) core_quiet <= core_low_edges >= 2 && !core_pin_at_edge;
+    else core_quiet <= core_low_edges >= 4 && (!core_pin_at_edge || core_high_edges <= 1);
   end
 
   always @(fabric_drive) begin
@@ -217,7 +219,8 @@ module atc_tb;
     end else begin
       fabric_high_edges++;
     end
-    fabric_quiet <= fabric_low_edges >= 4 && (!fabric_pin_at_edge || fabric_high_edges <= 1);
+    if (test_mode) fabric_quiet <= fabric_low_edges >= 2 && !fabric_pin_at_edge;
+    else fabric_quiet <= fabric_low_edges >= 4 && (!fabric_pin_at_edge || fabric_high_edges <= 1);
   end
 
   always @(fabric_sample) begin
@@ -238,11 +241,13 @@ module atc_tb;
   function automatic void finish_bench();
     if (finished) return;
     finished = 1;
-    $display({"[%0t ps, cycle %0d] %s: port 0 took %0d answered %0d, port 1 took %0d answered %0d, ",
-              "status counts %0d/%0d/%0d, L2 messages %0d, fill beats %0d"},
-             $time, core_cycle, test_name, scoreboard.taken_count[0], scoreboard.answered_count[0],
-             scoreboard.taken_count[1], scoreboard.answered_count[1], scoreboard.status_count[0],
-             scoreboard.status_count[1], scoreboard.status_count[2], u_l2.messages_total, u_l2.beats_total);
+    // Keep each format a single literal, which every simulator reads as a format
+    $display("%s%s", $sformatf("[%0t ps, cycle %0d] %s: port 0 took %0d answered %0d, port 1 took %0d answered %0d, ",
+                               $time, core_cycle, test_name, scoreboard.taken_count[0], scoreboard.answered_count[0],
+                               scoreboard.taken_count[1], scoreboard.answered_count[1]),
+             $sformatf("status counts %0d/%0d/%0d, L2 messages %0d, fill beats %0d", scoreboard.status_count[0],
+                       scoreboard.status_count[1], scoreboard.status_count[2], u_l2.messages_total,
+                       u_l2.beats_total));
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", error_count);
     $finish;
@@ -313,12 +318,12 @@ module atc_tb;
       if (core_cycle - start > timeout) begin
         fail($sformatf("%0d requests still unanswered after %0d cycles (queued %0d/%0d)", scoreboard.pending(),
                        timeout, u_lsu0.queue.size(), u_lsu1.queue.size()));
-        note($sformatf({"state: req valid/ready %b%b %b%b, rsp valid/ready %b%b %b%b, L2 request valid/ready %b%b, ",
-                        "fill valid/ready %b%b, %0d L2 responses pending, %0d lines held, last L2 message at cycle %0d"},
-                       lsu0_req_valid, lsu0_req_ready, lsu1_req_valid, lsu1_req_ready, lsu0_rsp_valid, lsu0_rsp_ready,
-                       lsu1_rsp_valid, lsu1_rsp_ready, l2_req_valid, l2_req_ready, l2_fill_valid, l2_fill_ready,
-                       u_l2.pending_responses(), u_l2.held_count(),
-                       (u_l2.log.size() > 0) ? u_l2.log[u_l2.log.size() - 1].cycle : -1));
+        note({$sformatf("state: req valid/ready %b%b %b%b, rsp valid/ready %b%b %b%b, L2 request valid/ready %b%b, ",
+                        lsu0_req_valid, lsu0_req_ready, lsu1_req_valid, lsu1_req_ready, lsu0_rsp_valid, lsu0_rsp_ready,
+                        lsu1_rsp_valid, lsu1_rsp_ready, l2_req_valid, l2_req_ready),
+              $sformatf("fill valid/ready %b%b, %0d L2 responses pending, %0d lines held, last L2 message at cycle %0d",
+                        l2_fill_valid, l2_fill_ready, u_l2.pending_responses(), u_l2.held_count(),
+                        (u_l2.log.size() > 0) ? u_l2.log[u_l2.log.size() - 1].cycle : -1)});
         scoreboard.print_pending();
         u_l2.print_responses();
         u_lsu0.clear();
@@ -1215,8 +1220,96 @@ module atc_tb;
     u_jtag.shift_dr(64'h0, 32, idcode);
     if (idcode[31:0] != JTAG_IDCODE) fail($sformatf("IDCODE %h after five TCK cycles with TMS high", idcode[31:0]));
 
+    test_mode_resets();
+
     sweep_lines();
     compare_image();
+  endtask
+
+  // Resets taken straight from the pins, with the synchronizers bypassed
+  task automatic test_mode_resets();
+    logic [63:0] idcode;
+    int edges;
+
+    note("resets: test mode");
+    wait_idle();
+    wait_ready();
+
+    // Enter test mode with every reset pin high, so that no domain may go into reset
+    @(fabric_drive);
+    test_mode = 1;
+    wait_fabric(6);
+    if (ahb_hreadyout !== 1'b1) begin
+      fail($sformatf("test mode: ahb_hreadyout is %b with fabric_rst_n high", ahb_hreadyout));
+      test_mode = 0;
+      wait_fabric(8);
+      cfg_defaults();
+      return;
+    end
+
+    // Fabric reset: the AHB slave must follow the pin within two edges, where the synchronizer alone takes four
+    @(fabric_drive);
+    #0.2;
+    fabric_rst_n = 0;
+    cfg_defaults();
+    edges = 0;
+    do begin
+      @(fabric_sample);
+      edges++;
+    end while (ahb_hreadyout !== 1'b0 && edges <= 8);
+    note($sformatf("test mode: ahb_hreadyout low %0d fabric edges after the pin fell", edges - 1));
+    if (edges - 1 > 2) fail($sformatf("test mode: fabric reset took %0d edges to lower ahb_hreadyout", edges - 1));
+    wait_fabric(6);
+    #0.2;
+    fabric_rst_n = 1;
+    edges = 0;
+    do begin
+      @(fabric_sample);
+      edges++;
+    end while (ahb_hreadyout !== 1'b1 && edges <= 16);
+    note($sformatf("test mode: ahb_hreadyout high %0d fabric edges after the pin rose", edges - 1));
+    if (ahb_hreadyout !== 1'b1) begin
+      fail("test mode: the fabric domain stays in reset after fabric_rst_n rose");
+      test_mode = 0;
+      wait_fabric(8);
+      return;
+    end
+    if (edges - 1 > 2) fail($sformatf("test mode: fabric domain left reset %0d edges after the pin rose", edges - 1));
+    expect_register("test mode, fabric reset", REG_ID, '1, BLOCK_ID);
+    expect_register("test mode, fabric reset", REG_LEASE_LEN, 32'h7F, 16);
+    expect_register("test mode, fabric reset", REG_LEASE_DIV, 32'hFFFF, 1024);
+
+    // Core reset in mid-traffic: both request ports must drop ready within two edges
+    queue_traffic(80, 16'h7B0);
+    wait_core(60);
+    fork
+      core_reset();
+      begin
+        wait (core_rst_n === 1'b0);
+        edges = 0;
+        do begin
+          @(core_sample);
+          edges++;
+        end while ((lsu0_req_ready | lsu1_req_ready) !== 1'b0 && edges <= 8);
+        note($sformatf("test mode: LSU ports not ready %0d core edges after the pin fell", edges - 1));
+        if (edges - 1 > 2) fail($sformatf("test mode: core reset took %0d edges to lower req_ready", edges - 1));
+      end
+    join
+    u_lsu0.clear();
+    u_lsu1.clear();
+    wait_ready();
+    queue_traffic(60, 16'h7B0);
+    wait_idle();
+
+    // TAP reset by its pin
+    u_jtag.reset_by_pin(5);
+    u_jtag.shift_dr(64'h0, 32, idcode);
+    if (idcode[31:0] != JTAG_IDCODE) fail($sformatf("test mode: IDCODE %h after a TAP reset", idcode[31:0]));
+
+    @(fabric_drive);
+    test_mode = 0;
+    wait_fabric(6);
+    expect_register("test mode left", REG_ID, '1, BLOCK_ID);
   endtask
 
   // Stale fills must be dropped: the stale lines miss again, and fresh lines reusing the slots read their own data
@@ -1447,6 +1540,7 @@ module atc_tb;
     logic [55:0] flags;
     longint cycles, single, since;
     line_t lines[$];
+    line_t ticked[$];
 
     cfg_write(REG_LEASE_DIV, 65535);
     cfg_write(REG_LEASE_LEN, 64);
@@ -1499,6 +1593,23 @@ module atc_tb;
     if (status != 3'b010) fail($sformatf("TAP sees status %b after the joint run", status));
     bist_status(status, flags);
     if (status != 3'b010) fail($sformatf("AHB sees status %b after the joint run", status));
+
+    // A run after lease-clock ticks, with a live line in every bank
+    note("bist: run after lease-clock ticks with a line held in every bank");
+    cfg_write(REG_LEASE_DIV, 64);
+    cfg_write(REG_LEASE_LEN, 64);
+    for (int bank = 0; bank < BANKS; bank++) ticked.push_back(line(bank, 8 + bank, 16'h830));
+    foreach (ticked[k]) update(k % 2, line_address(ticked[k], k % 4));
+    wait_idle();
+    wait_core(16 * 64);
+    note($sformatf("bist: %0d lines held after 16 ticks", u_l2.held_count()));
+    u_ahb.write(REG_BIST_CTRL, 1);
+    wait_bist_done("start after lease-clock ticks", 0, cycles);
+    bist_status(status, flags);
+    if (status != 3'b010 || flags != 0)
+      fail($sformatf("BIST after lease-clock ticks ended with status %b flags %h", status, flags));
+    if (u_l2.held_count() != 0) fail($sformatf("%0d lines still held after a BIST run", u_l2.held_count()));
+    cfg_write(REG_LEASE_DIV, 65535);
 
     // L3: a reset of each domain alone after a completed run starts nothing
     note("bist: resets of each domain after a completed run");
