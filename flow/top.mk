@@ -45,13 +45,16 @@ endef
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-early top-check top-picture FORCE
 
+# Units that keep their borders in synthesis, so that a fence finds all their cells by name.
+# The merge stages keep the chains in column order, and the queues and column buffers stay whole under their column.
+TOP_KEEP_MODULES := atc_merge_stage atc_bank_queue atc_column_buffer
+
 # Synthesis, after the bank's views
 $(TOP_STAMPS)/synth.sum: $(BANK_VIEW_FILES) FORCE
-	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(BANK_LIB_SLOW) $(BANK_LEF) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(TOP_SYNTH_DONT_USE) $(TOP_SYNTH_LIBS))
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(BANK_LIB_SLOW) $(BANK_LEF) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(TOP_SYNTH_DONT_USE) $(TOP_SYNTH_LIBS) $(TOP_KEEP_MODULES))
 
-# The merge stages keep their borders, so that the chains along the strip keep their order.
-# The setting is private, or the bank's synthesis would inherit it as a prerequisite and fail on the unknown module.
-$(TOP_SYNTH)/synth.v: private export SYNTH_KEEP_MODULES := atc_merge_stage
+# The setting is private, or the bank's synthesis would inherit it as a prerequisite and fail on the unknown modules
+$(TOP_SYNTH)/synth.v: private export SYNTH_KEEP_MODULES := $(TOP_KEEP_MODULES)
 $(TOP_SYNTH)/synth.v: $(TOP_STAMPS)/synth.sum
 	@echo "Synthesizing atomic_cache from $(words $(TOP_RTL)) files, cache_bank as a macro"
 	$(call run_synthesis,atomic_cache,$(TOP_SYNTH),$(TOP_RTL),$(abspath $(TOP_SDC)),$(TOP_SYNTH_LIBS),$(TOP_SYNTH_LEFS),$(TOP_SYNTH_DONT_USE),$(TOP_THREADS),core_rst_n fabric_rst_n jtag_trst_n)
@@ -92,9 +95,9 @@ $(TOP_RESULTS)/3_3_place_gp.def: $(TOP_STAMPS)/gpl.sum
 
 top-gpl: $(TOP_RESULTS)/3_3_place_gp.def
 
-# Repair and detailed placement
+# Repair, setup repair and detailed placement
 $(TOP_STAMPS)/place.sum: $(TOP_RESULTS)/3_3_place_gp.def FORCE
-	$(call content_stamp,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_CONFIG),$(TOP_ORFS))
+	$(call content_stamp,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_CONFIG) flow/atomic_cache/repair_place.tcl,$(TOP_ORFS))
 
 $(TOP_RESULTS)/3_5_place_dp.def: $(TOP_STAMPS)/place.sum
 	@echo "Repair and detailed placement of atomic_cache"

@@ -75,6 +75,10 @@ export SCAN_BAND = 2.16
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_constraints.tcl
 export ASYNC_INPUTS = core_rst_n fabric_rst_n jtag_trst_n
 
+# Setup repair after the buffering at placement, LVT ahead of SLVT
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair_place.tcl
+export SLVT_LIMIT = 32
+
 # Clock tree and repair
 export HOLD_BUF_CELL = BUFx2_ASAP7_75t_R
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R

@@ -1,8 +1,8 @@
 # Strip regions
 
-# The placer takes a region as a fence for its members alone, so each
-# region holds a unit's registers in a box sized to them, under the pins
-# that the unit serves, and its logic is left free to gather round it.
+# The placer takes a region as a fence for its members alone. A port's
+# region holds its registers under its pins, and its logic is left free to
+# gather round it. A column's region holds whole units, logic and all.
 # Regions may not overlap, and the rest of the strip stays free.
 
 set block [ord::get_db_block]
@@ -27,20 +27,13 @@ proc pin_span {prefix} {
   return [list $low $high]
 }
 
-# Span of the signal pins of the south row's bank in a column
-proc bank_pin_span {column} {
+# Span of the south row's bank in a column, from its outline
+proc bank_span {column} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "cache_bank" || ![regexp {(\d+)} [$inst getName] -> index] || $index != $column} {
-      continue
+    if {[[$inst getMaster] getName] eq "cache_bank" && [regexp {(\d+)} [$inst getName] -> index] && $index == $column} {
+      set box [$inst getBBox]
+      return [list [$box xMin] [$box xMax]]
     }
-    set xs {}
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-        set box [$iterm getBBox]
-        lappend xs [$box xMin] [$box xMax]
-      }
-    }
-    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
   }
   utl::error FLW 1032 "No bank in column $column."
 }
@@ -106,15 +99,21 @@ anchor response1 u_response1. [pin_span lsu1_rsp_] bottom
 anchor l2_request u_l2_port. [pin_span l2_req_] bottom
 anchor l2_fill u_fill_port. [pin_span l2_fill_] bottom
 
-# Request queues, clock gates and merge stages of both banks of a column under the column's pins
+# Queues, column buffers, clock gates and merge stages of both banks of a column, across the column.
+# The queues and buffers come whole from synthesis. With their registers fenced alone, their
+# muxes gathered at the fence's edges, and the wires across those edges overflowed.
 for {set column 0} {$column < 4} {incr column} {
-  set north [expr {$column + 4}]
-  set prefixes [list "g_bank\[$column\].u_queue." "g_bank\[$north\].u_queue." \
-    "u_clock_ctrl.g_bank_gate\[$column\]." "u_clock_ctrl.g_bank_gate\[$north\]."]
+  set prefixes {}
+  foreach bank [list $column [expr {$column + 4}]] {
+    foreach unit {u_queue u_rsp_buffer u_l2_buffer} {
+      lappend prefixes "g_bank\[$bank\].$unit"
+    }
+    lappend prefixes "u_clock_ctrl.g_bank_gate\[$bank\]."
+  }
   foreach chain {u_response0 u_response1 u_l2_port} {
     lappend prefixes "$chain.u_chain.g_column\[$column\].u_stage"
   }
-  anchor column$column $prefixes [bank_pin_span $column] top
+  anchor column$column $prefixes [bank_span $column] top
 }
 
 # Control unit at the west end, beside its pins
