@@ -81,13 +81,14 @@ R1 to R6. Testbench runs are named by their ``+test=`` plusarg.
      - high
      - Response and L2-request buses are chains merged by column, requests and fills are
        broadcast, and the strip is 48 um.
-     - global route of the top (open: the first trial overflows where bank 2's pins meet
-       the strip, run r03)
+     - global route of the top: at 48 um the strip overflowed by 75,094 tracks, so it
+       became 64 um high, with 1,156 tracks left (runs r05, r07)
    * - B3
      - The stated heights did not add up, and the strip height was frozen before any
        congestion map.
      - medium
-     - 272 um x 544 um with a 48 um strip, confirmed at the first global route.
+     - The outline adds up, and the strip height is set from the global route: 288 um x
+       576 um with a 64 um strip.
      - floorplan check in CI
    * - B4
      - A post-reset tag sweep makes 1,024 SRAM enables in the idle run.

@@ -274,20 +274,20 @@ Floorplan
      - Parts
      - Total
    * - height
-     - strip 48 + 2 banks x 104 + channel 12 + north margin 4
-     - 272 um
+     - strip 64 + 2 banks x 104 + channel 12 + north margin 4
+     - 288 um
    * - width
-     - 4 banks x 120 + 3 channels x 12 + 2 side margins x 14
-     - 544 um
+     - 4 banks x 120 + 3 channels x 12 + 2 side margins x 30
+     - 576 um
 
-The outline is 544 um x 272 um, a 2:1 rectangle. The banks stand in two rows of four with
+The outline is 576 um x 288 um, a 2:1 rectangle. The banks stand in two rows of four with
 12 um channels. Bank *b* for *b* from 0 to 3 is in the south row, west to east, and bank
 *b* + 4 stands above it, so each column holds two banks. The top's logic is in a strip
 along the south edge, between the pins and the first row. It holds the port registers,
-both crossbars, the L2 interface, and the bank gates and request queues under each bank
-column. The control unit (AHB slave, TAP, BIST sequencer) sits at the west end of the strip
-beside its pins. Banks in the north row are reached on M7 over the south row, since the
-partitions route on M1 to M6 only.
+both crossbars, the L2 interface, and the bank gates, request queues and column buffers
+under each bank column. The control unit (AHB slave, TAP, BIST sequencer) sits at the west
+end of the strip beside its pins. Banks in the north row are reached on M7 over the south
+row, since the partitions route on M1 to M6 only.
 
 The crossbar trunks run along the strip, where M2, M4 and M6 run horizontally. Per-bank
 buses would put about 2,500 wires across the cut between the middle columns. With requests
@@ -312,9 +312,13 @@ column, the cut carries about 1,040 wires.
    * - total
      - about 1,040
 
-In 48 um the strip has 1,000 M4 tracks at 0.048 um and 750 M6 tracks at 0.064 um. At 60%
-of those, 1,050 wires fit, so the strip is 48 um high. The height is confirmed from the
-first full pass's global-route congestion map before the outline is frozen.
+In 48 um the strip has 1,000 M4 tracks at 0.048 um and 750 M6 tracks at 0.064 um, and at
+60% of those 1,050 wires fit, which is why the first floorplan had a 48 um strip. The
+first global routes showed that the cut is not the limit (run r05). Each column's queues,
+buffers and gates are fenced under the column, and about 5,000 nets cross each fence's
+edge, so the strip has to carry the local wiring of the units as well as the buses. At 48
+um the global route overflowed by 75,094 tracks, at 56 um by 7,675, and at 64 um by 1,156,
+so the strip is 64 um high and the side margins 30 um (run r07).
 
 A bank is 120 um x 104 um. Its pins and input logic are in the middle of its south edge.
 The tag SRAMs and the pending-table SRAM sit just above the input logic. The data SRAMs

@@ -96,73 +96,80 @@ reason = "the configuration snapshot and the BIST result flags stay unchanged un
 # Bumps on a 50 um grid centred on the die, VDD and VSS alternating. Each
 # bump feeds the two M9 straps of its net under its 20 um pad.
 [power]
+# Written by scripts/bump_sources.py from the die and the grid rules
 sources.VDD = [
-  ["M9", 19.5, 3], ["M9", 19.5, 11], ["M9", 19.5, 19], ["M9", 29.5, 3], ["M9", 29.5, 11], ["M9", 29.5, 19],
-  ["M9", 119.5, 3], ["M9", 119.5, 11], ["M9", 119.5, 19], ["M9", 129.5, 3], ["M9", 129.5, 11], ["M9", 129.5, 19],
-  ["M9", 219.5, 3], ["M9", 219.5, 11], ["M9", 219.5, 19], ["M9", 229.5, 3], ["M9", 229.5, 11], ["M9", 229.5, 19],
-  ["M9", 319.5, 3], ["M9", 319.5, 11], ["M9", 319.5, 19], ["M9", 329.5, 3], ["M9", 329.5, 11], ["M9", 329.5, 19],
-  ["M9", 419.5, 3], ["M9", 419.5, 11], ["M9", 419.5, 19], ["M9", 429.5, 3], ["M9", 429.5, 11], ["M9", 429.5, 19],
-  ["M9", 519.5, 3], ["M9", 519.5, 11], ["M9", 519.5, 19], ["M9", 529.5, 3], ["M9", 529.5, 11], ["M9", 529.5, 19],
-  ["M9", 69.5, 53], ["M9", 69.5, 61], ["M9", 69.5, 69], ["M9", 79.5, 53], ["M9", 79.5, 61], ["M9", 79.5, 69],
-  ["M9", 169.5, 53], ["M9", 169.5, 61], ["M9", 169.5, 69], ["M9", 179.5, 53], ["M9", 179.5, 61], ["M9", 179.5, 69],
-  ["M9", 269.5, 53], ["M9", 269.5, 61], ["M9", 269.5, 69], ["M9", 279.5, 53], ["M9", 279.5, 61], ["M9", 279.5, 69],
-  ["M9", 369.5, 53], ["M9", 369.5, 61], ["M9", 369.5, 69], ["M9", 379.5, 53], ["M9", 379.5, 61], ["M9", 379.5, 69],
-  ["M9", 469.5, 53], ["M9", 469.5, 61], ["M9", 469.5, 69], ["M9", 479.5, 53], ["M9", 479.5, 61], ["M9", 479.5, 69],
-  ["M9", 19.5, 103], ["M9", 19.5, 111], ["M9", 19.5, 119], ["M9", 29.5, 103], ["M9", 29.5, 111], ["M9", 29.5, 119],
-  ["M9", 119.5, 103], ["M9", 119.5, 111], ["M9", 119.5, 119], ["M9", 129.5, 103], ["M9", 129.5, 111], ["M9", 129.5, 119],
-  ["M9", 219.5, 103], ["M9", 219.5, 111], ["M9", 219.5, 119], ["M9", 229.5, 103], ["M9", 229.5, 111], ["M9", 229.5, 119],
-  ["M9", 319.5, 103], ["M9", 319.5, 111], ["M9", 319.5, 119], ["M9", 329.5, 103], ["M9", 329.5, 111], ["M9", 329.5, 119],
-  ["M9", 419.5, 103], ["M9", 419.5, 111], ["M9", 419.5, 119], ["M9", 429.5, 103], ["M9", 429.5, 111], ["M9", 429.5, 119],
-  ["M9", 519.5, 103], ["M9", 519.5, 111], ["M9", 519.5, 119], ["M9", 529.5, 103], ["M9", 529.5, 111], ["M9", 529.5, 119],
-  ["M9", 69.5, 153], ["M9", 69.5, 161], ["M9", 69.5, 169], ["M9", 79.5, 153], ["M9", 79.5, 161], ["M9", 79.5, 169],
-  ["M9", 169.5, 153], ["M9", 169.5, 161], ["M9", 169.5, 169], ["M9", 179.5, 153], ["M9", 179.5, 161], ["M9", 179.5, 169],
-  ["M9", 269.5, 153], ["M9", 269.5, 161], ["M9", 269.5, 169], ["M9", 279.5, 153], ["M9", 279.5, 161], ["M9", 279.5, 169],
-  ["M9", 369.5, 153], ["M9", 369.5, 161], ["M9", 369.5, 169], ["M9", 379.5, 153], ["M9", 379.5, 161], ["M9", 379.5, 169],
-  ["M9", 469.5, 153], ["M9", 469.5, 161], ["M9", 469.5, 169], ["M9", 479.5, 153], ["M9", 479.5, 161], ["M9", 479.5, 169],
-  ["M9", 19.5, 203], ["M9", 19.5, 211], ["M9", 19.5, 219], ["M9", 29.5, 203], ["M9", 29.5, 211], ["M9", 29.5, 219],
-  ["M9", 119.5, 203], ["M9", 119.5, 211], ["M9", 119.5, 219], ["M9", 129.5, 203], ["M9", 129.5, 211], ["M9", 129.5, 219],
-  ["M9", 219.5, 203], ["M9", 219.5, 211], ["M9", 219.5, 219], ["M9", 229.5, 203], ["M9", 229.5, 211], ["M9", 229.5, 219],
-  ["M9", 319.5, 203], ["M9", 319.5, 211], ["M9", 319.5, 219], ["M9", 329.5, 203], ["M9", 329.5, 211], ["M9", 329.5, 219],
-  ["M9", 419.5, 203], ["M9", 419.5, 211], ["M9", 419.5, 219], ["M9", 429.5, 203], ["M9", 429.5, 211], ["M9", 429.5, 219],
-  ["M9", 519.5, 203], ["M9", 519.5, 211], ["M9", 519.5, 219], ["M9", 529.5, 203], ["M9", 529.5, 211], ["M9", 529.5, 219],
-  ["M9", 69.5, 253], ["M9", 69.5, 261], ["M9", 69.5, 269], ["M9", 79.5, 253], ["M9", 79.5, 261], ["M9", 79.5, 269],
-  ["M9", 169.5, 253], ["M9", 169.5, 261], ["M9", 169.5, 269], ["M9", 179.5, 253], ["M9", 179.5, 261], ["M9", 179.5, 269],
-  ["M9", 269.5, 253], ["M9", 269.5, 261], ["M9", 269.5, 269], ["M9", 279.5, 253], ["M9", 279.5, 261], ["M9", 279.5, 269],
-  ["M9", 369.5, 253], ["M9", 369.5, 261], ["M9", 369.5, 269], ["M9", 379.5, 253], ["M9", 379.5, 261], ["M9", 379.5, 269],
-  ["M9", 469.5, 253], ["M9", 469.5, 261], ["M9", 469.5, 269], ["M9", 479.5, 253], ["M9", 479.5, 261], ["M9", 479.5, 269],
+  ["M9", 10.5, 11], ["M9", 10.5, 19], ["M9", 10.5, 27], ["M9", 20.5, 11], ["M9", 20.5, 19], ["M9", 20.5, 27],
+  ["M9", 110.5, 11], ["M9", 110.5, 19], ["M9", 110.5, 27], ["M9", 120.5, 11], ["M9", 120.5, 19], ["M9", 120.5, 27],
+  ["M9", 210.5, 11], ["M9", 210.5, 19], ["M9", 210.5, 27], ["M9", 220.5, 11], ["M9", 220.5, 19], ["M9", 220.5, 27],
+  ["M9", 310.5, 11], ["M9", 310.5, 19], ["M9", 310.5, 27], ["M9", 320.5, 11], ["M9", 320.5, 19], ["M9", 320.5, 27],
+  ["M9", 410.5, 11], ["M9", 410.5, 19], ["M9", 410.5, 27], ["M9", 420.5, 11], ["M9", 420.5, 19], ["M9", 420.5, 27],
+  ["M9", 510.5, 11], ["M9", 510.5, 19], ["M9", 510.5, 27], ["M9", 520.5, 11], ["M9", 520.5, 19], ["M9", 520.5, 27],
+  ["M9", 60.5, 61], ["M9", 60.5, 69], ["M9", 60.5, 77], ["M9", 70.5, 61], ["M9", 70.5, 69], ["M9", 70.5, 77],
+  ["M9", 160.5, 61], ["M9", 160.5, 69], ["M9", 160.5, 77], ["M9", 170.5, 61], ["M9", 170.5, 69], ["M9", 170.5, 77],
+  ["M9", 260.5, 61], ["M9", 260.5, 69], ["M9", 260.5, 77], ["M9", 270.5, 61], ["M9", 270.5, 69], ["M9", 270.5, 77],
+  ["M9", 360.5, 61], ["M9", 360.5, 69], ["M9", 360.5, 77], ["M9", 370.5, 61], ["M9", 370.5, 69], ["M9", 370.5, 77],
+  ["M9", 460.5, 61], ["M9", 460.5, 69], ["M9", 460.5, 77], ["M9", 470.5, 61], ["M9", 470.5, 69], ["M9", 470.5, 77],
+  ["M9", 560.5, 61], ["M9", 560.5, 69], ["M9", 560.5, 77], ["M9", 570.5, 61], ["M9", 570.5, 69], ["M9", 570.5, 77],
+  ["M9", 10.5, 111], ["M9", 10.5, 119], ["M9", 10.5, 127], ["M9", 20.5, 111], ["M9", 20.5, 119], ["M9", 20.5, 127],
+  ["M9", 110.5, 111], ["M9", 110.5, 119], ["M9", 110.5, 127], ["M9", 120.5, 111], ["M9", 120.5, 119], ["M9", 120.5, 127],
+  ["M9", 210.5, 111], ["M9", 210.5, 119], ["M9", 210.5, 127], ["M9", 220.5, 111], ["M9", 220.5, 119], ["M9", 220.5, 127],
+  ["M9", 310.5, 111], ["M9", 310.5, 119], ["M9", 310.5, 127], ["M9", 320.5, 111], ["M9", 320.5, 119], ["M9", 320.5, 127],
+  ["M9", 410.5, 111], ["M9", 410.5, 119], ["M9", 410.5, 127], ["M9", 420.5, 111], ["M9", 420.5, 119], ["M9", 420.5, 127],
+  ["M9", 510.5, 111], ["M9", 510.5, 119], ["M9", 510.5, 127], ["M9", 520.5, 111], ["M9", 520.5, 119], ["M9", 520.5, 127],
+  ["M9", 60.5, 161], ["M9", 60.5, 169], ["M9", 60.5, 177], ["M9", 70.5, 161], ["M9", 70.5, 169], ["M9", 70.5, 177],
+  ["M9", 160.5, 161], ["M9", 160.5, 169], ["M9", 160.5, 177], ["M9", 170.5, 161], ["M9", 170.5, 169], ["M9", 170.5, 177],
+  ["M9", 260.5, 161], ["M9", 260.5, 169], ["M9", 260.5, 177], ["M9", 270.5, 161], ["M9", 270.5, 169], ["M9", 270.5, 177],
+  ["M9", 360.5, 161], ["M9", 360.5, 169], ["M9", 360.5, 177], ["M9", 370.5, 161], ["M9", 370.5, 169], ["M9", 370.5, 177],
+  ["M9", 460.5, 161], ["M9", 460.5, 169], ["M9", 460.5, 177], ["M9", 470.5, 161], ["M9", 470.5, 169], ["M9", 470.5, 177],
+  ["M9", 560.5, 161], ["M9", 560.5, 169], ["M9", 560.5, 177], ["M9", 570.5, 161], ["M9", 570.5, 169], ["M9", 570.5, 177],
+  ["M9", 10.5, 211], ["M9", 10.5, 219], ["M9", 10.5, 227], ["M9", 20.5, 211], ["M9", 20.5, 219], ["M9", 20.5, 227],
+  ["M9", 110.5, 211], ["M9", 110.5, 219], ["M9", 110.5, 227], ["M9", 120.5, 211], ["M9", 120.5, 219], ["M9", 120.5, 227],
+  ["M9", 210.5, 211], ["M9", 210.5, 219], ["M9", 210.5, 227], ["M9", 220.5, 211], ["M9", 220.5, 219], ["M9", 220.5, 227],
+  ["M9", 310.5, 211], ["M9", 310.5, 219], ["M9", 310.5, 227], ["M9", 320.5, 211], ["M9", 320.5, 219], ["M9", 320.5, 227],
+  ["M9", 410.5, 211], ["M9", 410.5, 219], ["M9", 410.5, 227], ["M9", 420.5, 211], ["M9", 420.5, 219], ["M9", 420.5, 227],
+  ["M9", 510.5, 211], ["M9", 510.5, 219], ["M9", 510.5, 227], ["M9", 520.5, 211], ["M9", 520.5, 219], ["M9", 520.5, 227],
+  ["M9", 60.5, 261], ["M9", 60.5, 269], ["M9", 60.5, 277], ["M9", 70.5, 261], ["M9", 70.5, 269], ["M9", 70.5, 277],
+  ["M9", 160.5, 261], ["M9", 160.5, 269], ["M9", 160.5, 277], ["M9", 170.5, 261], ["M9", 170.5, 269], ["M9", 170.5, 277],
+  ["M9", 260.5, 261], ["M9", 260.5, 269], ["M9", 260.5, 277], ["M9", 270.5, 261], ["M9", 270.5, 269], ["M9", 270.5, 277],
+  ["M9", 360.5, 261], ["M9", 360.5, 269], ["M9", 360.5, 277], ["M9", 370.5, 261], ["M9", 370.5, 269], ["M9", 370.5, 277],
+  ["M9", 460.5, 261], ["M9", 460.5, 269], ["M9", 460.5, 277], ["M9", 470.5, 261], ["M9", 470.5, 269], ["M9", 470.5, 277],
+  ["M9", 560.5, 261], ["M9", 560.5, 269], ["M9", 560.5, 277], ["M9", 570.5, 261], ["M9", 570.5, 269], ["M9", 570.5, 277],
 ]
 sources.VSS = [
-  ["M9", 64.5, 3], ["M9", 64.5, 11], ["M9", 64.5, 19], ["M9", 74.5, 3], ["M9", 74.5, 11], ["M9", 74.5, 19],
-  ["M9", 164.5, 3], ["M9", 164.5, 11], ["M9", 164.5, 19], ["M9", 174.5, 3], ["M9", 174.5, 11], ["M9", 174.5, 19],
-  ["M9", 264.5, 3], ["M9", 264.5, 11], ["M9", 264.5, 19], ["M9", 274.5, 3], ["M9", 274.5, 11], ["M9", 274.5, 19],
-  ["M9", 364.5, 3], ["M9", 364.5, 11], ["M9", 364.5, 19], ["M9", 374.5, 3], ["M9", 374.5, 11], ["M9", 374.5, 19],
-  ["M9", 464.5, 3], ["M9", 464.5, 11], ["M9", 464.5, 19], ["M9", 474.5, 3], ["M9", 474.5, 11], ["M9", 474.5, 19],
-  ["M9", 14.5, 53], ["M9", 14.5, 61], ["M9", 14.5, 69], ["M9", 24.5, 53], ["M9", 24.5, 61], ["M9", 24.5, 69],
-  ["M9", 114.5, 53], ["M9", 114.5, 61], ["M9", 114.5, 69], ["M9", 124.5, 53], ["M9", 124.5, 61], ["M9", 124.5, 69],
-  ["M9", 214.5, 53], ["M9", 214.5, 61], ["M9", 214.5, 69], ["M9", 224.5, 53], ["M9", 224.5, 61], ["M9", 224.5, 69],
-  ["M9", 314.5, 53], ["M9", 314.5, 61], ["M9", 314.5, 69], ["M9", 324.5, 53], ["M9", 324.5, 61], ["M9", 324.5, 69],
-  ["M9", 414.5, 53], ["M9", 414.5, 61], ["M9", 414.5, 69], ["M9", 424.5, 53], ["M9", 424.5, 61], ["M9", 424.5, 69],
-  ["M9", 514.5, 53], ["M9", 514.5, 61], ["M9", 514.5, 69], ["M9", 524.5, 53], ["M9", 524.5, 61], ["M9", 524.5, 69],
-  ["M9", 64.5, 103], ["M9", 64.5, 111], ["M9", 64.5, 119], ["M9", 74.5, 103], ["M9", 74.5, 111], ["M9", 74.5, 119],
-  ["M9", 164.5, 103], ["M9", 164.5, 111], ["M9", 164.5, 119], ["M9", 174.5, 103], ["M9", 174.5, 111], ["M9", 174.5, 119],
-  ["M9", 264.5, 103], ["M9", 264.5, 111], ["M9", 264.5, 119], ["M9", 274.5, 103], ["M9", 274.5, 111], ["M9", 274.5, 119],
-  ["M9", 364.5, 103], ["M9", 364.5, 111], ["M9", 364.5, 119], ["M9", 374.5, 103], ["M9", 374.5, 111], ["M9", 374.5, 119],
-  ["M9", 464.5, 103], ["M9", 464.5, 111], ["M9", 464.5, 119], ["M9", 474.5, 103], ["M9", 474.5, 111], ["M9", 474.5, 119],
-  ["M9", 14.5, 153], ["M9", 14.5, 161], ["M9", 14.5, 169], ["M9", 24.5, 153], ["M9", 24.5, 161], ["M9", 24.5, 169],
-  ["M9", 114.5, 153], ["M9", 114.5, 161], ["M9", 114.5, 169], ["M9", 124.5, 153], ["M9", 124.5, 161], ["M9", 124.5, 169],
-  ["M9", 214.5, 153], ["M9", 214.5, 161], ["M9", 214.5, 169], ["M9", 224.5, 153], ["M9", 224.5, 161], ["M9", 224.5, 169],
-  ["M9", 314.5, 153], ["M9", 314.5, 161], ["M9", 314.5, 169], ["M9", 324.5, 153], ["M9", 324.5, 161], ["M9", 324.5, 169],
-  ["M9", 414.5, 153], ["M9", 414.5, 161], ["M9", 414.5, 169], ["M9", 424.5, 153], ["M9", 424.5, 161], ["M9", 424.5, 169],
-  ["M9", 514.5, 153], ["M9", 514.5, 161], ["M9", 514.5, 169], ["M9", 524.5, 153], ["M9", 524.5, 161], ["M9", 524.5, 169],
-  ["M9", 64.5, 203], ["M9", 64.5, 211], ["M9", 64.5, 219], ["M9", 74.5, 203], ["M9", 74.5, 211], ["M9", 74.5, 219],
-  ["M9", 164.5, 203], ["M9", 164.5, 211], ["M9", 164.5, 219], ["M9", 174.5, 203], ["M9", 174.5, 211], ["M9", 174.5, 219],
-  ["M9", 264.5, 203], ["M9", 264.5, 211], ["M9", 264.5, 219], ["M9", 274.5, 203], ["M9", 274.5, 211], ["M9", 274.5, 219],
-  ["M9", 364.5, 203], ["M9", 364.5, 211], ["M9", 364.5, 219], ["M9", 374.5, 203], ["M9", 374.5, 211], ["M9", 374.5, 219],
-  ["M9", 464.5, 203], ["M9", 464.5, 211], ["M9", 464.5, 219], ["M9", 474.5, 203], ["M9", 474.5, 211], ["M9", 474.5, 219],
-  ["M9", 14.5, 253], ["M9", 14.5, 261], ["M9", 14.5, 269], ["M9", 24.5, 253], ["M9", 24.5, 261], ["M9", 24.5, 269],
-  ["M9", 114.5, 253], ["M9", 114.5, 261], ["M9", 114.5, 269], ["M9", 124.5, 253], ["M9", 124.5, 261], ["M9", 124.5, 269],
-  ["M9", 214.5, 253], ["M9", 214.5, 261], ["M9", 214.5, 269], ["M9", 224.5, 253], ["M9", 224.5, 261], ["M9", 224.5, 269],
-  ["M9", 314.5, 253], ["M9", 314.5, 261], ["M9", 314.5, 269], ["M9", 324.5, 253], ["M9", 324.5, 261], ["M9", 324.5, 269],
-  ["M9", 414.5, 253], ["M9", 414.5, 261], ["M9", 414.5, 269], ["M9", 424.5, 253], ["M9", 424.5, 261], ["M9", 424.5, 269],
-  ["M9", 514.5, 253], ["M9", 514.5, 261], ["M9", 514.5, 269], ["M9", 524.5, 253], ["M9", 524.5, 261], ["M9", 524.5, 269],
+  ["M9", 55.5, 11], ["M9", 55.5, 19], ["M9", 55.5, 27], ["M9", 65.5, 11], ["M9", 65.5, 19], ["M9", 65.5, 27],
+  ["M9", 155.5, 11], ["M9", 155.5, 19], ["M9", 155.5, 27], ["M9", 165.5, 11], ["M9", 165.5, 19], ["M9", 165.5, 27],
+  ["M9", 255.5, 11], ["M9", 255.5, 19], ["M9", 255.5, 27], ["M9", 265.5, 11], ["M9", 265.5, 19], ["M9", 265.5, 27],
+  ["M9", 355.5, 11], ["M9", 355.5, 19], ["M9", 355.5, 27], ["M9", 365.5, 11], ["M9", 365.5, 19], ["M9", 365.5, 27],
+  ["M9", 455.5, 11], ["M9", 455.5, 19], ["M9", 455.5, 27], ["M9", 465.5, 11], ["M9", 465.5, 19], ["M9", 465.5, 27],
+  ["M9", 555.5, 11], ["M9", 555.5, 19], ["M9", 555.5, 27], ["M9", 565.5, 11], ["M9", 565.5, 19], ["M9", 565.5, 27],
+  ["M9", 5.5, 61], ["M9", 5.5, 69], ["M9", 5.5, 77], ["M9", 15.5, 61], ["M9", 15.5, 69], ["M9", 15.5, 77],
+  ["M9", 105.5, 61], ["M9", 105.5, 69], ["M9", 105.5, 77], ["M9", 115.5, 61], ["M9", 115.5, 69], ["M9", 115.5, 77],
+  ["M9", 205.5, 61], ["M9", 205.5, 69], ["M9", 205.5, 77], ["M9", 215.5, 61], ["M9", 215.5, 69], ["M9", 215.5, 77],
+  ["M9", 305.5, 61], ["M9", 305.5, 69], ["M9", 305.5, 77], ["M9", 315.5, 61], ["M9", 315.5, 69], ["M9", 315.5, 77],
+  ["M9", 405.5, 61], ["M9", 405.5, 69], ["M9", 405.5, 77], ["M9", 415.5, 61], ["M9", 415.5, 69], ["M9", 415.5, 77],
+  ["M9", 505.5, 61], ["M9", 505.5, 69], ["M9", 505.5, 77], ["M9", 515.5, 61], ["M9", 515.5, 69], ["M9", 515.5, 77],
+  ["M9", 55.5, 111], ["M9", 55.5, 119], ["M9", 55.5, 127], ["M9", 65.5, 111], ["M9", 65.5, 119], ["M9", 65.5, 127],
+  ["M9", 155.5, 111], ["M9", 155.5, 119], ["M9", 155.5, 127], ["M9", 165.5, 111], ["M9", 165.5, 119], ["M9", 165.5, 127],
+  ["M9", 255.5, 111], ["M9", 255.5, 119], ["M9", 255.5, 127], ["M9", 265.5, 111], ["M9", 265.5, 119], ["M9", 265.5, 127],
+  ["M9", 355.5, 111], ["M9", 355.5, 119], ["M9", 355.5, 127], ["M9", 365.5, 111], ["M9", 365.5, 119], ["M9", 365.5, 127],
+  ["M9", 455.5, 111], ["M9", 455.5, 119], ["M9", 455.5, 127], ["M9", 465.5, 111], ["M9", 465.5, 119], ["M9", 465.5, 127],
+  ["M9", 555.5, 111], ["M9", 555.5, 119], ["M9", 555.5, 127], ["M9", 565.5, 111], ["M9", 565.5, 119], ["M9", 565.5, 127],
+  ["M9", 5.5, 161], ["M9", 5.5, 169], ["M9", 5.5, 177], ["M9", 15.5, 161], ["M9", 15.5, 169], ["M9", 15.5, 177],
+  ["M9", 105.5, 161], ["M9", 105.5, 169], ["M9", 105.5, 177], ["M9", 115.5, 161], ["M9", 115.5, 169], ["M9", 115.5, 177],
+  ["M9", 205.5, 161], ["M9", 205.5, 169], ["M9", 205.5, 177], ["M9", 215.5, 161], ["M9", 215.5, 169], ["M9", 215.5, 177],
+  ["M9", 305.5, 161], ["M9", 305.5, 169], ["M9", 305.5, 177], ["M9", 315.5, 161], ["M9", 315.5, 169], ["M9", 315.5, 177],
+  ["M9", 405.5, 161], ["M9", 405.5, 169], ["M9", 405.5, 177], ["M9", 415.5, 161], ["M9", 415.5, 169], ["M9", 415.5, 177],
+  ["M9", 505.5, 161], ["M9", 505.5, 169], ["M9", 505.5, 177], ["M9", 515.5, 161], ["M9", 515.5, 169], ["M9", 515.5, 177],
+  ["M9", 55.5, 211], ["M9", 55.5, 219], ["M9", 55.5, 227], ["M9", 65.5, 211], ["M9", 65.5, 219], ["M9", 65.5, 227],
+  ["M9", 155.5, 211], ["M9", 155.5, 219], ["M9", 155.5, 227], ["M9", 165.5, 211], ["M9", 165.5, 219], ["M9", 165.5, 227],
+  ["M9", 255.5, 211], ["M9", 255.5, 219], ["M9", 255.5, 227], ["M9", 265.5, 211], ["M9", 265.5, 219], ["M9", 265.5, 227],
+  ["M9", 355.5, 211], ["M9", 355.5, 219], ["M9", 355.5, 227], ["M9", 365.5, 211], ["M9", 365.5, 219], ["M9", 365.5, 227],
+  ["M9", 455.5, 211], ["M9", 455.5, 219], ["M9", 455.5, 227], ["M9", 465.5, 211], ["M9", 465.5, 219], ["M9", 465.5, 227],
+  ["M9", 555.5, 211], ["M9", 555.5, 219], ["M9", 555.5, 227], ["M9", 565.5, 211], ["M9", 565.5, 219], ["M9", 565.5, 227],
+  ["M9", 5.5, 261], ["M9", 5.5, 269], ["M9", 5.5, 277], ["M9", 15.5, 261], ["M9", 15.5, 269], ["M9", 15.5, 277],
+  ["M9", 105.5, 261], ["M9", 105.5, 269], ["M9", 105.5, 277], ["M9", 115.5, 261], ["M9", 115.5, 269], ["M9", 115.5, 277],
+  ["M9", 205.5, 261], ["M9", 205.5, 269], ["M9", 205.5, 277], ["M9", 215.5, 261], ["M9", 215.5, 269], ["M9", 215.5, 277],
+  ["M9", 305.5, 261], ["M9", 305.5, 269], ["M9", 305.5, 277], ["M9", 315.5, 261], ["M9", 315.5, 269], ["M9", 315.5, 277],
+  ["M9", 405.5, 261], ["M9", 405.5, 269], ["M9", 405.5, 277], ["M9", 415.5, 261], ["M9", 415.5, 269], ["M9", 415.5, 277],
+  ["M9", 505.5, 261], ["M9", 505.5, 269], ["M9", 505.5, 277], ["M9", 515.5, 261], ["M9", 515.5, 269], ["M9", 515.5, 277],
 ]

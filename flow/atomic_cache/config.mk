@@ -28,10 +28,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB_FAST)
 
-# Floorplan: a 544 um x 272 um outline with the core on the row grid
-export DIE_AREA = 0 0 544 272
-export CORE_AREA = 1.08 1.08 542.916 270.81
-export STRIP_HEIGHT = 48
+# Floorplan: a 576 um x 288 um outline with the core on the row and site grid
+export DIE_AREA = 0 0 576 288
+export CORE_AREA = 1.08 1.08 574.884 286.74
+export STRIP_HEIGHT = 64
 export BANK_CHANNEL = 12
 export CONTROL_WIDTH = 14
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl

@@ -32,8 +32,16 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -starts_with POWER
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -starts_with POWER \
   -offset [strap_offset [expr {$bump_y - 2.5}] 10.0 $core_y]
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -starts_with POWER \
-  -offset [strap_offset [expr {$bump_x - 2.5}] 10.0 $core_x]
+
+# Start M9 with the first strap of either net that fits inside the core. A
+# bump near the west edge would otherwise lose one strap of its own net.
+set m9_phase [expr {$bump_x - 2.5}]
+set m9_offset [strap_offset $m9_phase 5.0 $core_x]
+if {$m9_offset < 0.8} {
+  set m9_offset [expr {$m9_offset + 5.0}]
+}
+set m9_first [expr {int(round(($core_x + $m9_offset - $m9_phase) / 5.0)) % 2 == 0 ? "POWER" : "GROUND"}]
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -starts_with $m9_first -offset $m9_offset
 
 # Cut pitches keep the via arrays above M6 within the kit's spacing rules
 add_pdn_connect -grid top -layers {M1 M2}
