@@ -45,6 +45,14 @@ needs two ALU passes and completes one every four cycles, so the block peaks at 
 synthesis counts cells at 4 and at 2 lanes, and the count that meets the full-load rate is
 kept, which is 4.
 
+The first placement of both levels (runs r02 and r07) comes to about 239,000 placed cells:
+eight banks of 22,071 and a top of 62,458. The top's own logic is far above its estimate of
+17,000, because its four-entry bank queues hold 6,300 bits and its column buffers, which
+register every bank handshake, about 5,400 more. At two lanes each bank is about 1,850
+cells smaller at synthesis, which would still leave the block near 224,000 and misses the
+full-load rate (run r01). The planned size is therefore corrected to about 239,000 placed
+cells, at four lanes.
+
 Pipeline
 --------
 

@@ -38,8 +38,8 @@ them, the inferred clock gates of strip registers, and the block gate's idle log
 round trip of up to about 400 um each way for a north-row bank does not fit one cycle.
 The fix was made in the RTL: each bank's responses and L2 messages now enter a two-entry
 buffer under the bank's column with a registered ready, and bank status passes a column
-register. This costs one cycle of hit latency (now at most 11 against 12). Run r04 places
-the design after that change.
+register. This costs one cycle of hit latency (now at most 11 against 12). Runs r05 and r07
+place the design after that change.
 
 Placed figures of this run: 44,885 cells plus 2,173 taps, SLVT 12.5%, strip utilization
 28.6%, hold at FF +5.4 ps before the tree.

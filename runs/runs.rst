@@ -1,0 +1,70 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at SS with ideal clocks
+unless the stage has a clock tree. Overflow is the global router's, in tracks. Cells are
+standard cells without taps or fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Decided
+   * - r01
+     - bank
+     - synthesis, RTL workload
+     -
+     -
+     -
+     -
+     -
+     - 20,152 (4 lanes), 18,297 (2 lanes)
+     - ``ALU_LANES`` stays 4 (1.940 against 1.607 operations per cycle)
+   * - r02
+     - bank
+     - detailed placement
+     - 0
+     - 0
+     -
+     -
+     -
+     - 22,071
+     - the bank closes at placement; utilization 54.2%
+   * - r03
+     - top
+     - detailed placement, global-route trial
+     - -405
+     - -688,600
+     - +5.4 (FF)
+     - 63,465
+     -
+     - 44,885
+     - column buffers with registered ready between banks and strip
+   * - r05
+     - top
+     - detailed placement, global-route trials
+     - +44
+     - 0
+     -
+     - 75,094
+     -
+     - 62,634
+     - setup repair at placement, whole units fenced, a 64 um strip proposed
+   * - r07
+     - top
+     - detailed placement, global-route trial
+     - +111
+     - 0
+     - +5.0
+     - 1,156
+     -
+     - 62,458
+     - the 64 um strip in a 576 um x 288 um outline
