@@ -69,6 +69,7 @@ module atc_l2_model
   int ready_percent = 100;
   int gap_percent = 0;
   bit hold_responses = 0;
+  bit withheld[line_t];
 
   // Lease clock as the bench expects it, for the retire deadline
   int lease_div = LEASE_DIV_RESET;
@@ -90,6 +91,7 @@ module atc_l2_model
 
   // Core reset tracking
   bit awaiting_release_all = 0;
+  bit drop_fill = 0;
   bit joint_reset = 0;
   int old_outstanding = 0;
   longint drained_cycle = 0;
@@ -137,6 +139,15 @@ module atc_l2_model
   function automatic int grant_length();
     if (core_cycle < lease_len_switch + 200 && lease_len_previous > lease_len) return lease_len_previous;
     return lease_len;
+  endfunction
+
+  // Hold back the response to one line until it is freed
+  function automatic void hold_line(line_t line);
+    withheld[line] = 1;
+  endfunction
+
+  function automatic void free_line(line_t line);
+    withheld.delete(line);
   endfunction
 
   function automatic bit holds(line_t line);
@@ -213,8 +224,18 @@ module atc_l2_model
   endfunction
 
   // Core reset notices from the bench
+  // A joint reset is a system reset, so L2 is reset with the block and owes it nothing afterwards
   function automatic void core_reset_begin(bit joint);
     joint_reset = joint;
+    if (joint) begin
+      if (responses.size() > 0) note($sformatf("system reset: L2 drops %0d owed responses", responses.size()));
+      responses.delete();
+      outstanding_ids.delete();
+      old_outstanding = 0;
+      holdings.delete();
+      set_holdings.delete();
+      drop_fill = l2_fill_valid;
+    end
   endfunction
 
   function automatic void core_reset_end();
@@ -501,11 +522,16 @@ module atc_l2_model
     int pick;
 
     candidates.delete();
-    if (!l2_fill_valid || beat_taken) begin
+    if (drop_fill) begin
+      l2_fill_valid <= 0;
+      active_serial = -1;
+      drop_fill = 0;
+    end else if (!l2_fill_valid || beat_taken) begin
       l2_fill_valid <= 0;
       active_serial = -1;
       if (!hold_responses && !chance(gap_percent)) begin
-        foreach (responses[k]) if (responses[k].ready_cycle <= core_cycle) candidates.push_back(k);
+        foreach (responses[k])
+          if (responses[k].ready_cycle <= core_cycle && !withheld.exists(responses[k].line)) candidates.push_back(k);
         if (candidates.size() > 0) begin
           pick = candidates[random_below(candidates.size())];
           active_serial = responses[pick].serial;

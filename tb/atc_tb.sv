@@ -408,6 +408,73 @@ module atc_tb;
     else u_lsu1.send(addr, random_word(), OP_XOR, 4'hF, scope, gap);
   endtask
 
+  // Requests taken and responses seen on both ports while a case records them
+  bit capture = 0;
+  logic [REQ_TAG_W-1:0] capture_tags[2][$];
+  word_addr_t capture_words[2][$];
+  word_t capture_data[2][logic [REQ_TAG_W-1:0]];
+
+  always @(core_sample) begin
+    if (capture && core_rst_n) begin
+      if (lsu0_req_valid && lsu0_req_ready) begin
+        capture_tags[0].push_back(lsu0_req_tag);
+        capture_words[0].push_back(word_of(lsu0_req_addr));
+      end
+      if (lsu1_req_valid && lsu1_req_ready) begin
+        capture_tags[1].push_back(lsu1_req_tag);
+        capture_words[1].push_back(word_of(lsu1_req_addr));
+      end
+      if (lsu0_rsp_valid && lsu0_rsp_ready) capture_data[0][lsu0_rsp_tag] = lsu0_rsp_data;
+      if (lsu1_rsp_valid && lsu1_rsp_ready) capture_data[1][lsu1_rsp_tag] = lsu1_rsp_data;
+    end
+  end
+
+  function automatic void start_capture();
+    for (int port = 0; port < 2; port++) begin
+      capture_tags[port].delete();
+      capture_words[port].delete();
+      capture_data[port].delete();
+    end
+    capture = 1;
+  endfunction
+
+  // Add 1 to element 0 of a counter word
+  task automatic count_up(int port, word_addr_t word, int gap = 0);
+    send(port, {word, 4'h0}, OP_ADD, 4'h1, SCOPE_BLOCK, gap, 128'd1);
+  endtask
+
+  // Start a counter at 0 in L2, on a line the block does not hold
+  function automatic void clear_counter(word_addr_t word);
+    u_l2.external_write(word, '0);
+  endfunction
+
+  // The ADDs to a counter must return each of 0 to total-1 once, rising in the order each port's were taken
+  function automatic void check_counter(string label, word_addr_t word, int total);
+    bit seen[int];
+    int count = 0;
+    for (int port = 0; port < 2; port++) begin
+      longint previous = -1;
+      foreach (capture_tags[port][k]) begin
+        int value;
+        if (capture_words[port][k] != word) continue;
+        if (!capture_data[port].exists(capture_tags[port][k])) begin
+          fail($sformatf("%s: port %0d request with tag %h got no response", label, port, capture_tags[port][k]));
+          continue;
+        end
+        value = int'(capture_data[port][capture_tags[port][k]][31:0]);
+        count++;
+        if (value <= previous)
+          fail($sformatf("%s: port %0d returned %0d after %0d, out of the order taken", label, port, value, previous));
+        if (value < 0 || value >= total || seen.exists(value))
+          fail($sformatf("%s: port %0d returned %0d, expected each of 0 to %0d once", label, port, value, total - 1));
+        seen[value] = 1;
+        previous = value;
+      end
+    end
+    if (count != total) fail($sformatf("%s: %0d ADDs answered, expected %0d", label, count, total));
+    else note($sformatf("%s: %0d ADDs returned 0 to %0d", label, count, total - 1));
+  endfunction
+
   function automatic void cfg_defaults();
     shadow_len = 7'd16;
     shadow_div = 16'd1024;
@@ -972,8 +1039,162 @@ module atc_tb;
     end
     u_l2.set_timing(4, 16, 100, 0);
 
+    // Cases from the model checker
+    case_fill_before_victim();
+    case_pending_table_full();
+    case_replay_age_order();
+    case_write_buffer_full();
+    u_l2.set_timing(4, 16, 100, 0);
+
     sweep_lines();
     compare_image();
+  endtask
+
+  task automatic wait_acquire(string label, line_t target, longint since);
+    longint start = core_cycle;
+    while (u_l2.count(L2_ACQ_LEASE, target, since) == 0 && core_cycle - start < 500) wait_core(1);
+    if (u_l2.count(L2_ACQ_LEASE, target, since) == 0)
+      fail($sformatf("%s: no ACQ_LEASE for line %h within 500 cycles", label, {target, 6'h0}));
+  endtask
+
+  // Fill before the victim's write-back read (model_fill_before_victim_read)
+  task automatic case_fill_before_victim();
+    string label = "fill before victim read";
+    line_t set_lines[5];
+    longint since;
+    int evicted = 0;
+
+    // Return every fill in the cycle after its ACQ
+    u_l2.set_timing(0, 0, 100, 0);
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 5; k++) set_lines[k] = line(0, 4 + round, 16'h540 + k);
+
+      // Make A to D resident and dirty, A first
+      for (int k = 0; k < 4; k++) update(0, line_address(set_lines[k], k));
+      wait_idle();
+
+      // Miss on E while hits to B, C and D keep the data stage busy
+      since = core_cycle;
+      update(0, line_address(set_lines[4], 0));
+      for (int k = 0; k < 6; k++) begin
+        update(0, line_address(set_lines[1 + k % 3], k % 4));
+        update(1, line_address(set_lines[1 + (k + 1) % 3], (k + 2) % 4), SCOPE_BLOCK, round % 2);
+      end
+      wait_idle();
+
+      // Check that each line given up was written back with its own data, then acquire it again
+      foreach (set_lines[k]) begin
+        if (u_l2.holds(set_lines[k])) continue;
+        evicted++;
+        for (int word = 0; word < 4; word++) begin
+          word_addr_t index = {set_lines[k], 2'(word)};
+          if (l2_image.read(index) != scoreboard.expected(index))
+            fail($sformatf("%s: line %h word %0d written back as %h, expected %h", label, {set_lines[k], 6'h0}, word,
+                           l2_image.read(index), scoreboard.expected(index)));
+        end
+        since = core_cycle;
+        load(1, line_address(set_lines[k], 0));
+        wait_idle();
+        expect_history({label, ", access after the eviction"}, set_lines[k], since, "ACQ_LEASE");
+      end
+    end
+    if (evicted == 0) fail($sformatf("%s: no line was evicted", label));
+  endtask
+
+  // Pending-atomic table full (model_pending_table_full)
+  task automatic case_pending_table_full();
+    string label = "pending table full";
+    line_t target = line(0, 8, 16'h560);
+    word_addr_t word = {target, 2'd0};
+    longint since = core_cycle;
+
+    u_l2.set_timing(0, 0, 100, 0);
+    clear_counter(word);
+    u_l2.hold_line(target);
+    start_capture();
+    count_up(0, word);
+    wait_acquire(label, target, since);
+
+    // Send 18 more ADDs from both ports while the fill is held
+    for (int k = 0; k < 18; k++) count_up(1 - k % 2, word);
+    wait_core(150);
+    note($sformatf("%s: %0d and %0d ADDs taken with the fill held", label, capture_tags[0].size(),
+                   capture_tags[1].size()));
+    u_l2.free_line(target);
+    wait_idle();
+    capture = 0;
+    check_counter(label, word, 19);
+  endtask
+
+  // Replay order after an entry is freed (model_replay_age_order)
+  task automatic case_replay_age_order();
+    string label = "replay age order";
+    line_t a = line(0, 9, 16'h570), b = line(0, 9, 16'h571);
+    word_addr_t word = {a, 2'd0};
+    longint since = core_cycle;
+    longint start;
+
+    u_l2.set_timing(0, 0, 100, 0);
+    clear_counter(word);
+    u_l2.hold_line(a);
+    u_l2.hold_line(b);
+    start_capture();
+    update(0, line_address(b, 1));
+    count_up(0, word);
+    wait_acquire(label, b, since);
+    wait_acquire(label, a, since);
+    wait_core(10);
+
+    // Free B's entry, then add a second ADD to A, which takes it
+    u_l2.free_line(b);
+    start = core_cycle;
+    while (scoreboard.pending(0) > 1 && core_cycle - start < 200) wait_core(1);
+    if (scoreboard.pending(0) > 1) fail($sformatf("%s: B's ADD not answered after its fill", label));
+    count_up(0, word);
+    wait_core(30);
+    u_l2.free_line(a);
+    wait_idle();
+    capture = 0;
+    check_counter(label, word, 2);
+  endtask
+
+  // Tag writes and lookups in every cycle (model_write_buffer_full)
+  task automatic case_write_buffer_full();
+    string label = "tag write every cycle";
+    line_t lines[2] = '{line(0, 10, 16'h580), line(0, 10, 16'h581)};
+    int totals[2] = '{1, 1};
+
+    u_l2.set_timing(0, 0, 100, 0);
+    foreach (lines[k]) clear_counter({lines[k], 2'd0});
+    start_capture();
+    count_up(0, {lines[0], 2'd0});
+    count_up(0, {lines[1], 2'd0});
+
+    // Keep both ports busy with ADDs to A and B while B's ACQ and fill go by
+    for (int k = 0; k < 24; k++) begin
+      count_up(0, {lines[k % 2], 2'd0});
+      count_up(1, {lines[1 - k % 2], 2'd0});
+      totals[0]++;
+      totals[1]++;
+    end
+    wait_idle();
+    capture = 0;
+    check_counter({label, ", line A"}, {lines[0], 2'd0}, totals[0]);
+    check_counter({label, ", line B"}, {lines[1], 2'd0}, totals[1]);
+
+    // Read both counters back with mask-0 requests
+    start_capture();
+    load(0, line_address(lines[0], 0));
+    load(1, line_address(lines[1], 0));
+    wait_idle();
+    capture = 0;
+    for (int port = 0; port < 2; port++) begin
+      if (capture_tags[port].size() != 1 || !capture_data[port].exists(capture_tags[port][0]))
+        fail($sformatf("%s: read-back on port %0d not answered", label, port));
+      else if (capture_data[port][capture_tags[port][0]][31:0] != totals[port])
+        fail($sformatf("%s: line %0d reads back %0d, expected %0d", label, port,
+                       capture_data[port][capture_tags[port][0]][31:0], totals[port]));
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -1080,6 +1301,41 @@ module atc_tb;
     since = core_cycle;
     wait_released("lease across a LEASE_DIV decrease", slowed, (4 + 34) * tick + 400, released);
     note($sformatf("expiry: lease released %0d cycles after LEASE_DIV returned to %0d", released - since, tick));
+
+    case_acquire_expired();
+  endtask
+
+  // Block-scope access to an expired line not yet retired (model_acquire_expired_line)
+  task automatic case_acquire_expired();
+    string label = "access to an expired held line";
+    line_t target = line(0, 0, 16'h610);
+    word_addr_t word = {target, 2'd0};
+    longint since;
+
+    cfg_write(REG_LEASE_DIV, 64);
+    cfg_write(REG_LEASE_LEN, 1);
+    u_l2.set_timing(0, 0, 100, 0);
+    clear_counter(word);
+    start_capture();
+    count_up(0, word);
+    wait_idle();
+
+    // Hold l2_req_ready low so that the scrubber cannot retire the line, and let three ticks pass
+    since = core_cycle;
+    u_l2.set_timing(0, 0, 0, 0);
+    wait_core(3 * 64 + 20);
+    count_up(0, word);
+    wait_core(20);
+    u_l2.set_timing(0, 0, 100, 0);
+    wait_idle();
+    capture = 0;
+
+    // Check the start only, because a one-tick lease can end again before the ADD executes
+    if (history(target, since).substr(0, 56) != {WRITEBACK4, " RELEASE ACQ_LEASE"})
+      fail($sformatf("%s: line %h saw \"%s\" at L2, expected it to begin \"%s\"", label, {target, 6'h0},
+                     history(target, since), {WRITEBACK4, " RELEASE ACQ_LEASE"}));
+    else note($sformatf("%s: \"%s\"", label, history(target, since)));
+    check_counter(label, word, 2);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1214,6 +1470,8 @@ module atc_tb;
     queue_traffic(60, 16'h7A0);
     wait_idle();
 
+    case_joint_reset_epoch();
+
     // TAP reset by TMS keeps IDCODE selected
     u_jtag.shift_ir(JTAG_BYPASS_IR, captured);
     u_jtag.reset_by_tms();
@@ -1224,6 +1482,61 @@ module atc_tb;
 
     sweep_lines();
     compare_image();
+  endtask
+
+  function automatic logic [L2_ID_W-1:0] last_id(line_t line_number, logic [2:0] command);
+    for (int k = u_l2.log.size() - 1; k >= 0; k--) begin
+      if (line_of(u_l2.log[k].addr) == line_number && u_l2.log[k].command == command) return u_l2.log[k].id;
+    end
+    return '0;
+  endfunction
+
+  // Core reset, then a system reset during the drain (model_joint_reset_epoch)
+  task automatic case_joint_reset_epoch();
+    string label = "system reset during a drain";
+    line_t target = line(0, 21, 16'h7C0);
+    word_addr_t word = {target, 2'd0};
+    longint since, reset_end;
+    logic epoch;
+    int release_alls;
+
+    note("resets: system reset while an old response is owed");
+    u_l2.set_timing(4, 12, 100, 0);
+    clear_counter(word);
+    since = core_cycle;
+    u_l2.hold_line(target);
+    count_up(0, word);
+    wait_acquire(label, target, since);
+    epoch = last_id(target, L2_ACQ_LEASE)[L2_ID_W-1];
+
+    // Reset the core alone, so that the block drains, then reset both domains before the fill comes
+    core_reset(4);
+    u_lsu0.clear();
+    u_lsu1.clear();
+    wait_core(20);
+    release_alls = u_l2.release_all_count;
+    core_reset(12, 1);
+    reset_end = core_cycle;
+    u_l2.free_line(target);
+
+    // Expect RELEASE_ALL with no drain, then a normal miss
+    while (u_l2.release_all_count == release_alls && core_cycle - reset_end < 100) wait_core(1);
+    if (u_l2.release_all_count == release_alls)
+      fail($sformatf("%s: no RELEASE_ALL within 100 cycles", label));
+    else note($sformatf("%s: RELEASE_ALL %0d cycles after the reset", label, core_cycle - reset_end));
+    wait_ready();
+    since = core_cycle;
+    start_capture();
+    count_up(0, word);
+    wait_idle();
+    capture = 0;
+    expect_history(label, target, since, "ACQ_LEASE");
+    if (last_id(target, L2_ACQ_LEASE)[L2_ID_W-1] != epoch)
+      fail($sformatf("%s: ACQ_LEASE id epoch %0b after two core resets, expected %0b", label,
+                     last_id(target, L2_ACQ_LEASE)[L2_ID_W-1], epoch));
+    check_counter(label, word, 1);
+    cfg_write(REG_LEASE_DIV, 4096);
+    cfg_write(REG_LEASE_LEN, 64);
   endtask
 
   // Resets taken straight from the pins, with the synchronizers bypassed
