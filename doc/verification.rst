@@ -73,6 +73,11 @@ Results on the RTL at the commit that adds this page: all twelve runs pass in Ve
 (8 s together) and in the four-state simulator (13 s). ``bench_ops_per_cycle`` is 1.946 and
 ``bench_hit_latency_cycles`` is 11.
 
+Each counterexample of the models (``tests/cases/model_*.txt``) is a directed case inside a
+run: an expired held line retired before it is acquired again (``expiry``), a fill before
+its victim is read, a full pending table, replay in age order and a tag change in every
+cycle (``misses``), and a system reset during a drain (``resets``).
+
 Unit benches
 ------------
 
@@ -159,3 +164,11 @@ Known weaknesses
   requests replay. No case has shown it.
 * The as-built pipeline model's finished run leaves lease expiry and the scrubber out.
 * The top's unit bench uses stand-ins that never report a live line or a BIST failure.
+* The ``bist`` run's check that both ports stay not ready during a run reads BIST_STATUS
+  and then ``req_ready`` some cycles later, so a run that ends in between would be flagged.
+  It failed once when the run's random stream shifted, and passed again on the stream
+  that the committed bench uses. Whether the check or the RTL is at fault has not been
+  settled.
+* Three of the six model cases (pending table full, replay age order, tag change in every
+  cycle) have not been seen to fail on a broken design, because earlier checks in the same
+  run stopped it first.
