@@ -82,8 +82,13 @@ set pending_width [expr {double([$pending_master getWidth]) / $dbu}]
 set tag_depth [buffer_depth $tag_master]
 set pending_depth [buffer_depth $pending_master]
 
+# Put every macro's y on a multiple of 2.16 um, where the rows and the M4 tracks meet, because
+# the SRAM pins sit 60 nm (108 nm on the register file) above the macro's origin and the router
+# refuses pins that lie on no track
+set macro_y_step 2.16
+
 # Data arrays on the west and east edges, flush with the core's top, pins inward
-set data_y [snap [expr {$core_uy - $data_height}] $core_ly $row_height]
+set data_y [snap [expr {$core_uy - $data_height}] 0 $macro_y_step]
 place [lindex $data_rams 0] $core_lx $data_y 1
 set east_x [snap [expr {$core_ux - $data_width}] $core_lx $site_width]
 place [lindex $data_rams 1] $east_x $data_y 0
@@ -95,7 +100,7 @@ set buffer [$db findMaster $::env(HOLD_BUF_CELL)]
 set port_area [expr {(double([$flop getWidth]) * [$flop getHeight] + [$buffer getWidth] * [$buffer getHeight]) / $dbu / $dbu}]
 set pin_pitch [expr {2.0 * [[[ord::get_db_tech] findLayer $::env(PIN_LAYER)] getPitch] / $dbu}]
 set strip [expr {max(10.0, $port_area / ($density * $pin_pitch))}]
-set centre_y [snap [expr {$core_ly + $strip}] $core_ly $row_height]
+set centre_y [snap [expr {$core_ly + $strip}] 0 $macro_y_step]
 
 # Pending table and two facing pairs of tag ways, centred above the input logic
 set pending_gap [expr {$pending_depth + 2 * $halo}]
