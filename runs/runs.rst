@@ -58,6 +58,16 @@ standard cells without taps or fill.
      -
      - 62,634
      - setup repair at placement, whole units fenced, a 64 um strip proposed
+   * - r06
+     - bank
+     - routed, GDS
+     - 0 (worst +11.5)
+     - 0
+     - +11.2 (FF)
+     - 2
+     - 0
+     - 25,996
+     - SRAMs on a 2.16 um grid in y, so their pins lie on M4 tracks; the bank routes clean
    * - r07
      - top
      - detailed placement, global-route trial
