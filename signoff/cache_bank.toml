@@ -72,3 +72,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after a first placement"
+
+# The bank's reset arrives from the top's reset tree, whose stages already bypass their
+# registers in test mode, so the bank itself has no use for test_mode
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition keeps the test pin of its interface; the top applies test mode to the bank's reset"
