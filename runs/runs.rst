@@ -68,6 +68,16 @@ standard cells without taps or fill.
      - 0
      - 25,996
      - SRAMs on a 2.16 um grid in y, so their pins lie on M4 tracks; the bank routes clean
+   * - r08
+     - bank
+     - sign-off of the routed bank
+     - +20 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     -
+     - 0
+     - 20,560 synthesized
+     - timing, DRC, LVS and equivalence sign off; IR drop 0.98% against 0.7% stays open
    * - r07
      - top
      - detailed placement, global-route trial
