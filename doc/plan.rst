@@ -24,7 +24,7 @@ Levels
      - Macros
    * - top
      - ``atomic_cache``
-     - 17,000 planned, 46,488 synthesized
+     - 17,000 planned, 49,783 synthesized
      - 8 x ``cache_bank``
    * - partition
      - ``cache_bank``
