@@ -282,13 +282,13 @@ Floorplan
      - Parts
      - Total
    * - height
-     - strip 64 + 2 banks x 104 + channel 12 + north margin 4
-     - 288 um
+     - strip 64 + 2 banks x 106 + channel 12 + north margin 4
+     - 292 um
    * - width
-     - 4 banks x 120 + 3 channels x 12 + 2 side margins x 30
-     - 576 um
+     - 4 banks x 124 + 3 channels x 12 + 2 side margins x 26
+     - 584 um
 
-The outline is 576 um x 288 um, a 2:1 rectangle. The banks stand in two rows of four with
+The outline is 584 um x 292 um (170,528 um2), a 2:1 rectangle. The banks stand in two rows of four with
 12 um channels. Bank *b* for *b* from 0 to 3 is in the south row, west to east, and bank
 *b* + 4 stands above it, so each column holds two banks. The top's logic is in a strip
 along the south edge, between the pins and the first row. It holds the port registers,
@@ -326,18 +326,18 @@ first global routes showed that the cut is not the limit (run r05). Each column'
 buffers and gates are fenced under the column, and about 5,000 nets cross each fence's
 edge, so the strip has to carry the local wiring of the units as well as the buses. At 48
 um the global route overflowed by 75,094 tracks, at 56 um by 7,675, and at 64 um by 1,156,
-so the strip is 64 um high and the side margins 30 um (run r07).
+so the strip is 64 um high (run r07). The side margins follow from the 2:1 outline.
 
-A bank is 120 um x 104 um. Its pins and input logic are in the middle of its south edge.
+A bank is 124 um x 106 um. Its pins and input logic are in the middle of its south edge.
 The tag SRAMs and the pending-table SRAM sit just above the input logic. The data SRAMs
 stand at the west and east edges with their pins facing inward, and the ALU lanes fill the
 centre. Every macro keeps a halo for the hold buffers its pins need (about five per input).
 
 The partition utilization target is 52% (cells and macros over the bank's area). The
-macros take 3,315 um2 of the 12,480 um2, so 3,174 um2 are left for standard cells at 52%,
-which is about 24,000 cells at the kit's average cell area. The outline is fixed at RTL
-freeze from the measured utilization and the strip height, and the die area then becomes
-a limit.
+placed bank's cells take 3,490 um2 and its macros 3,315 um2 (run r09), so the bank needs
+6,805 / 0.52 = 13,087 um2. At 124 um x 106 um (13,144 um2) the placed bank is at 51.8%.
+The first outline, 120 um x 104 um, was at 54.4%. The die follows from the bank, the 12 um
+channels and the 64 um strip.
 
 Port budgets
 ------------

@@ -98,78 +98,78 @@ reason = "the configuration snapshot and the BIST result flags stay unchanged un
 [power]
 # Written by scripts/bump_sources.py from the die and the grid rules
 sources.VDD = [
-  ["M9", 10.5, 11], ["M9", 10.5, 19], ["M9", 10.5, 27], ["M9", 20.5, 11], ["M9", 20.5, 19], ["M9", 20.5, 27],
-  ["M9", 110.5, 11], ["M9", 110.5, 19], ["M9", 110.5, 27], ["M9", 120.5, 11], ["M9", 120.5, 19], ["M9", 120.5, 27],
-  ["M9", 210.5, 11], ["M9", 210.5, 19], ["M9", 210.5, 27], ["M9", 220.5, 11], ["M9", 220.5, 19], ["M9", 220.5, 27],
-  ["M9", 310.5, 11], ["M9", 310.5, 19], ["M9", 310.5, 27], ["M9", 320.5, 11], ["M9", 320.5, 19], ["M9", 320.5, 27],
-  ["M9", 410.5, 11], ["M9", 410.5, 19], ["M9", 410.5, 27], ["M9", 420.5, 11], ["M9", 420.5, 19], ["M9", 420.5, 27],
-  ["M9", 510.5, 11], ["M9", 510.5, 19], ["M9", 510.5, 27], ["M9", 520.5, 11], ["M9", 520.5, 19], ["M9", 520.5, 27],
-  ["M9", 60.5, 61], ["M9", 60.5, 69], ["M9", 60.5, 77], ["M9", 70.5, 61], ["M9", 70.5, 69], ["M9", 70.5, 77],
-  ["M9", 160.5, 61], ["M9", 160.5, 69], ["M9", 160.5, 77], ["M9", 170.5, 61], ["M9", 170.5, 69], ["M9", 170.5, 77],
-  ["M9", 260.5, 61], ["M9", 260.5, 69], ["M9", 260.5, 77], ["M9", 270.5, 61], ["M9", 270.5, 69], ["M9", 270.5, 77],
-  ["M9", 360.5, 61], ["M9", 360.5, 69], ["M9", 360.5, 77], ["M9", 370.5, 61], ["M9", 370.5, 69], ["M9", 370.5, 77],
-  ["M9", 460.5, 61], ["M9", 460.5, 69], ["M9", 460.5, 77], ["M9", 470.5, 61], ["M9", 470.5, 69], ["M9", 470.5, 77],
-  ["M9", 560.5, 61], ["M9", 560.5, 69], ["M9", 560.5, 77], ["M9", 570.5, 61], ["M9", 570.5, 69], ["M9", 570.5, 77],
-  ["M9", 10.5, 111], ["M9", 10.5, 119], ["M9", 10.5, 127], ["M9", 20.5, 111], ["M9", 20.5, 119], ["M9", 20.5, 127],
-  ["M9", 110.5, 111], ["M9", 110.5, 119], ["M9", 110.5, 127], ["M9", 120.5, 111], ["M9", 120.5, 119], ["M9", 120.5, 127],
-  ["M9", 210.5, 111], ["M9", 210.5, 119], ["M9", 210.5, 127], ["M9", 220.5, 111], ["M9", 220.5, 119], ["M9", 220.5, 127],
-  ["M9", 310.5, 111], ["M9", 310.5, 119], ["M9", 310.5, 127], ["M9", 320.5, 111], ["M9", 320.5, 119], ["M9", 320.5, 127],
-  ["M9", 410.5, 111], ["M9", 410.5, 119], ["M9", 410.5, 127], ["M9", 420.5, 111], ["M9", 420.5, 119], ["M9", 420.5, 127],
-  ["M9", 510.5, 111], ["M9", 510.5, 119], ["M9", 510.5, 127], ["M9", 520.5, 111], ["M9", 520.5, 119], ["M9", 520.5, 127],
-  ["M9", 60.5, 161], ["M9", 60.5, 169], ["M9", 60.5, 177], ["M9", 70.5, 161], ["M9", 70.5, 169], ["M9", 70.5, 177],
-  ["M9", 160.5, 161], ["M9", 160.5, 169], ["M9", 160.5, 177], ["M9", 170.5, 161], ["M9", 170.5, 169], ["M9", 170.5, 177],
-  ["M9", 260.5, 161], ["M9", 260.5, 169], ["M9", 260.5, 177], ["M9", 270.5, 161], ["M9", 270.5, 169], ["M9", 270.5, 177],
-  ["M9", 360.5, 161], ["M9", 360.5, 169], ["M9", 360.5, 177], ["M9", 370.5, 161], ["M9", 370.5, 169], ["M9", 370.5, 177],
-  ["M9", 460.5, 161], ["M9", 460.5, 169], ["M9", 460.5, 177], ["M9", 470.5, 161], ["M9", 470.5, 169], ["M9", 470.5, 177],
-  ["M9", 560.5, 161], ["M9", 560.5, 169], ["M9", 560.5, 177], ["M9", 570.5, 161], ["M9", 570.5, 169], ["M9", 570.5, 177],
-  ["M9", 10.5, 211], ["M9", 10.5, 219], ["M9", 10.5, 227], ["M9", 20.5, 211], ["M9", 20.5, 219], ["M9", 20.5, 227],
-  ["M9", 110.5, 211], ["M9", 110.5, 219], ["M9", 110.5, 227], ["M9", 120.5, 211], ["M9", 120.5, 219], ["M9", 120.5, 227],
-  ["M9", 210.5, 211], ["M9", 210.5, 219], ["M9", 210.5, 227], ["M9", 220.5, 211], ["M9", 220.5, 219], ["M9", 220.5, 227],
-  ["M9", 310.5, 211], ["M9", 310.5, 219], ["M9", 310.5, 227], ["M9", 320.5, 211], ["M9", 320.5, 219], ["M9", 320.5, 227],
-  ["M9", 410.5, 211], ["M9", 410.5, 219], ["M9", 410.5, 227], ["M9", 420.5, 211], ["M9", 420.5, 219], ["M9", 420.5, 227],
-  ["M9", 510.5, 211], ["M9", 510.5, 219], ["M9", 510.5, 227], ["M9", 520.5, 211], ["M9", 520.5, 219], ["M9", 520.5, 227],
-  ["M9", 60.5, 261], ["M9", 60.5, 269], ["M9", 60.5, 277], ["M9", 70.5, 261], ["M9", 70.5, 269], ["M9", 70.5, 277],
-  ["M9", 160.5, 261], ["M9", 160.5, 269], ["M9", 160.5, 277], ["M9", 170.5, 261], ["M9", 170.5, 269], ["M9", 170.5, 277],
-  ["M9", 260.5, 261], ["M9", 260.5, 269], ["M9", 260.5, 277], ["M9", 270.5, 261], ["M9", 270.5, 269], ["M9", 270.5, 277],
-  ["M9", 360.5, 261], ["M9", 360.5, 269], ["M9", 360.5, 277], ["M9", 370.5, 261], ["M9", 370.5, 269], ["M9", 370.5, 277],
-  ["M9", 460.5, 261], ["M9", 460.5, 269], ["M9", 460.5, 277], ["M9", 470.5, 261], ["M9", 470.5, 269], ["M9", 470.5, 277],
-  ["M9", 560.5, 261], ["M9", 560.5, 269], ["M9", 560.5, 277], ["M9", 570.5, 261], ["M9", 570.5, 269], ["M9", 570.5, 277],
+  ["M9", 14.5, 13], ["M9", 14.5, 21], ["M9", 14.5, 29], ["M9", 24.5, 13], ["M9", 24.5, 21], ["M9", 24.5, 29],
+  ["M9", 114.5, 13], ["M9", 114.5, 21], ["M9", 114.5, 29], ["M9", 124.5, 13], ["M9", 124.5, 21], ["M9", 124.5, 29],
+  ["M9", 214.5, 13], ["M9", 214.5, 21], ["M9", 214.5, 29], ["M9", 224.5, 13], ["M9", 224.5, 21], ["M9", 224.5, 29],
+  ["M9", 314.5, 13], ["M9", 314.5, 21], ["M9", 314.5, 29], ["M9", 324.5, 13], ["M9", 324.5, 21], ["M9", 324.5, 29],
+  ["M9", 414.5, 13], ["M9", 414.5, 21], ["M9", 414.5, 29], ["M9", 424.5, 13], ["M9", 424.5, 21], ["M9", 424.5, 29],
+  ["M9", 514.5, 13], ["M9", 514.5, 21], ["M9", 514.5, 29], ["M9", 524.5, 13], ["M9", 524.5, 21], ["M9", 524.5, 29],
+  ["M9", 64.5, 63], ["M9", 64.5, 71], ["M9", 64.5, 79], ["M9", 74.5, 63], ["M9", 74.5, 71], ["M9", 74.5, 79],
+  ["M9", 164.5, 63], ["M9", 164.5, 71], ["M9", 164.5, 79], ["M9", 174.5, 63], ["M9", 174.5, 71], ["M9", 174.5, 79],
+  ["M9", 264.5, 63], ["M9", 264.5, 71], ["M9", 264.5, 79], ["M9", 274.5, 63], ["M9", 274.5, 71], ["M9", 274.5, 79],
+  ["M9", 364.5, 63], ["M9", 364.5, 71], ["M9", 364.5, 79], ["M9", 374.5, 63], ["M9", 374.5, 71], ["M9", 374.5, 79],
+  ["M9", 464.5, 63], ["M9", 464.5, 71], ["M9", 464.5, 79], ["M9", 474.5, 63], ["M9", 474.5, 71], ["M9", 474.5, 79],
+  ["M9", 564.5, 63], ["M9", 564.5, 71], ["M9", 564.5, 79], ["M9", 574.5, 63], ["M9", 574.5, 71], ["M9", 574.5, 79],
+  ["M9", 14.5, 113], ["M9", 14.5, 121], ["M9", 14.5, 129], ["M9", 24.5, 113], ["M9", 24.5, 121], ["M9", 24.5, 129],
+  ["M9", 114.5, 113], ["M9", 114.5, 121], ["M9", 114.5, 129], ["M9", 124.5, 113], ["M9", 124.5, 121], ["M9", 124.5, 129],
+  ["M9", 214.5, 113], ["M9", 214.5, 121], ["M9", 214.5, 129], ["M9", 224.5, 113], ["M9", 224.5, 121], ["M9", 224.5, 129],
+  ["M9", 314.5, 113], ["M9", 314.5, 121], ["M9", 314.5, 129], ["M9", 324.5, 113], ["M9", 324.5, 121], ["M9", 324.5, 129],
+  ["M9", 414.5, 113], ["M9", 414.5, 121], ["M9", 414.5, 129], ["M9", 424.5, 113], ["M9", 424.5, 121], ["M9", 424.5, 129],
+  ["M9", 514.5, 113], ["M9", 514.5, 121], ["M9", 514.5, 129], ["M9", 524.5, 113], ["M9", 524.5, 121], ["M9", 524.5, 129],
+  ["M9", 64.5, 163], ["M9", 64.5, 171], ["M9", 64.5, 179], ["M9", 74.5, 163], ["M9", 74.5, 171], ["M9", 74.5, 179],
+  ["M9", 164.5, 163], ["M9", 164.5, 171], ["M9", 164.5, 179], ["M9", 174.5, 163], ["M9", 174.5, 171], ["M9", 174.5, 179],
+  ["M9", 264.5, 163], ["M9", 264.5, 171], ["M9", 264.5, 179], ["M9", 274.5, 163], ["M9", 274.5, 171], ["M9", 274.5, 179],
+  ["M9", 364.5, 163], ["M9", 364.5, 171], ["M9", 364.5, 179], ["M9", 374.5, 163], ["M9", 374.5, 171], ["M9", 374.5, 179],
+  ["M9", 464.5, 163], ["M9", 464.5, 171], ["M9", 464.5, 179], ["M9", 474.5, 163], ["M9", 474.5, 171], ["M9", 474.5, 179],
+  ["M9", 564.5, 163], ["M9", 564.5, 171], ["M9", 564.5, 179], ["M9", 574.5, 163], ["M9", 574.5, 171], ["M9", 574.5, 179],
+  ["M9", 14.5, 213], ["M9", 14.5, 221], ["M9", 14.5, 229], ["M9", 24.5, 213], ["M9", 24.5, 221], ["M9", 24.5, 229],
+  ["M9", 114.5, 213], ["M9", 114.5, 221], ["M9", 114.5, 229], ["M9", 124.5, 213], ["M9", 124.5, 221], ["M9", 124.5, 229],
+  ["M9", 214.5, 213], ["M9", 214.5, 221], ["M9", 214.5, 229], ["M9", 224.5, 213], ["M9", 224.5, 221], ["M9", 224.5, 229],
+  ["M9", 314.5, 213], ["M9", 314.5, 221], ["M9", 314.5, 229], ["M9", 324.5, 213], ["M9", 324.5, 221], ["M9", 324.5, 229],
+  ["M9", 414.5, 213], ["M9", 414.5, 221], ["M9", 414.5, 229], ["M9", 424.5, 213], ["M9", 424.5, 221], ["M9", 424.5, 229],
+  ["M9", 514.5, 213], ["M9", 514.5, 221], ["M9", 514.5, 229], ["M9", 524.5, 213], ["M9", 524.5, 221], ["M9", 524.5, 229],
+  ["M9", 64.5, 263], ["M9", 64.5, 271], ["M9", 64.5, 279], ["M9", 74.5, 263], ["M9", 74.5, 271], ["M9", 74.5, 279],
+  ["M9", 164.5, 263], ["M9", 164.5, 271], ["M9", 164.5, 279], ["M9", 174.5, 263], ["M9", 174.5, 271], ["M9", 174.5, 279],
+  ["M9", 264.5, 263], ["M9", 264.5, 271], ["M9", 264.5, 279], ["M9", 274.5, 263], ["M9", 274.5, 271], ["M9", 274.5, 279],
+  ["M9", 364.5, 263], ["M9", 364.5, 271], ["M9", 364.5, 279], ["M9", 374.5, 263], ["M9", 374.5, 271], ["M9", 374.5, 279],
+  ["M9", 464.5, 263], ["M9", 464.5, 271], ["M9", 464.5, 279], ["M9", 474.5, 263], ["M9", 474.5, 271], ["M9", 474.5, 279],
+  ["M9", 564.5, 263], ["M9", 564.5, 271], ["M9", 564.5, 279], ["M9", 574.5, 263], ["M9", 574.5, 271], ["M9", 574.5, 279],
 ]
 sources.VSS = [
-  ["M9", 55.5, 11], ["M9", 55.5, 19], ["M9", 55.5, 27], ["M9", 65.5, 11], ["M9", 65.5, 19], ["M9", 65.5, 27],
-  ["M9", 155.5, 11], ["M9", 155.5, 19], ["M9", 155.5, 27], ["M9", 165.5, 11], ["M9", 165.5, 19], ["M9", 165.5, 27],
-  ["M9", 255.5, 11], ["M9", 255.5, 19], ["M9", 255.5, 27], ["M9", 265.5, 11], ["M9", 265.5, 19], ["M9", 265.5, 27],
-  ["M9", 355.5, 11], ["M9", 355.5, 19], ["M9", 355.5, 27], ["M9", 365.5, 11], ["M9", 365.5, 19], ["M9", 365.5, 27],
-  ["M9", 455.5, 11], ["M9", 455.5, 19], ["M9", 455.5, 27], ["M9", 465.5, 11], ["M9", 465.5, 19], ["M9", 465.5, 27],
-  ["M9", 555.5, 11], ["M9", 555.5, 19], ["M9", 555.5, 27], ["M9", 565.5, 11], ["M9", 565.5, 19], ["M9", 565.5, 27],
-  ["M9", 5.5, 61], ["M9", 5.5, 69], ["M9", 5.5, 77], ["M9", 15.5, 61], ["M9", 15.5, 69], ["M9", 15.5, 77],
-  ["M9", 105.5, 61], ["M9", 105.5, 69], ["M9", 105.5, 77], ["M9", 115.5, 61], ["M9", 115.5, 69], ["M9", 115.5, 77],
-  ["M9", 205.5, 61], ["M9", 205.5, 69], ["M9", 205.5, 77], ["M9", 215.5, 61], ["M9", 215.5, 69], ["M9", 215.5, 77],
-  ["M9", 305.5, 61], ["M9", 305.5, 69], ["M9", 305.5, 77], ["M9", 315.5, 61], ["M9", 315.5, 69], ["M9", 315.5, 77],
-  ["M9", 405.5, 61], ["M9", 405.5, 69], ["M9", 405.5, 77], ["M9", 415.5, 61], ["M9", 415.5, 69], ["M9", 415.5, 77],
-  ["M9", 505.5, 61], ["M9", 505.5, 69], ["M9", 505.5, 77], ["M9", 515.5, 61], ["M9", 515.5, 69], ["M9", 515.5, 77],
-  ["M9", 55.5, 111], ["M9", 55.5, 119], ["M9", 55.5, 127], ["M9", 65.5, 111], ["M9", 65.5, 119], ["M9", 65.5, 127],
-  ["M9", 155.5, 111], ["M9", 155.5, 119], ["M9", 155.5, 127], ["M9", 165.5, 111], ["M9", 165.5, 119], ["M9", 165.5, 127],
-  ["M9", 255.5, 111], ["M9", 255.5, 119], ["M9", 255.5, 127], ["M9", 265.5, 111], ["M9", 265.5, 119], ["M9", 265.5, 127],
-  ["M9", 355.5, 111], ["M9", 355.5, 119], ["M9", 355.5, 127], ["M9", 365.5, 111], ["M9", 365.5, 119], ["M9", 365.5, 127],
-  ["M9", 455.5, 111], ["M9", 455.5, 119], ["M9", 455.5, 127], ["M9", 465.5, 111], ["M9", 465.5, 119], ["M9", 465.5, 127],
-  ["M9", 555.5, 111], ["M9", 555.5, 119], ["M9", 555.5, 127], ["M9", 565.5, 111], ["M9", 565.5, 119], ["M9", 565.5, 127],
-  ["M9", 5.5, 161], ["M9", 5.5, 169], ["M9", 5.5, 177], ["M9", 15.5, 161], ["M9", 15.5, 169], ["M9", 15.5, 177],
-  ["M9", 105.5, 161], ["M9", 105.5, 169], ["M9", 105.5, 177], ["M9", 115.5, 161], ["M9", 115.5, 169], ["M9", 115.5, 177],
-  ["M9", 205.5, 161], ["M9", 205.5, 169], ["M9", 205.5, 177], ["M9", 215.5, 161], ["M9", 215.5, 169], ["M9", 215.5, 177],
-  ["M9", 305.5, 161], ["M9", 305.5, 169], ["M9", 305.5, 177], ["M9", 315.5, 161], ["M9", 315.5, 169], ["M9", 315.5, 177],
-  ["M9", 405.5, 161], ["M9", 405.5, 169], ["M9", 405.5, 177], ["M9", 415.5, 161], ["M9", 415.5, 169], ["M9", 415.5, 177],
-  ["M9", 505.5, 161], ["M9", 505.5, 169], ["M9", 505.5, 177], ["M9", 515.5, 161], ["M9", 515.5, 169], ["M9", 515.5, 177],
-  ["M9", 55.5, 211], ["M9", 55.5, 219], ["M9", 55.5, 227], ["M9", 65.5, 211], ["M9", 65.5, 219], ["M9", 65.5, 227],
-  ["M9", 155.5, 211], ["M9", 155.5, 219], ["M9", 155.5, 227], ["M9", 165.5, 211], ["M9", 165.5, 219], ["M9", 165.5, 227],
-  ["M9", 255.5, 211], ["M9", 255.5, 219], ["M9", 255.5, 227], ["M9", 265.5, 211], ["M9", 265.5, 219], ["M9", 265.5, 227],
-  ["M9", 355.5, 211], ["M9", 355.5, 219], ["M9", 355.5, 227], ["M9", 365.5, 211], ["M9", 365.5, 219], ["M9", 365.5, 227],
-  ["M9", 455.5, 211], ["M9", 455.5, 219], ["M9", 455.5, 227], ["M9", 465.5, 211], ["M9", 465.5, 219], ["M9", 465.5, 227],
-  ["M9", 555.5, 211], ["M9", 555.5, 219], ["M9", 555.5, 227], ["M9", 565.5, 211], ["M9", 565.5, 219], ["M9", 565.5, 227],
-  ["M9", 5.5, 261], ["M9", 5.5, 269], ["M9", 5.5, 277], ["M9", 15.5, 261], ["M9", 15.5, 269], ["M9", 15.5, 277],
-  ["M9", 105.5, 261], ["M9", 105.5, 269], ["M9", 105.5, 277], ["M9", 115.5, 261], ["M9", 115.5, 269], ["M9", 115.5, 277],
-  ["M9", 205.5, 261], ["M9", 205.5, 269], ["M9", 205.5, 277], ["M9", 215.5, 261], ["M9", 215.5, 269], ["M9", 215.5, 277],
-  ["M9", 305.5, 261], ["M9", 305.5, 269], ["M9", 305.5, 277], ["M9", 315.5, 261], ["M9", 315.5, 269], ["M9", 315.5, 277],
-  ["M9", 405.5, 261], ["M9", 405.5, 269], ["M9", 405.5, 277], ["M9", 415.5, 261], ["M9", 415.5, 269], ["M9", 415.5, 277],
-  ["M9", 505.5, 261], ["M9", 505.5, 269], ["M9", 505.5, 277], ["M9", 515.5, 261], ["M9", 515.5, 269], ["M9", 515.5, 277],
+  ["M9", 59.5, 13], ["M9", 59.5, 21], ["M9", 59.5, 29], ["M9", 69.5, 13], ["M9", 69.5, 21], ["M9", 69.5, 29],
+  ["M9", 159.5, 13], ["M9", 159.5, 21], ["M9", 159.5, 29], ["M9", 169.5, 13], ["M9", 169.5, 21], ["M9", 169.5, 29],
+  ["M9", 259.5, 13], ["M9", 259.5, 21], ["M9", 259.5, 29], ["M9", 269.5, 13], ["M9", 269.5, 21], ["M9", 269.5, 29],
+  ["M9", 359.5, 13], ["M9", 359.5, 21], ["M9", 359.5, 29], ["M9", 369.5, 13], ["M9", 369.5, 21], ["M9", 369.5, 29],
+  ["M9", 459.5, 13], ["M9", 459.5, 21], ["M9", 459.5, 29], ["M9", 469.5, 13], ["M9", 469.5, 21], ["M9", 469.5, 29],
+  ["M9", 559.5, 13], ["M9", 559.5, 21], ["M9", 559.5, 29], ["M9", 569.5, 13], ["M9", 569.5, 21], ["M9", 569.5, 29],
+  ["M9", 9.5, 63], ["M9", 9.5, 71], ["M9", 9.5, 79], ["M9", 19.5, 63], ["M9", 19.5, 71], ["M9", 19.5, 79],
+  ["M9", 109.5, 63], ["M9", 109.5, 71], ["M9", 109.5, 79], ["M9", 119.5, 63], ["M9", 119.5, 71], ["M9", 119.5, 79],
+  ["M9", 209.5, 63], ["M9", 209.5, 71], ["M9", 209.5, 79], ["M9", 219.5, 63], ["M9", 219.5, 71], ["M9", 219.5, 79],
+  ["M9", 309.5, 63], ["M9", 309.5, 71], ["M9", 309.5, 79], ["M9", 319.5, 63], ["M9", 319.5, 71], ["M9", 319.5, 79],
+  ["M9", 409.5, 63], ["M9", 409.5, 71], ["M9", 409.5, 79], ["M9", 419.5, 63], ["M9", 419.5, 71], ["M9", 419.5, 79],
+  ["M9", 509.5, 63], ["M9", 509.5, 71], ["M9", 509.5, 79], ["M9", 519.5, 63], ["M9", 519.5, 71], ["M9", 519.5, 79],
+  ["M9", 59.5, 113], ["M9", 59.5, 121], ["M9", 59.5, 129], ["M9", 69.5, 113], ["M9", 69.5, 121], ["M9", 69.5, 129],
+  ["M9", 159.5, 113], ["M9", 159.5, 121], ["M9", 159.5, 129], ["M9", 169.5, 113], ["M9", 169.5, 121], ["M9", 169.5, 129],
+  ["M9", 259.5, 113], ["M9", 259.5, 121], ["M9", 259.5, 129], ["M9", 269.5, 113], ["M9", 269.5, 121], ["M9", 269.5, 129],
+  ["M9", 359.5, 113], ["M9", 359.5, 121], ["M9", 359.5, 129], ["M9", 369.5, 113], ["M9", 369.5, 121], ["M9", 369.5, 129],
+  ["M9", 459.5, 113], ["M9", 459.5, 121], ["M9", 459.5, 129], ["M9", 469.5, 113], ["M9", 469.5, 121], ["M9", 469.5, 129],
+  ["M9", 559.5, 113], ["M9", 559.5, 121], ["M9", 559.5, 129], ["M9", 569.5, 113], ["M9", 569.5, 121], ["M9", 569.5, 129],
+  ["M9", 9.5, 163], ["M9", 9.5, 171], ["M9", 9.5, 179], ["M9", 19.5, 163], ["M9", 19.5, 171], ["M9", 19.5, 179],
+  ["M9", 109.5, 163], ["M9", 109.5, 171], ["M9", 109.5, 179], ["M9", 119.5, 163], ["M9", 119.5, 171], ["M9", 119.5, 179],
+  ["M9", 209.5, 163], ["M9", 209.5, 171], ["M9", 209.5, 179], ["M9", 219.5, 163], ["M9", 219.5, 171], ["M9", 219.5, 179],
+  ["M9", 309.5, 163], ["M9", 309.5, 171], ["M9", 309.5, 179], ["M9", 319.5, 163], ["M9", 319.5, 171], ["M9", 319.5, 179],
+  ["M9", 409.5, 163], ["M9", 409.5, 171], ["M9", 409.5, 179], ["M9", 419.5, 163], ["M9", 419.5, 171], ["M9", 419.5, 179],
+  ["M9", 509.5, 163], ["M9", 509.5, 171], ["M9", 509.5, 179], ["M9", 519.5, 163], ["M9", 519.5, 171], ["M9", 519.5, 179],
+  ["M9", 59.5, 213], ["M9", 59.5, 221], ["M9", 59.5, 229], ["M9", 69.5, 213], ["M9", 69.5, 221], ["M9", 69.5, 229],
+  ["M9", 159.5, 213], ["M9", 159.5, 221], ["M9", 159.5, 229], ["M9", 169.5, 213], ["M9", 169.5, 221], ["M9", 169.5, 229],
+  ["M9", 259.5, 213], ["M9", 259.5, 221], ["M9", 259.5, 229], ["M9", 269.5, 213], ["M9", 269.5, 221], ["M9", 269.5, 229],
+  ["M9", 359.5, 213], ["M9", 359.5, 221], ["M9", 359.5, 229], ["M9", 369.5, 213], ["M9", 369.5, 221], ["M9", 369.5, 229],
+  ["M9", 459.5, 213], ["M9", 459.5, 221], ["M9", 459.5, 229], ["M9", 469.5, 213], ["M9", 469.5, 221], ["M9", 469.5, 229],
+  ["M9", 559.5, 213], ["M9", 559.5, 221], ["M9", 559.5, 229], ["M9", 569.5, 213], ["M9", 569.5, 221], ["M9", 569.5, 229],
+  ["M9", 9.5, 263], ["M9", 9.5, 271], ["M9", 9.5, 279], ["M9", 19.5, 263], ["M9", 19.5, 271], ["M9", 19.5, 279],
+  ["M9", 109.5, 263], ["M9", 109.5, 271], ["M9", 109.5, 279], ["M9", 119.5, 263], ["M9", 119.5, 271], ["M9", 119.5, 279],
+  ["M9", 209.5, 263], ["M9", 209.5, 271], ["M9", 209.5, 279], ["M9", 219.5, 263], ["M9", 219.5, 271], ["M9", 219.5, 279],
+  ["M9", 309.5, 263], ["M9", 309.5, 271], ["M9", 309.5, 279], ["M9", 319.5, 263], ["M9", 319.5, 271], ["M9", 319.5, 279],
+  ["M9", 409.5, 263], ["M9", 409.5, 271], ["M9", 409.5, 279], ["M9", 419.5, 263], ["M9", 419.5, 271], ["M9", 419.5, 279],
+  ["M9", 509.5, 263], ["M9", 509.5, 271], ["M9", 509.5, 279], ["M9", 519.5, 263], ["M9", 519.5, 271], ["M9", 519.5, 279],
 ]

@@ -26,9 +26,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Floorplan: a 120 um x 104 um outline with the core on the row grid
-export DIE_AREA = 0 0 120 104
-export CORE_AREA = 1.08 1.08 118.80 102.87
+# Floorplan: a 124 um x 106 um outline with the core on the row grid
+export DIE_AREA = 0 0 124 106
+export CORE_AREA = 1.08 1.08 122.904 104.76
 export POST_FLOORPLAN_TCL = $(BANK_FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(BANK_FLOW_DIR)/pins.tcl
 export PIN_ORDER_FILE = $(BANK_FLOW_DIR)/pins/cache_bank.pins
