@@ -8,6 +8,11 @@ PNR_EXE ?= $(shell command -v laypnr)
 # The ORFS stages run on the layout tool, which takes OpenROAD's command line
 ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
 
+# Partition timing views are written by OpenROAD from the DEF, because the layout tool's timing
+# model gave the bank's clock pin the capacitance of its whole tree (1,881 fF, against 13.5 fF
+# extracted on the pin's net), which no top can drive
+VIEW_TIMING_TOOL_VARS = OPENROAD_EXE=$(shell command -v openroad)
+
 # Four-state simulation from X with timing off, on pinned threads, given -f LIST --top TOP
 SIM_FOUR_STATE ?= poppy sim -nospecify --threads 4 --build-threads 4 --seed 1
 
