@@ -8,7 +8,6 @@ PYTHON ?= python3
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
-include flow/route.mk
 include flow/top.mk
 include tb/bench.mk
 include model/model.mk

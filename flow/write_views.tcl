@@ -3,10 +3,23 @@
 set corner $::env(VIEW_CORNER)
 set stage [scan [file tail $::env(VIEW_DB)] %d]
 
-read_db $::env(VIEW_DB)
+# Read the stage from its database, or from its DEF where the session has no database reader
+if {[file extension $::env(VIEW_DB)] eq ".def"} {
+  foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  read_def $::env(VIEW_DB)
+} else {
+  read_db $::env(VIEW_DB)
+}
 
-# Corner libraries, SRAMs last
+# Abstract of the partition, or the corner's libraries, SRAMs last
 switch $corner {
+  abstract {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+    puts "Wrote the abstract of [file tail $::env(VIEW_DB)]."
+    exit
+  }
   slow { set libraries $::env(SLOW_LIB_FILES) }
   typ { set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
   fast { set libraries $::env(FAST_LIB_FILES) }
@@ -38,11 +51,21 @@ if {$stage >= 5} {
 
 # Worst paths and the timing model
 report_checks -path_delay min_max -format end -group_path_count 3
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
-puts "Wrote the $corner timing view of [file tail $::env(VIEW_DB)]."
+report_net core_clk
+set view $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view
 
-# Abstract of the partition
-if {$::env(VIEW_LEF) ne ""} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
-  puts "Wrote the abstract of [file tail $::env(VIEW_DB)]."
+# Drop the supply pins, which a DEF gives as ports and the model then lists as signal inputs
+set supplies [lmap bterm [[ord::get_db_block] getBTerms] {
+  expr {[$bterm getSigType] in {POWER GROUND} ? [$bterm getName] : [continue]}
+}]
+set channel [open $view]
+set text [read $channel]
+close $channel
+foreach supply $supplies {
+  set text [regsub [format {\n *pin\("%s"\) \{[^\}]*\}} $supply] $text ""]
 }
+set channel [open $view w]
+puts -nonewline $channel $text
+close $channel
+puts "Wrote the $corner timing view of [file tail $::env(VIEW_DB)]."
