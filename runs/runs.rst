@@ -88,3 +88,13 @@ standard cells without taps or fill.
      -
      - 62,458
      - the 64 um strip in a 576 um x 288 um outline
+   * - r09
+     - bank
+     - sign-off of the routed bank
+     - +30 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 10
+     - 0
+     - 20,554 synthesized, 25,934 placed
+     - denser M5 grid over the core and the SRAMs takes the drop from 0.98% to 0.24%
