@@ -16,6 +16,9 @@ VIEW_TIMING_TOOL_VARS = OPENROAD_EXE=$(shell command -v openroad)
 # Four-state simulation from X with timing off, on pinned threads, given -f LIST --top TOP
 SIM_FOUR_STATE ?= poppy sim -nospecify --threads 4 --build-threads 4 --seed 1
 
+# Four-state scan shift simulation from X with timing off, on two threads, given -f LIST --top TOP
+SIM_SCAN_FLUSH ?= poppy sim -nospecify --timescale 1ns/10ps --threads 2 --build-threads 2 --seed 1
+
 # Synthesis of one level: $(call run_synthesis,TOP,OUT_DIR,RTL,SDC,LIBS,LEFS,DONT_USE,THREADS[,RESET])
 define run_synthesis
 	@mkdir -p $(2)
