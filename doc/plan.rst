@@ -282,13 +282,13 @@ Floorplan
      - Parts
      - Total
    * - height
-     - strip 64 + 2 banks x 106 + channel 12 + north margin 4
-     - 292 um
+     - strip 64 + 2 banks x 108 + channel 12 + north margin 4
+     - 296 um
    * - width
-     - 4 banks x 124 + 3 channels x 12 + 2 side margins x 26
-     - 584 um
+     - 4 banks x 128 + 3 channels x 12 + 2 side margins x 22
+     - 592 um
 
-The outline is 584 um x 292 um (170,528 um2), a 2:1 rectangle. The banks stand in two rows of four with
+The outline is 592 um x 296 um (175,232 um2), a 2:1 rectangle. The banks stand in two rows of four with
 12 um channels. Bank *b* for *b* from 0 to 3 is in the south row, west to east, and bank
 *b* + 4 stands above it, so each column holds two banks. The top's logic is in a strip
 along the south edge, between the pins and the first row. It holds the port registers,
@@ -328,15 +328,16 @@ edge, so the strip has to carry the local wiring of the units as well as the bus
 um the global route overflowed by 75,094 tracks, at 56 um by 7,675, and at 64 um by 1,156,
 so the strip is 64 um high (run r07). The side margins follow from the 2:1 outline.
 
-A bank is 124 um x 106 um. Its pins and input logic are in the middle of its south edge.
+A bank is 128 um x 108 um. Its pins and input logic are in the middle of its south edge.
 The tag SRAMs and the pending-table SRAM sit just above the input logic. The data SRAMs
 stand at the west and east edges with their pins facing inward, and the ALU lanes fill the
 centre. Every macro keeps a halo for the hold buffers its pins need (about five per input).
 
-The partition utilization target is 52% (cells and macros over the bank's area). The
-placed bank's cells take 3,490 um2 and its macros 3,315 um2 (run r09), so the bank needs
-6,805 / 0.52 = 13,087 um2. At 124 um x 106 um (13,144 um2) the placed bank is at 51.8%.
-The first outline, 120 um x 104 um, was at 54.4%. The die follows from the bank, the 12 um
+The partition utilization target is 52% (cells and macros over the bank's area, on the
+finished bank). The finished bank's cells take 3,846 um2 and its macros 3,315 um2 (run
+r09), so the bank needs 7,161 / 0.52 = 13,771 um2, and 128 um x 108 um (13,824 um2) is
+the nearest outline on the row and track grids. The first outlines, 120 um x 104 um and
+124 um x 106 um, finished at 57.4% and 54.5%. The die follows from the bank, the 12 um
 channels and the 64 um strip.
 
 Port budgets

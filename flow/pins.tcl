@@ -7,12 +7,15 @@ set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] pin_order.tcl]
 set pins [dict get [pin_order $::env(PIN_ORDER_FILE) south] south]
 
-# Centre the pins on the edge, two vertical tracks apart
+# Spread the pins evenly over the edge, short of a margin at each corner, at least two tracks apart.
+# The top reaches the north row's banks on M7 over the south row, the only layer it has there, so
+# packed pins would crowd its M7 tracks over the bank below.
 set layer [$tech findLayer $::env(PIN_LAYER)]
 set grid [$block findTrackGrid $layer]
 set tracks [$grid getGridX]
-set step 2
 set die [$block getDieArea]
+set span [expr {[$die dx] - 2 * $::env(PIN_EDGE_MARGIN) * $dbu}]
+set step [expr {max(2, int($span / ([llength $pins] * [$layer getPitch])))}]
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
 set first [expr {$centre - [llength $pins] * $step * [$layer getPitch] / 2}]
 set index 0

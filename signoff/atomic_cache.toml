@@ -98,78 +98,78 @@ reason = "the configuration snapshot and the BIST result flags stay unchanged un
 [power]
 # Written by scripts/bump_sources.py from the die and the grid rules
 sources.VDD = [
-  ["M9", 14.5, 13], ["M9", 14.5, 21], ["M9", 14.5, 29], ["M9", 24.5, 13], ["M9", 24.5, 21], ["M9", 24.5, 29],
-  ["M9", 114.5, 13], ["M9", 114.5, 21], ["M9", 114.5, 29], ["M9", 124.5, 13], ["M9", 124.5, 21], ["M9", 124.5, 29],
-  ["M9", 214.5, 13], ["M9", 214.5, 21], ["M9", 214.5, 29], ["M9", 224.5, 13], ["M9", 224.5, 21], ["M9", 224.5, 29],
-  ["M9", 314.5, 13], ["M9", 314.5, 21], ["M9", 314.5, 29], ["M9", 324.5, 13], ["M9", 324.5, 21], ["M9", 324.5, 29],
-  ["M9", 414.5, 13], ["M9", 414.5, 21], ["M9", 414.5, 29], ["M9", 424.5, 13], ["M9", 424.5, 21], ["M9", 424.5, 29],
-  ["M9", 514.5, 13], ["M9", 514.5, 21], ["M9", 514.5, 29], ["M9", 524.5, 13], ["M9", 524.5, 21], ["M9", 524.5, 29],
-  ["M9", 64.5, 63], ["M9", 64.5, 71], ["M9", 64.5, 79], ["M9", 74.5, 63], ["M9", 74.5, 71], ["M9", 74.5, 79],
-  ["M9", 164.5, 63], ["M9", 164.5, 71], ["M9", 164.5, 79], ["M9", 174.5, 63], ["M9", 174.5, 71], ["M9", 174.5, 79],
-  ["M9", 264.5, 63], ["M9", 264.5, 71], ["M9", 264.5, 79], ["M9", 274.5, 63], ["M9", 274.5, 71], ["M9", 274.5, 79],
-  ["M9", 364.5, 63], ["M9", 364.5, 71], ["M9", 364.5, 79], ["M9", 374.5, 63], ["M9", 374.5, 71], ["M9", 374.5, 79],
-  ["M9", 464.5, 63], ["M9", 464.5, 71], ["M9", 464.5, 79], ["M9", 474.5, 63], ["M9", 474.5, 71], ["M9", 474.5, 79],
-  ["M9", 564.5, 63], ["M9", 564.5, 71], ["M9", 564.5, 79], ["M9", 574.5, 63], ["M9", 574.5, 71], ["M9", 574.5, 79],
-  ["M9", 14.5, 113], ["M9", 14.5, 121], ["M9", 14.5, 129], ["M9", 24.5, 113], ["M9", 24.5, 121], ["M9", 24.5, 129],
-  ["M9", 114.5, 113], ["M9", 114.5, 121], ["M9", 114.5, 129], ["M9", 124.5, 113], ["M9", 124.5, 121], ["M9", 124.5, 129],
-  ["M9", 214.5, 113], ["M9", 214.5, 121], ["M9", 214.5, 129], ["M9", 224.5, 113], ["M9", 224.5, 121], ["M9", 224.5, 129],
-  ["M9", 314.5, 113], ["M9", 314.5, 121], ["M9", 314.5, 129], ["M9", 324.5, 113], ["M9", 324.5, 121], ["M9", 324.5, 129],
-  ["M9", 414.5, 113], ["M9", 414.5, 121], ["M9", 414.5, 129], ["M9", 424.5, 113], ["M9", 424.5, 121], ["M9", 424.5, 129],
-  ["M9", 514.5, 113], ["M9", 514.5, 121], ["M9", 514.5, 129], ["M9", 524.5, 113], ["M9", 524.5, 121], ["M9", 524.5, 129],
-  ["M9", 64.5, 163], ["M9", 64.5, 171], ["M9", 64.5, 179], ["M9", 74.5, 163], ["M9", 74.5, 171], ["M9", 74.5, 179],
-  ["M9", 164.5, 163], ["M9", 164.5, 171], ["M9", 164.5, 179], ["M9", 174.5, 163], ["M9", 174.5, 171], ["M9", 174.5, 179],
-  ["M9", 264.5, 163], ["M9", 264.5, 171], ["M9", 264.5, 179], ["M9", 274.5, 163], ["M9", 274.5, 171], ["M9", 274.5, 179],
-  ["M9", 364.5, 163], ["M9", 364.5, 171], ["M9", 364.5, 179], ["M9", 374.5, 163], ["M9", 374.5, 171], ["M9", 374.5, 179],
-  ["M9", 464.5, 163], ["M9", 464.5, 171], ["M9", 464.5, 179], ["M9", 474.5, 163], ["M9", 474.5, 171], ["M9", 474.5, 179],
-  ["M9", 564.5, 163], ["M9", 564.5, 171], ["M9", 564.5, 179], ["M9", 574.5, 163], ["M9", 574.5, 171], ["M9", 574.5, 179],
-  ["M9", 14.5, 213], ["M9", 14.5, 221], ["M9", 14.5, 229], ["M9", 24.5, 213], ["M9", 24.5, 221], ["M9", 24.5, 229],
-  ["M9", 114.5, 213], ["M9", 114.5, 221], ["M9", 114.5, 229], ["M9", 124.5, 213], ["M9", 124.5, 221], ["M9", 124.5, 229],
-  ["M9", 214.5, 213], ["M9", 214.5, 221], ["M9", 214.5, 229], ["M9", 224.5, 213], ["M9", 224.5, 221], ["M9", 224.5, 229],
-  ["M9", 314.5, 213], ["M9", 314.5, 221], ["M9", 314.5, 229], ["M9", 324.5, 213], ["M9", 324.5, 221], ["M9", 324.5, 229],
-  ["M9", 414.5, 213], ["M9", 414.5, 221], ["M9", 414.5, 229], ["M9", 424.5, 213], ["M9", 424.5, 221], ["M9", 424.5, 229],
-  ["M9", 514.5, 213], ["M9", 514.5, 221], ["M9", 514.5, 229], ["M9", 524.5, 213], ["M9", 524.5, 221], ["M9", 524.5, 229],
-  ["M9", 64.5, 263], ["M9", 64.5, 271], ["M9", 64.5, 279], ["M9", 74.5, 263], ["M9", 74.5, 271], ["M9", 74.5, 279],
-  ["M9", 164.5, 263], ["M9", 164.5, 271], ["M9", 164.5, 279], ["M9", 174.5, 263], ["M9", 174.5, 271], ["M9", 174.5, 279],
-  ["M9", 264.5, 263], ["M9", 264.5, 271], ["M9", 264.5, 279], ["M9", 274.5, 263], ["M9", 274.5, 271], ["M9", 274.5, 279],
-  ["M9", 364.5, 263], ["M9", 364.5, 271], ["M9", 364.5, 279], ["M9", 374.5, 263], ["M9", 374.5, 271], ["M9", 374.5, 279],
-  ["M9", 464.5, 263], ["M9", 464.5, 271], ["M9", 464.5, 279], ["M9", 474.5, 263], ["M9", 474.5, 271], ["M9", 474.5, 279],
-  ["M9", 564.5, 263], ["M9", 564.5, 271], ["M9", 564.5, 279], ["M9", 574.5, 263], ["M9", 574.5, 271], ["M9", 574.5, 279],
+  ["M9", 18.5, 15], ["M9", 18.5, 23], ["M9", 18.5, 31], ["M9", 28.5, 15], ["M9", 28.5, 23], ["M9", 28.5, 31],
+  ["M9", 118.5, 15], ["M9", 118.5, 23], ["M9", 118.5, 31], ["M9", 128.5, 15], ["M9", 128.5, 23], ["M9", 128.5, 31],
+  ["M9", 218.5, 15], ["M9", 218.5, 23], ["M9", 218.5, 31], ["M9", 228.5, 15], ["M9", 228.5, 23], ["M9", 228.5, 31],
+  ["M9", 318.5, 15], ["M9", 318.5, 23], ["M9", 318.5, 31], ["M9", 328.5, 15], ["M9", 328.5, 23], ["M9", 328.5, 31],
+  ["M9", 418.5, 15], ["M9", 418.5, 23], ["M9", 418.5, 31], ["M9", 428.5, 15], ["M9", 428.5, 23], ["M9", 428.5, 31],
+  ["M9", 518.5, 15], ["M9", 518.5, 23], ["M9", 518.5, 31], ["M9", 528.5, 15], ["M9", 528.5, 23], ["M9", 528.5, 31],
+  ["M9", 68.5, 65], ["M9", 68.5, 73], ["M9", 68.5, 81], ["M9", 78.5, 65], ["M9", 78.5, 73], ["M9", 78.5, 81],
+  ["M9", 168.5, 65], ["M9", 168.5, 73], ["M9", 168.5, 81], ["M9", 178.5, 65], ["M9", 178.5, 73], ["M9", 178.5, 81],
+  ["M9", 268.5, 65], ["M9", 268.5, 73], ["M9", 268.5, 81], ["M9", 278.5, 65], ["M9", 278.5, 73], ["M9", 278.5, 81],
+  ["M9", 368.5, 65], ["M9", 368.5, 73], ["M9", 368.5, 81], ["M9", 378.5, 65], ["M9", 378.5, 73], ["M9", 378.5, 81],
+  ["M9", 468.5, 65], ["M9", 468.5, 73], ["M9", 468.5, 81], ["M9", 478.5, 65], ["M9", 478.5, 73], ["M9", 478.5, 81],
+  ["M9", 568.5, 65], ["M9", 568.5, 73], ["M9", 568.5, 81], ["M9", 578.5, 65], ["M9", 578.5, 73], ["M9", 578.5, 81],
+  ["M9", 18.5, 115], ["M9", 18.5, 123], ["M9", 18.5, 131], ["M9", 28.5, 115], ["M9", 28.5, 123], ["M9", 28.5, 131],
+  ["M9", 118.5, 115], ["M9", 118.5, 123], ["M9", 118.5, 131], ["M9", 128.5, 115], ["M9", 128.5, 123], ["M9", 128.5, 131],
+  ["M9", 218.5, 115], ["M9", 218.5, 123], ["M9", 218.5, 131], ["M9", 228.5, 115], ["M9", 228.5, 123], ["M9", 228.5, 131],
+  ["M9", 318.5, 115], ["M9", 318.5, 123], ["M9", 318.5, 131], ["M9", 328.5, 115], ["M9", 328.5, 123], ["M9", 328.5, 131],
+  ["M9", 418.5, 115], ["M9", 418.5, 123], ["M9", 418.5, 131], ["M9", 428.5, 115], ["M9", 428.5, 123], ["M9", 428.5, 131],
+  ["M9", 518.5, 115], ["M9", 518.5, 123], ["M9", 518.5, 131], ["M9", 528.5, 115], ["M9", 528.5, 123], ["M9", 528.5, 131],
+  ["M9", 68.5, 165], ["M9", 68.5, 173], ["M9", 68.5, 181], ["M9", 78.5, 165], ["M9", 78.5, 173], ["M9", 78.5, 181],
+  ["M9", 168.5, 165], ["M9", 168.5, 173], ["M9", 168.5, 181], ["M9", 178.5, 165], ["M9", 178.5, 173], ["M9", 178.5, 181],
+  ["M9", 268.5, 165], ["M9", 268.5, 173], ["M9", 268.5, 181], ["M9", 278.5, 165], ["M9", 278.5, 173], ["M9", 278.5, 181],
+  ["M9", 368.5, 165], ["M9", 368.5, 173], ["M9", 368.5, 181], ["M9", 378.5, 165], ["M9", 378.5, 173], ["M9", 378.5, 181],
+  ["M9", 468.5, 165], ["M9", 468.5, 173], ["M9", 468.5, 181], ["M9", 478.5, 165], ["M9", 478.5, 173], ["M9", 478.5, 181],
+  ["M9", 568.5, 165], ["M9", 568.5, 173], ["M9", 568.5, 181], ["M9", 578.5, 165], ["M9", 578.5, 173], ["M9", 578.5, 181],
+  ["M9", 18.5, 215], ["M9", 18.5, 223], ["M9", 18.5, 231], ["M9", 28.5, 215], ["M9", 28.5, 223], ["M9", 28.5, 231],
+  ["M9", 118.5, 215], ["M9", 118.5, 223], ["M9", 118.5, 231], ["M9", 128.5, 215], ["M9", 128.5, 223], ["M9", 128.5, 231],
+  ["M9", 218.5, 215], ["M9", 218.5, 223], ["M9", 218.5, 231], ["M9", 228.5, 215], ["M9", 228.5, 223], ["M9", 228.5, 231],
+  ["M9", 318.5, 215], ["M9", 318.5, 223], ["M9", 318.5, 231], ["M9", 328.5, 215], ["M9", 328.5, 223], ["M9", 328.5, 231],
+  ["M9", 418.5, 215], ["M9", 418.5, 223], ["M9", 418.5, 231], ["M9", 428.5, 215], ["M9", 428.5, 223], ["M9", 428.5, 231],
+  ["M9", 518.5, 215], ["M9", 518.5, 223], ["M9", 518.5, 231], ["M9", 528.5, 215], ["M9", 528.5, 223], ["M9", 528.5, 231],
+  ["M9", 68.5, 265], ["M9", 68.5, 273], ["M9", 68.5, 281], ["M9", 78.5, 265], ["M9", 78.5, 273], ["M9", 78.5, 281],
+  ["M9", 168.5, 265], ["M9", 168.5, 273], ["M9", 168.5, 281], ["M9", 178.5, 265], ["M9", 178.5, 273], ["M9", 178.5, 281],
+  ["M9", 268.5, 265], ["M9", 268.5, 273], ["M9", 268.5, 281], ["M9", 278.5, 265], ["M9", 278.5, 273], ["M9", 278.5, 281],
+  ["M9", 368.5, 265], ["M9", 368.5, 273], ["M9", 368.5, 281], ["M9", 378.5, 265], ["M9", 378.5, 273], ["M9", 378.5, 281],
+  ["M9", 468.5, 265], ["M9", 468.5, 273], ["M9", 468.5, 281], ["M9", 478.5, 265], ["M9", 478.5, 273], ["M9", 478.5, 281],
+  ["M9", 568.5, 265], ["M9", 568.5, 273], ["M9", 568.5, 281], ["M9", 578.5, 265], ["M9", 578.5, 273], ["M9", 578.5, 281],
 ]
 sources.VSS = [
-  ["M9", 59.5, 13], ["M9", 59.5, 21], ["M9", 59.5, 29], ["M9", 69.5, 13], ["M9", 69.5, 21], ["M9", 69.5, 29],
-  ["M9", 159.5, 13], ["M9", 159.5, 21], ["M9", 159.5, 29], ["M9", 169.5, 13], ["M9", 169.5, 21], ["M9", 169.5, 29],
-  ["M9", 259.5, 13], ["M9", 259.5, 21], ["M9", 259.5, 29], ["M9", 269.5, 13], ["M9", 269.5, 21], ["M9", 269.5, 29],
-  ["M9", 359.5, 13], ["M9", 359.5, 21], ["M9", 359.5, 29], ["M9", 369.5, 13], ["M9", 369.5, 21], ["M9", 369.5, 29],
-  ["M9", 459.5, 13], ["M9", 459.5, 21], ["M9", 459.5, 29], ["M9", 469.5, 13], ["M9", 469.5, 21], ["M9", 469.5, 29],
-  ["M9", 559.5, 13], ["M9", 559.5, 21], ["M9", 559.5, 29], ["M9", 569.5, 13], ["M9", 569.5, 21], ["M9", 569.5, 29],
-  ["M9", 9.5, 63], ["M9", 9.5, 71], ["M9", 9.5, 79], ["M9", 19.5, 63], ["M9", 19.5, 71], ["M9", 19.5, 79],
-  ["M9", 109.5, 63], ["M9", 109.5, 71], ["M9", 109.5, 79], ["M9", 119.5, 63], ["M9", 119.5, 71], ["M9", 119.5, 79],
-  ["M9", 209.5, 63], ["M9", 209.5, 71], ["M9", 209.5, 79], ["M9", 219.5, 63], ["M9", 219.5, 71], ["M9", 219.5, 79],
-  ["M9", 309.5, 63], ["M9", 309.5, 71], ["M9", 309.5, 79], ["M9", 319.5, 63], ["M9", 319.5, 71], ["M9", 319.5, 79],
-  ["M9", 409.5, 63], ["M9", 409.5, 71], ["M9", 409.5, 79], ["M9", 419.5, 63], ["M9", 419.5, 71], ["M9", 419.5, 79],
-  ["M9", 509.5, 63], ["M9", 509.5, 71], ["M9", 509.5, 79], ["M9", 519.5, 63], ["M9", 519.5, 71], ["M9", 519.5, 79],
-  ["M9", 59.5, 113], ["M9", 59.5, 121], ["M9", 59.5, 129], ["M9", 69.5, 113], ["M9", 69.5, 121], ["M9", 69.5, 129],
-  ["M9", 159.5, 113], ["M9", 159.5, 121], ["M9", 159.5, 129], ["M9", 169.5, 113], ["M9", 169.5, 121], ["M9", 169.5, 129],
-  ["M9", 259.5, 113], ["M9", 259.5, 121], ["M9", 259.5, 129], ["M9", 269.5, 113], ["M9", 269.5, 121], ["M9", 269.5, 129],
-  ["M9", 359.5, 113], ["M9", 359.5, 121], ["M9", 359.5, 129], ["M9", 369.5, 113], ["M9", 369.5, 121], ["M9", 369.5, 129],
-  ["M9", 459.5, 113], ["M9", 459.5, 121], ["M9", 459.5, 129], ["M9", 469.5, 113], ["M9", 469.5, 121], ["M9", 469.5, 129],
-  ["M9", 559.5, 113], ["M9", 559.5, 121], ["M9", 559.5, 129], ["M9", 569.5, 113], ["M9", 569.5, 121], ["M9", 569.5, 129],
-  ["M9", 9.5, 163], ["M9", 9.5, 171], ["M9", 9.5, 179], ["M9", 19.5, 163], ["M9", 19.5, 171], ["M9", 19.5, 179],
-  ["M9", 109.5, 163], ["M9", 109.5, 171], ["M9", 109.5, 179], ["M9", 119.5, 163], ["M9", 119.5, 171], ["M9", 119.5, 179],
-  ["M9", 209.5, 163], ["M9", 209.5, 171], ["M9", 209.5, 179], ["M9", 219.5, 163], ["M9", 219.5, 171], ["M9", 219.5, 179],
-  ["M9", 309.5, 163], ["M9", 309.5, 171], ["M9", 309.5, 179], ["M9", 319.5, 163], ["M9", 319.5, 171], ["M9", 319.5, 179],
-  ["M9", 409.5, 163], ["M9", 409.5, 171], ["M9", 409.5, 179], ["M9", 419.5, 163], ["M9", 419.5, 171], ["M9", 419.5, 179],
-  ["M9", 509.5, 163], ["M9", 509.5, 171], ["M9", 509.5, 179], ["M9", 519.5, 163], ["M9", 519.5, 171], ["M9", 519.5, 179],
-  ["M9", 59.5, 213], ["M9", 59.5, 221], ["M9", 59.5, 229], ["M9", 69.5, 213], ["M9", 69.5, 221], ["M9", 69.5, 229],
-  ["M9", 159.5, 213], ["M9", 159.5, 221], ["M9", 159.5, 229], ["M9", 169.5, 213], ["M9", 169.5, 221], ["M9", 169.5, 229],
-  ["M9", 259.5, 213], ["M9", 259.5, 221], ["M9", 259.5, 229], ["M9", 269.5, 213], ["M9", 269.5, 221], ["M9", 269.5, 229],
-  ["M9", 359.5, 213], ["M9", 359.5, 221], ["M9", 359.5, 229], ["M9", 369.5, 213], ["M9", 369.5, 221], ["M9", 369.5, 229],
-  ["M9", 459.5, 213], ["M9", 459.5, 221], ["M9", 459.5, 229], ["M9", 469.5, 213], ["M9", 469.5, 221], ["M9", 469.5, 229],
-  ["M9", 559.5, 213], ["M9", 559.5, 221], ["M9", 559.5, 229], ["M9", 569.5, 213], ["M9", 569.5, 221], ["M9", 569.5, 229],
-  ["M9", 9.5, 263], ["M9", 9.5, 271], ["M9", 9.5, 279], ["M9", 19.5, 263], ["M9", 19.5, 271], ["M9", 19.5, 279],
-  ["M9", 109.5, 263], ["M9", 109.5, 271], ["M9", 109.5, 279], ["M9", 119.5, 263], ["M9", 119.5, 271], ["M9", 119.5, 279],
-  ["M9", 209.5, 263], ["M9", 209.5, 271], ["M9", 209.5, 279], ["M9", 219.5, 263], ["M9", 219.5, 271], ["M9", 219.5, 279],
-  ["M9", 309.5, 263], ["M9", 309.5, 271], ["M9", 309.5, 279], ["M9", 319.5, 263], ["M9", 319.5, 271], ["M9", 319.5, 279],
-  ["M9", 409.5, 263], ["M9", 409.5, 271], ["M9", 409.5, 279], ["M9", 419.5, 263], ["M9", 419.5, 271], ["M9", 419.5, 279],
-  ["M9", 509.5, 263], ["M9", 509.5, 271], ["M9", 509.5, 279], ["M9", 519.5, 263], ["M9", 519.5, 271], ["M9", 519.5, 279],
+  ["M9", 63.5, 15], ["M9", 63.5, 23], ["M9", 63.5, 31], ["M9", 73.5, 15], ["M9", 73.5, 23], ["M9", 73.5, 31],
+  ["M9", 163.5, 15], ["M9", 163.5, 23], ["M9", 163.5, 31], ["M9", 173.5, 15], ["M9", 173.5, 23], ["M9", 173.5, 31],
+  ["M9", 263.5, 15], ["M9", 263.5, 23], ["M9", 263.5, 31], ["M9", 273.5, 15], ["M9", 273.5, 23], ["M9", 273.5, 31],
+  ["M9", 363.5, 15], ["M9", 363.5, 23], ["M9", 363.5, 31], ["M9", 373.5, 15], ["M9", 373.5, 23], ["M9", 373.5, 31],
+  ["M9", 463.5, 15], ["M9", 463.5, 23], ["M9", 463.5, 31], ["M9", 473.5, 15], ["M9", 473.5, 23], ["M9", 473.5, 31],
+  ["M9", 563.5, 15], ["M9", 563.5, 23], ["M9", 563.5, 31], ["M9", 573.5, 15], ["M9", 573.5, 23], ["M9", 573.5, 31],
+  ["M9", 13.5, 65], ["M9", 13.5, 73], ["M9", 13.5, 81], ["M9", 23.5, 65], ["M9", 23.5, 73], ["M9", 23.5, 81],
+  ["M9", 113.5, 65], ["M9", 113.5, 73], ["M9", 113.5, 81], ["M9", 123.5, 65], ["M9", 123.5, 73], ["M9", 123.5, 81],
+  ["M9", 213.5, 65], ["M9", 213.5, 73], ["M9", 213.5, 81], ["M9", 223.5, 65], ["M9", 223.5, 73], ["M9", 223.5, 81],
+  ["M9", 313.5, 65], ["M9", 313.5, 73], ["M9", 313.5, 81], ["M9", 323.5, 65], ["M9", 323.5, 73], ["M9", 323.5, 81],
+  ["M9", 413.5, 65], ["M9", 413.5, 73], ["M9", 413.5, 81], ["M9", 423.5, 65], ["M9", 423.5, 73], ["M9", 423.5, 81],
+  ["M9", 513.5, 65], ["M9", 513.5, 73], ["M9", 513.5, 81], ["M9", 523.5, 65], ["M9", 523.5, 73], ["M9", 523.5, 81],
+  ["M9", 63.5, 115], ["M9", 63.5, 123], ["M9", 63.5, 131], ["M9", 73.5, 115], ["M9", 73.5, 123], ["M9", 73.5, 131],
+  ["M9", 163.5, 115], ["M9", 163.5, 123], ["M9", 163.5, 131], ["M9", 173.5, 115], ["M9", 173.5, 123], ["M9", 173.5, 131],
+  ["M9", 263.5, 115], ["M9", 263.5, 123], ["M9", 263.5, 131], ["M9", 273.5, 115], ["M9", 273.5, 123], ["M9", 273.5, 131],
+  ["M9", 363.5, 115], ["M9", 363.5, 123], ["M9", 363.5, 131], ["M9", 373.5, 115], ["M9", 373.5, 123], ["M9", 373.5, 131],
+  ["M9", 463.5, 115], ["M9", 463.5, 123], ["M9", 463.5, 131], ["M9", 473.5, 115], ["M9", 473.5, 123], ["M9", 473.5, 131],
+  ["M9", 563.5, 115], ["M9", 563.5, 123], ["M9", 563.5, 131], ["M9", 573.5, 115], ["M9", 573.5, 123], ["M9", 573.5, 131],
+  ["M9", 13.5, 165], ["M9", 13.5, 173], ["M9", 13.5, 181], ["M9", 23.5, 165], ["M9", 23.5, 173], ["M9", 23.5, 181],
+  ["M9", 113.5, 165], ["M9", 113.5, 173], ["M9", 113.5, 181], ["M9", 123.5, 165], ["M9", 123.5, 173], ["M9", 123.5, 181],
+  ["M9", 213.5, 165], ["M9", 213.5, 173], ["M9", 213.5, 181], ["M9", 223.5, 165], ["M9", 223.5, 173], ["M9", 223.5, 181],
+  ["M9", 313.5, 165], ["M9", 313.5, 173], ["M9", 313.5, 181], ["M9", 323.5, 165], ["M9", 323.5, 173], ["M9", 323.5, 181],
+  ["M9", 413.5, 165], ["M9", 413.5, 173], ["M9", 413.5, 181], ["M9", 423.5, 165], ["M9", 423.5, 173], ["M9", 423.5, 181],
+  ["M9", 513.5, 165], ["M9", 513.5, 173], ["M9", 513.5, 181], ["M9", 523.5, 165], ["M9", 523.5, 173], ["M9", 523.5, 181],
+  ["M9", 63.5, 215], ["M9", 63.5, 223], ["M9", 63.5, 231], ["M9", 73.5, 215], ["M9", 73.5, 223], ["M9", 73.5, 231],
+  ["M9", 163.5, 215], ["M9", 163.5, 223], ["M9", 163.5, 231], ["M9", 173.5, 215], ["M9", 173.5, 223], ["M9", 173.5, 231],
+  ["M9", 263.5, 215], ["M9", 263.5, 223], ["M9", 263.5, 231], ["M9", 273.5, 215], ["M9", 273.5, 223], ["M9", 273.5, 231],
+  ["M9", 363.5, 215], ["M9", 363.5, 223], ["M9", 363.5, 231], ["M9", 373.5, 215], ["M9", 373.5, 223], ["M9", 373.5, 231],
+  ["M9", 463.5, 215], ["M9", 463.5, 223], ["M9", 463.5, 231], ["M9", 473.5, 215], ["M9", 473.5, 223], ["M9", 473.5, 231],
+  ["M9", 563.5, 215], ["M9", 563.5, 223], ["M9", 563.5, 231], ["M9", 573.5, 215], ["M9", 573.5, 223], ["M9", 573.5, 231],
+  ["M9", 13.5, 265], ["M9", 13.5, 273], ["M9", 13.5, 281], ["M9", 23.5, 265], ["M9", 23.5, 273], ["M9", 23.5, 281],
+  ["M9", 113.5, 265], ["M9", 113.5, 273], ["M9", 113.5, 281], ["M9", 123.5, 265], ["M9", 123.5, 273], ["M9", 123.5, 281],
+  ["M9", 213.5, 265], ["M9", 213.5, 273], ["M9", 213.5, 281], ["M9", 223.5, 265], ["M9", 223.5, 273], ["M9", 223.5, 281],
+  ["M9", 313.5, 265], ["M9", 313.5, 273], ["M9", 313.5, 281], ["M9", 323.5, 265], ["M9", 323.5, 273], ["M9", 323.5, 281],
+  ["M9", 413.5, 265], ["M9", 413.5, 273], ["M9", 413.5, 281], ["M9", 423.5, 265], ["M9", 423.5, 273], ["M9", 423.5, 281],
+  ["M9", 513.5, 265], ["M9", 513.5, 273], ["M9", 513.5, 281], ["M9", 523.5, 265], ["M9", 523.5, 273], ["M9", 523.5, 281],
 ]

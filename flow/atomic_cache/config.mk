@@ -28,9 +28,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB_FAST)
 
-# Floorplan: a 584 um x 292 um outline with the core on the row and site grid
-export DIE_AREA = 0 0 584 292
-export CORE_AREA = 1.08 1.08 582.876 290.79
+# Floorplan: a 592 um x 296 um outline with the core on the row and site grid
+export DIE_AREA = 0 0 592 296
+export CORE_AREA = 1.08 1.08 590.868 294.84
 export STRIP_HEIGHT = 64
 export BANK_CHANNEL = 12
 export CONTROL_WIDTH = 14

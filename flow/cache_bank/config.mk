@@ -26,13 +26,14 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Floorplan: a 124 um x 106 um outline with the core on the row grid
-export DIE_AREA = 0 0 124 106
-export CORE_AREA = 1.08 1.08 122.904 104.76
+# Floorplan: a 128 um x 108 um outline with the core on the row grid
+export DIE_AREA = 0 0 128 108
+export CORE_AREA = 1.08 1.08 126.90 106.92
 export POST_FLOORPLAN_TCL = $(BANK_FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(BANK_FLOW_DIR)/pins.tcl
 export PIN_ORDER_FILE = $(BANK_FLOW_DIR)/pins/cache_bank.pins
 export PIN_LAYER = M5
+export PIN_EDGE_MARGIN = 8
 
 # Macros and their keep-out rings
 export MACRO_PLACEMENT_TCL = $(BANK_FLOW_DIR)/cache_bank/macros.tcl
