@@ -73,14 +73,18 @@ module atc_jtag_driver
   operation_t operation;
   logic [63:0] operand;
   int length;
+  int pause_at;
+  int pause_cycles;
   logic [63:0] result;
   bit operation_valid = 0;
 
-  task automatic run(operation_t kind, logic [63:0] data, int count);
+  task automatic run(operation_t kind, logic [63:0] data, int count, int pause_bit = -1, int pause_length = 0);
     while (operation_valid) @(posedge tck);
     operation = kind;
     operand = data;
     length = count;
+    pause_at = pause_bit;
+    pause_cycles = pause_length;
     operation_valid = 1;
     wait (!operation_valid);
   endtask
@@ -113,10 +117,20 @@ module atc_jtag_driver
           step(1, 0, out);
           if (operation == SHIFT_IR_OP) step(1, 0, out);
           step(0, 0, out);
-          step(0, 0, out);
+
+          // Go from Capture to Exit1 straight away when there is nothing to shift
+          step(length == 0, 0, out);
           for (int i = 0; i < length; i++) begin
-            step(i == length - 1, operand[i], out);
+            step(i == length - 1 || i == pause_at - 1, operand[i], out);
             result[i] = out;
+
+            // Wait in Pause after bit pause_at - 1, then go back to Shift through Exit2
+            if (i == pause_at - 1) begin
+              step(0, 0, out);
+              repeat (pause_cycles) step(0, 0, out);
+              step(1, 0, out);
+              if (i < length - 1) step(0, 0, out);
+            end
           end
           step(1, 0, out);
           step(0, 0, out);
@@ -148,6 +162,28 @@ module atc_jtag_driver
   task automatic shift_dr(input logic [63:0] data_in, input int length_bits, output logic [63:0] data_out);
     run(SHIFT_DR_OP, data_in, length_bits);
     data_out = result;
+  endtask
+
+  // Shift with a stay in Pause after pause_bit bits; with pause_bit equal to the length, leave through
+  // Exit2 to Update. A length of 0 goes from Capture to Update with no shift.
+  task automatic shift_ir_paused(input logic [3:0] instruction, input int pause_bit, input int pause_length,
+                                 output logic [3:0] captured);
+    run(SHIFT_IR_OP, 64'(instruction), 4, pause_bit, pause_length);
+    captured = result[3:0];
+  endtask
+
+  task automatic shift_dr_paused(input logic [63:0] data_in, input int length_bits, input int pause_bit,
+                                 input int pause_length, output logic [63:0] data_out);
+    run(SHIFT_DR_OP, data_in, length_bits, pause_bit, pause_length);
+    data_out = result;
+  endtask
+
+  task automatic skip_ir();
+    run(SHIFT_IR_OP, '0, 0);
+  endtask
+
+  task automatic skip_dr();
+    run(SHIFT_DR_OP, '0, 0);
   endtask
 
 endmodule

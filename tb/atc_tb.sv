@@ -1478,6 +1478,8 @@ module atc_tb;
     u_jtag.shift_dr(64'h0, 32, idcode);
     if (idcode[31:0] != JTAG_IDCODE) fail($sformatf("IDCODE %h after five TCK cycles with TMS high", idcode[31:0]));
 
+    case_bist_core_reset();
+
     test_mode_resets();
 
     sweep_lines();
@@ -1537,6 +1539,131 @@ module atc_tb;
     check_counter(label, word, 1);
     cfg_write(REG_LEASE_DIV, 4096);
     cfg_write(REG_LEASE_LEN, 64);
+  endtask
+
+  // Wait for both request ports to drop ready after a BIST start; returns the cycle, or -1
+  task automatic wait_ports_closed(string label, output longint closed);
+    longint start = core_cycle;
+    closed = -1;
+    while (core_cycle - start < 400) begin
+      @(core_drive);
+      if (lsu0_req_ready === 1'b0 && lsu1_req_ready === 1'b0) begin
+        closed = core_cycle;
+        return;
+      end
+    end
+    fail($sformatf("%s: LSU ports still ready 400 cycles after a BIST start", label));
+  endtask
+
+  // Read one side's status until the acknowledge of a cut run has come back, or 300 cycles have passed
+  task automatic wait_cut_status(bit from_tap, output logic [2:0] status, output logic [55:0] flags);
+    longint start = core_cycle;
+    do begin
+      if (from_tap) tap_bist_status(status, flags);
+      else bist_status(status, flags);
+    end while (!status[1] && core_cycle - start < 300);
+  endtask
+
+  // A core reset ends a BIST run, and the side that started it sees it done with every fail flag set. Each run
+  // starts with dirty lines in two sets of every bank, set 0 among them, which must all be written back and
+  // released before the run is cut. The lease clock restarts with each reset, so the sweep starts runs at each
+  // of the 64 phases of a tick in turn, measured by the cycle in which the ports close.
+  task automatic case_bist_core_reset();
+    string label = "core reset during BIST";
+    bit tried[int];
+    bit held[line_t];
+    line_t lines[$];
+    int attempts = 0;
+    int lead = 12;
+    int target, phase;
+    longint reset_end, called, closed;
+    logic [2:0] status;
+    logic [55:0] flags;
+
+    note("resets: core reset during BIST runs started at each lease-clock phase");
+    cfg_write(REG_LEASE_DIV, 64);
+    cfg_write(REG_LEASE_LEN, 64);
+    u_l2.set_timing(4, 12, 100, 0);
+    wait_idle();
+    core_reset();
+    reset_end = core_cycle;
+    while (tried.num() < 64 && attempts < 200) begin
+      attempts++;
+      wait_ready();
+
+      // Dirty lines in set 0 and in one other set of every bank
+      lines.delete();
+      for (int bank = 0; bank < BANKS; bank++) begin
+        lines.push_back(line(bank, 0, 16'h7E0 + attempts % 4));
+        lines.push_back(line(bank, 1 + (attempts + bank) % (SETS - 1), 16'h7E4));
+      end
+      foreach (lines[k]) update(k % 2, line_address(lines[k], k % 4));
+      wait_idle();
+
+      // Aim the start at a phase not yet tried, with the lead measured last time
+      target = random_below(64);
+      while (tried.exists(target)) target = (target + 1) % 64;
+      while ((core_cycle + lead - reset_end) % 64 != target) wait_core(1);
+      called = core_cycle;
+      u_ahb.write(REG_BIST_CTRL, 1);
+      wait_ports_closed(label, closed);
+      if (closed < 0) break;
+      lead = int'(closed - called);
+      phase = int'((closed - reset_end) % 64);
+      tried[phase] = 1;
+
+      // Every line written back and released, then the run cut at a different point of the march each time
+      while (u_l2.held_count() != 0 && core_cycle - closed < 600) wait_core(1);
+      if (u_l2.held_count() != 0) begin
+        fail($sformatf("%s: %0d lines still held 600 cycles after a BIST start at phase %0d", label,
+                       u_l2.held_count(), phase));
+        break;
+      end
+      u_l2.held_lines(held);
+      void'(scoreboard.check_image(held));
+      wait_core(random_range(0, 60));
+      core_reset();
+      reset_end = core_cycle;
+      u_lsu0.clear();
+      u_lsu1.clear();
+      wait_ready();
+      wait_cut_status(0, status, flags);
+      if (status != 3'b110 || flags != '1) begin
+        fail($sformatf("%s: AHB side reads status %b flags %h after the run was cut, expected 110 and all flags",
+                       label, status, flags));
+        break;
+      end
+    end
+    note($sformatf("%s: %0d runs cut short, %0d of 64 tick phases started", label, attempts, tried.num()));
+    if (tried.num() < 64) fail($sformatf("%s: only %0d of 64 tick phases started in %0d runs", label, tried.num(),
+                                         attempts));
+
+    // A run that the TAP started alone: the TAP sees it failed, and the AHB side, reset before it, sees nothing
+    fabric_reset();
+    wait_fabric(8);
+    cfg_write(REG_LEASE_DIV, 64);
+    tap_bist_start();
+    wait_ports_closed({label, ", TAP start"}, closed);
+    wait_core(60);
+    core_reset();
+    u_lsu0.clear();
+    u_lsu1.clear();
+    wait_ready();
+    wait_cut_status(1, status, flags);
+    if (status != 3'b110 || flags != '1)
+      fail($sformatf("%s: TAP reads status %b flags %h after its run was cut, expected 110 and all flags", label,
+                     status, flags));
+    bist_status(status, flags);
+    if (status != 0 || flags != 0)
+      fail($sformatf("%s: AHB side reads status %b flags %h after a run that only the TAP started", label, status,
+                     flags));
+    expect_no_bist({label, ", after the TAP run"}, 1000);
+
+    // The cache works as after any reset
+    cfg_write(REG_LEASE_DIV, 4096);
+    cfg_write(REG_LEASE_LEN, 64);
+    queue_traffic(40, 16'h7D0);
+    wait_idle();
   endtask
 
   // Resets taken straight from the pins, with the synchronizers bypassed
@@ -1779,6 +1906,34 @@ module atc_tb;
     u_jtag.shift_dr(64'h0, 1, data);
     wait_core(200);
     expect_register("BIST_START updated with 0", REG_BIST_STATUS, 32'h7, 0);
+
+    note("tap: scans through Pause-DR and Pause-IR, and scans with no shift");
+    u_jtag.shift_ir(JTAG_IDCODE_IR, captured);
+    u_jtag.shift_dr_paused(64'h0, 32, 13, 3, data);
+    if (data[31:0] != JTAG_IDCODE) fail($sformatf("IDCODE read across Pause-DR returned %h", data[31:0]));
+    u_jtag.shift_dr_paused(64'h0, 32, 32, 2, data);
+    if (data[31:0] != JTAG_IDCODE)
+      fail($sformatf("IDCODE read with a pause before Update-DR returned %h", data[31:0]));
+    u_jtag.shift_ir_paused(JTAG_BYPASS_IR, 2, 4, captured);
+    if (captured != 4'b0001) fail($sformatf("Capture-IR shifted out %b across Pause-IR, expected 0001", captured));
+    u_jtag.shift_dr_paused(64'hB5, 8, 5, 1, data);
+    if (data[7:0] != 8'h6A) fail($sformatf("BYPASS across Pause-DR shifted out %h for B5, expected 6A", data[7:0]));
+
+    // Capture-IR loads 0001, so an IR scan with no shift selects IDCODE
+    u_jtag.skip_ir();
+    u_jtag.shift_dr(64'h0, 32, data);
+    if (data[31:0] != JTAG_IDCODE)
+      fail($sformatf("IR scan with no shift after BYPASS: data register reads %h, expected IDCODE", data[31:0]));
+    u_jtag.shift_ir_paused(JTAG_BIST_STATUS_IR, 4, 2, captured);
+    u_jtag.shift_dr_paused(64'h0, JTAG_STATUS_W, 40, 2, data);
+    if (data[JTAG_STATUS_W-1:0] != 0) fail($sformatf("BIST_STATUS read across Pause-DR reads %h", data));
+
+    // BIST_START updated with its captured 0 and no shift starts nothing
+    u_jtag.shift_ir(JTAG_BIST_START_IR, captured);
+    u_jtag.skip_dr();
+    wait_core(200);
+    expect_register("BIST_START updated with no shift", REG_BIST_STATUS, 32'h7, 0);
+
     u_jtag.reset_by_tms();
     u_jtag.shift_dr(64'h0, 32, data);
     if (data[31:0] != JTAG_IDCODE) fail($sformatf("IDCODE after a TMS reset reads %h", data[31:0]));
