@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/top.mk
+include flow/top_route.mk
 include tb/bench.mk
 include model/model.mk
 include scripts/checks.mk

@@ -241,8 +241,8 @@ late on cells and nets, and 10% on the typical-only macros.
 
 The core clock has three levels of gating. The block gate near the root stops everything
 except the port input registers, the control unit (configuration, lease clock, BIST
-sequencer) and the wake logic. A gate for each bank, in the strip under the bank's column,
-feeds the bank's clock pin. Its enable is registered one cycle ahead of the bank's first
+sequencer) and the wake logic. A gate for each bank, below the block gate and beside it
+at the west end of the strip, near the ``core_clk`` pin, feeds the bank's clock pin. Its enable is registered one cycle ahead of the bank's first
 request and held while the bank reports ``busy``, so the arbiter's enable does not race
 the early clock at the gate. Register-group gates inside both levels are inferred by
 synthesis from the registers' load enables. At least 90% of flops must be behind a gate.
@@ -292,10 +292,12 @@ The outline is 592 um x 296 um (175,232 um2), a 2:1 rectangle. The banks stand i
 12 um channels. Bank *b* for *b* from 0 to 3 is in the south row, west to east, and bank
 *b* + 4 stands above it, so each column holds two banks. The top's logic is in a strip
 along the south edge, between the pins and the first row. It holds the port registers,
-both crossbars, the L2 interface, and the bank gates, request queues and column buffers
-under each bank column. The control unit (AHB slave, TAP, BIST sequencer) sits at the west
-end of the strip beside its pins. Banks in the north row are reached on M7 over the south
-row, since the partitions route on M1 to M6 only.
+both crossbars, the L2 interface, and the request queues and column buffers under each
+bank column. The control unit (AHB slave, TAP, BIST sequencer) and the block and bank clock
+gates sit at the west end of the strip beside their pins. Banks in the north row are
+reached on M7 over the south row, since the partitions route on M1 to M6 only. A bank's
+pins are spread over its south edge, 8 um short of each corner, so that the north bank's
+wires take no more than half of the M7 tracks over the bank below.
 
 The crossbar trunks run along the strip, where M2, M4 and M6 run horizontally. Per-bank
 buses would put about 2,500 wires across the cut between the middle columns. With requests

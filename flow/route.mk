@@ -18,7 +18,7 @@ define route_steps
 	@start=$$(date +%s); $(BANK_ROUTE_ORFS) $(2) && echo "$(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: bank-cts bank-grt bank-route bank-final
+.PHONY: bank-cts bank-grt bank-route bank-final bank-picture
 
 # Clock tree and timing repair on the tree
 BANK_CTS_INPUTS = $(BANK_RESULTS)/3_place.odb $(BANK_ROUTE_SETTINGS) \
@@ -67,3 +67,14 @@ $(BANK_RESULTS)/4_cts.odb $(BANK_RESULTS)/4_cts.v: $(BANK_RESULTS)/4_cts.def ;
 $(BANK_RESULTS)/5_1_grt.odb $(BANK_RESULTS)/5_1_grt.v: $(BANK_RESULTS)/5_1_grt.def ;
 $(BANK_RESULTS)/5_route.odb $(BANK_RESULTS)/5_route.v: $(BANK_RESULTS)/5_route.def ;
 $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.def $(BANK_RESULTS)/6_final.v: $(BANK_RESULTS)/6_final.gds ;
+
+# Picture of the routed bank
+BANK_PICTURE_LEFS = $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
+  $(BANK_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
+
+$(BANK_BUILD)/routed.png: $(BANK_RESULTS)/6_final.gds flow/picture.tcl
+	PICTURE_LEFS='$(BANK_PICTURE_LEFS)' PICTURE_DEF=$(abspath $(BANK_RESULTS)/6_final.def) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.16 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BANK_BUILD)/routed_picture.log 2>&1 \
+	  || { tail -20 $(BANK_BUILD)/routed_picture.log; exit 1; }
+
+bank-picture: $(BANK_BUILD)/routed.png

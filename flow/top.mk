@@ -109,9 +109,9 @@ top-place: $(TOP_RESULTS)/3_5_place_dp.def
 # Picture of the placed top
 TOP_PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(BANK_LEF))
 
-$(TOP_BUILD)/placed.png: $(TOP_RESULTS)/3_5_place_dp.def flow/atomic_cache/picture.tcl
-	PICTURE_LEFS='$(TOP_PICTURE_LEFS)' PICTURE_DEF=$(abspath $(TOP_BUILD)/placed.def) PICTURE_PNG=$(abspath $@) \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/atomic_cache/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
+$(TOP_BUILD)/placed.png: $(TOP_RESULTS)/3_5_place_dp.def flow/picture.tcl
+	PICTURE_LEFS='$(TOP_PICTURE_LEFS)' PICTURE_DEF=$(abspath $(TOP_BUILD)/placed.def) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.25 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
 
 top-picture: $(TOP_BUILD)/placed.png

@@ -98,3 +98,13 @@ standard cells without taps or fill.
      - 0
      - 20,554 synthesized, 25,934 placed
      - denser M5 grid over the core and the SRAMs takes the drop from 0.98% to 0.24%
+   * - r10
+     - top
+     - routed, GDS
+     - 0 (flow, +16.9 in repair)
+     - 0
+     - +10.1 (flow)
+     - 497
+     - 0 router violations
+     - 49,705 synthesized
+     - timing views from OpenROAD, bank pins spread, gates held at the root, M7 track conflicts rerouted, repair on routed wires

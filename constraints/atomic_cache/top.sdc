@@ -42,6 +42,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 set_load 20 [get_ports -filter "direction == output" {l2_*}]
 
+# Output edges, so that repair buffers the long wires from chain ends to their scan outputs
+set_max_transition 100 [all_outputs]
+
 # Ports by interface
 set lsu_in [get_ports -filter "direction == input" {lsu*}]
 set lsu_out [get_ports -filter "direction == output" {lsu*}]

@@ -99,7 +99,7 @@ anchor response1 u_response1. [pin_span lsu1_rsp_] bottom
 anchor l2_request u_l2_port. [pin_span l2_req_] bottom
 anchor l2_fill u_fill_port. [pin_span l2_fill_] bottom
 
-# Queues, column buffers, clock gates and merge stages of both banks of a column, across the column.
+# Queues, column buffers and merge stages of both banks of a column, across the column.
 # The queues and buffers come whole from synthesis. With their registers fenced alone, their
 # muxes gathered at the fence's edges, and the wires across those edges overflowed.
 for {set column 0} {$column < 4} {incr column} {
@@ -108,7 +108,6 @@ for {set column 0} {$column < 4} {incr column} {
     foreach unit {u_queue u_rsp_buffer u_l2_buffer} {
       lappend prefixes "g_bank\[$bank\].$unit"
     }
-    lappend prefixes "u_clock_ctrl.g_bank_gate\[$bank\]."
   }
   foreach chain {u_response0 u_response1 u_l2_port} {
     lappend prefixes "$chain.u_chain.g_column\[$column\].u_stage"
@@ -116,5 +115,5 @@ for {set column 0} {$column < 4} {incr column} {
   anchor column$column $prefixes [bank_span $column] top
 }
 
-# Control unit at the west end, beside its pins
-anchor control u_control. [list [$core xMin] [lindex [pin_span lsu0_req_] 0]] bottom
+# Control unit at the west end, beside its pins, with the block and bank clock gates beside core_clk at the tree's root
+anchor control {u_control. u_clock_ctrl.} [list [$core xMin] [lindex [pin_span lsu0_req_] 0]] bottom

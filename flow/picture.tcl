@@ -6,5 +6,5 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Draw cells, banks and pins without the supply straps
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} $::env(PICTURE_PNG)
