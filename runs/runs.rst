@@ -108,3 +108,13 @@ standard cells without taps or fill.
      - 0 router violations
      - 49,705 synthesized
      - timing views from OpenROAD, bank pins spread, gates held at the root, M7 track conflicts rerouted, repair on routed wires
+   * - r11
+     - top
+     - sign-off of the routed top, logic, timing and layout
+     - pass (sign-off)
+     - 0
+     - pass (sign-off)
+     -
+     - not run
+     - 49,705 synthesized
+     - static drop 1.81% at the corner banks, scan output edges, interface bits to list

@@ -24,24 +24,26 @@ proc strap_offset {centre pitch origin} {
 }
 
 # Rails in the strip, M7 straps across the block, M8 and M9 for the bumps.
-# Under every bump two straps of each net pass 2.5 um either side of its
-# centre on M9, so a pad of either net sits on two straps of its own.
+# M8 and M9 carry 2 um straps, the widest the kit allows, 1 um apart, so
+# each net has a third of each layer and every pad sits on three or four
+# straps of its own net. With 1.6 um straps every 10 um the banks in the
+# corners saw 1.8% of drop, most of it along these two layers.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -starts_with POWER
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -starts_with POWER \
-  -offset [strap_offset [expr {$bump_y - 2.5}] 10.0 $core_y]
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -starts_with POWER \
+  -offset [strap_offset [expr {$bump_y - 2.5}] 6.0 $core_y]
 
 # Start M9 with the first strap of either net that fits inside the core. A
 # bump near the west edge would otherwise lose one strap of its own net.
 set m9_phase [expr {$bump_x - 2.5}]
-set m9_offset [strap_offset $m9_phase 5.0 $core_x]
-if {$m9_offset < 0.8} {
-  set m9_offset [expr {$m9_offset + 5.0}]
+set m9_offset [strap_offset $m9_phase 3.0 $core_x]
+if {$m9_offset < 1.0} {
+  set m9_offset [expr {$m9_offset + 3.0}]
 }
-set m9_first [expr {int(round(($core_x + $m9_offset - $m9_phase) / 5.0)) % 2 == 0 ? "POWER" : "GROUND"}]
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -starts_with $m9_first -offset $m9_offset
+set m9_first [expr {int(round(($core_x + $m9_offset - $m9_phase) / 3.0)) % 2 == 0 ? "POWER" : "GROUND"}]
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -starts_with $m9_first -offset $m9_offset
 
 # Cut pitches keep the via arrays above M6 within the kit's spacing rules
 add_pdn_connect -grid top -layers {M1 M2}
