@@ -13,6 +13,8 @@ include flow/top_route.mk
 include tb/bench.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/scan.mk
+include scripts/clocks.mk
 
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES := 12
