@@ -198,7 +198,9 @@ module atc_tb;
   always @(core_sample) core_pin_at_edge = core_rst_n;
   always @(fabric_sample) fabric_pin_at_edge = fabric_rst_n;
 
-  always @(core_drive) begin
+  // Count only strobes after time 0, where a simulator that starts variables at random values sees
+  // their initial assignment as one more strobe
+  always @(core_drive) if ($realtime > 0) begin
     core_cycle++;
     if (!core_pin_at_edge) begin
       if (core_high_edges > 0) core_low_edges = 0;
@@ -211,7 +213,7 @@ module atc_tb;
     else core_quiet <= core_low_edges >= 4 && (!core_pin_at_edge || core_high_edges <= 1);
   end
 
-  always @(fabric_drive) begin
+  always @(fabric_drive) if ($realtime > 0) begin
     if (!fabric_pin_at_edge) begin
       if (fabric_high_edges > 0) fabric_low_edges = 0;
       fabric_high_edges = 0;
@@ -512,6 +514,10 @@ module atc_tb;
     fabric_rst_n = 1;
   endtask
 
+  // Hold the design's own assertions until reset has reached its registers, since a random
+  // start state can break them at the first edge
+  initial $assertoff(0, dut);
+
   task automatic power_on();
     core_rst_n = 0;
     fabric_rst_n = 0;
@@ -521,6 +527,7 @@ module atc_tb;
     join_none
     wait_core(6);
     checks_enabled = 1;
+    $asserton(0, dut);
     wait_core(14);
     @(core_drive);
     #0.2;
@@ -1303,6 +1310,82 @@ module atc_tb;
     note($sformatf("expiry: lease released %0d cycles after LEASE_DIV returned to %0d", released - since, tick));
 
     case_acquire_expired();
+    case_scrub_bound();
+  endtask
+
+  // Cycle of the first RELEASE of a line since a cycle, or -1
+  function automatic longint release_cycle(line_t line_number, longint since);
+    foreach (u_l2.log[k]) begin
+      if (u_l2.log[k].cycle >= since && u_l2.log[k].command == L2_RELEASE && line_of(u_l2.log[k].addr) == line_number)
+        return u_l2.log[k].cycle;
+    end
+    return -1;
+  endfunction
+
+  // Lines in sets 0 to 15 of bank 0 and 16 to 31 of bank 4 expire at one tick while no other bank holds a line, so
+  // only the ticks themselves must open the block gate for column 0. Both scrubbers start at set 0 after the reset,
+  // so between them one line is visited just before its expiry and again 32 ticks later. A forwarded request keeps
+  // column 0 clocked across one tick on the way, and the two rounds give that tick both parities against the expiry.
+  task automatic case_scrub_bound();
+    int tick = 512;
+    int length, expiry;
+    longint start, first, last, released, latest, bound;
+    line_t group[$];
+
+    note("expiry: a line in each of 32 sets of banks 0 and 4, all expiring at one tick, with the block idle");
+    cfg_write(REG_LEASE_DIV, tick);
+    cfg_write(REG_POWER_CTRL, 32'h0803);
+    u_l2.set_timing(0, 0, 100, 0);
+    for (int round = 0; round < 2; round++) begin
+      length = 2 + round;
+      cfg_write(REG_LEASE_LEN, length);
+
+      // Restart the lease clock, which leaves reset 3 cycles after the pin
+      core_reset();
+      start = core_cycle + 3;
+      u_lsu0.clear();
+      u_lsu1.clear();
+      wait_ready();
+
+      // Acquire the lines early in one tick
+      while ((core_cycle - start) % tick != 8) wait_core(1);
+      group.delete();
+      for (int set = 0; set < SETS; set++) group.push_back(line((set < SETS / 2) ? 0 : 4, set, 16'h980 + round));
+      foreach (group[k]) load((k < SETS / 2) ? 0 : 1, line_address(group[k]));
+      wait_idle();
+      first = -1;
+      last = -1;
+      foreach (group[k]) begin
+        longint granted = u_l2.grant_cycle(group[k]);
+        if (first < 0 || granted < first) first = granted;
+        if (granted > last) last = granted;
+      end
+      if (first < 0 || (first - start) / tick != (last + 4 - start) / tick)
+        fail($sformatf("scrub bound: grants from cycle %0d to %0d do not fall in one tick", first, last));
+      expiry = int'((last + 4 - start) / tick) + length;
+
+      // Wake column 0 across the tick 8 after the expiry with a device-scope request, which holds no line
+      while (core_cycle < start + longint'(expiry + 8) * tick - 6) wait_core(1);
+      update(0, address(0, 7, 16'h9A0), SCOPE_DEVICE);
+
+      // Every line released within 32 ticks of the expiry
+      bound = start + longint'(expiry + 32) * tick + 4;
+      while (core_cycle < bound + 64) wait_core(16);
+      latest = -1;
+      foreach (group[k]) begin
+        released = release_cycle(group[k], first);
+        if (released < 0)
+          fail($sformatf("scrub bound: line %h expiring at tick %0d never released", {group[k], 6'h0}, expiry));
+        else if (released > bound)
+          fail($sformatf("scrub bound: line %h expiring at tick %0d released %0d cycles after the 32nd tick past it",
+                         {group[k], 6'h0}, expiry, released - bound + 4));
+        if (released > latest) latest = released;
+      end
+      note($sformatf("expiry: round %0d, the last of 32 lines released %0d cycles before the 32nd tick past the expiry",
+                     round, bound - 4 - latest));
+    end
+    cfg_write(REG_LEASE_LEN, 16);
+    cfg_write(REG_LEASE_DIV, 1024);
   endtask
 
   // Block-scope access to an expired line not yet retired (model_acquire_expired_line)
@@ -2003,16 +2086,38 @@ module atc_tb;
     end
   endtask
 
+  // Make five misses into set 20 of every bank, in order from one port; returns which of the first four each retired
+  task automatic retire_order(logic [15:0] tag_base, output int retired[BANKS]);
+    longint since = core_cycle;
+    for (int k = 0; k < 5; k++) begin
+      for (int bank = 0; bank < BANKS; bank++) load(0, address(bank, 20, tag_base + k));
+      wait_idle();
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      retired[bank] = -1;
+      for (int k = 0; k < 4; k++)
+        if (u_l2.count(L2_RELEASE, line(bank, 20, tag_base + k), since) != 0) retired[bank] = k;
+    end
+  endtask
+
   task automatic test_bist();
     logic [2:0] status;
     logic [55:0] flags;
     longint cycles, single, since;
     line_t lines[$];
     line_t ticked[$];
+    int waiting;
+    int after_reset[BANKS];
+    int after_run[BANKS];
+    int taken[2];
 
     cfg_write(REG_LEASE_DIV, 65535);
     cfg_write(REG_LEASE_LEN, 64);
     u_l2.set_timing(4, 16, 100, 0);
+
+    // Record the replacement after power-on, for comparison with the same misses after a run
+    retire_order(16'h840, after_reset);
+    sweep_lines();
 
     // A clean run started from AHB
     note("bist: clean run from AHB");
@@ -2022,6 +2127,19 @@ module atc_tb;
     if (status != 3'b010 || flags != 0) fail($sformatf("clean BIST ended with status %b flags %h", status, flags));
     wait_ready();
 
+    // Repeat the misses: the cache is as after reset, so they must retire the same lines
+    retire_order(16'h840, after_run);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (after_run[bank] != after_reset[bank])
+        fail($sformatf("bank %0d retired line %0d of set 20 on a miss after BIST, and line %0d after power-on", bank,
+                       after_run[bank], after_reset[bank]));
+    end
+    begin
+      string order = "";
+      foreach (after_run[bank]) order = {order, $sformatf(" %0d", after_run[bank])};
+      note({"bist: the fifth miss into set 20 of banks 0 to 7 retired line", order, " after the run"});
+    end
+
     // L3: a run started while traffic flows; the first 16 lines stay out of the streams and must miss afterwards
     note("bist: run started during traffic");
     for (int k = 0; k < 48; k++) lines.push_back(line(k % BANKS, k / BANKS, 16'h800 + k % 3));
@@ -2030,8 +2148,28 @@ module atc_tb;
     cfg_write(REG_SCOPE_POLICY, 1);
     start_streams(lines[16:$], 1, 10);
     wait_core(200);
+
+    // Hold both response channels until neither port takes a request, so that requests wait in the queues
+    u_lsu0.ready_percent = 0;
+    u_lsu1.ready_percent = 0;
+    while (core_cycle - ((u_lsu0.last_taken_cycle > u_lsu1.last_taken_cycle) ? u_lsu0.last_taken_cycle :
+                         u_lsu1.last_taken_cycle) < 40) wait_core(1);
+    taken = scoreboard.taken_count;
+    waiting = scoreboard.pending();
     u_ahb.write(REG_BIST_CTRL, 1);
-    wait_core(300);
+    wait_core(200);
+    u_lsu0.ready_percent = 100;
+    u_lsu1.ready_percent = 100;
+
+    // Check that every request taken before the start is answered before the run, so before either port opens
+    since = core_cycle;
+    while ((scoreboard.answered_count[0] < taken[0] || scoreboard.answered_count[1] < taken[1]) &&
+           lsu0_req_ready !== 1'b1 && lsu1_req_ready !== 1'b1 && core_cycle - since < 40000) wait_core(1);
+    if (scoreboard.answered_count[0] < taken[0] || scoreboard.answered_count[1] < taken[1])
+      fail($sformatf("start during traffic: %0d of %0d requests taken before the start unanswered when a port opened",
+                     taken[0] + taken[1] - scoreboard.answered_count[0] - scoreboard.answered_count[1], waiting));
+    else note($sformatf("bist: %0d requests waiting at the start answered %0d cycles after the responses resumed",
+                        waiting, core_cycle - since));
     stop_streams();
     u_lsu0.clear();
     u_lsu1.clear();
