@@ -21,20 +21,16 @@ name = "mbist"
 sdc = ["constraints/cache_bank/mbist.sdc"]
 
 # Port budgets from the top floorplan: every input comes from a register in the strip
-# under the bank's column, and every output goes into one, the grants and valids included
+# under the bank's column, and every output goes into one, the grants and valids included.
+# Outputs drive 25 fF, the load of a north-row bank's wires over the bank below.
 [[timing.port]]
 name = ["*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.70]
 output_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10.0
+load_ff = 25.0
 against = "mean"
-
-# L2 ports drive the longer trunks of the strip
-[[timing.port]]
-name = ["l2_*"]
-load_ff = 20.0
 
 # Scan shift at the top's test pins
 [[timing.port]]

@@ -26,9 +26,10 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Drivers and loads at the top's strip
+# A north-row bank's outputs cross the bank below on about 125 um of M7, which the top cannot
+# buffer, so every output is sized for 25 fF.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
-set_load 20 [get_ports {l2_req_valid l2_req_line* l2_req_word* l2_req_data* l2_req_opcode* l2_req_mask* l2_req_scope* l2_req_slot* l2_fill_ready}]
+set_load 25 [all_outputs]
 
 # Port budgets count from the mean arrival at the bank's registers
 source /opt/signoff/sdc.tcl
