@@ -21,7 +21,13 @@ switch $corner {
     exit
   }
   slow { set libraries $::env(SLOW_LIB_FILES) }
-  typ { set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
+  typ {
+    if {[info exists ::env(TYP_LIB_FILES)]} {
+      set libraries $::env(TYP_LIB_FILES)
+    } else {
+      set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+    }
+  }
   fast { set libraries $::env(FAST_LIB_FILES) }
   default { error "No libraries for corner $corner." }
 }
