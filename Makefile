@@ -10,16 +10,18 @@ include flow/flow.mk
 include flow/views.mk
 include flow/top.mk
 include flow/top_route.mk
+include flow/handoff.mk
 include tb/bench.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/clocks.mk
+include scripts/power.mk
 
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES := 12
 
-.PHONY: help deps ci function function-bank function-top early check
+.PHONY: help deps ci function function-bank function-top early check signoff signoff-bank signoff-top own-checks
 
 help:
 	@echo "make deps       install the Debian packages the project uses"
@@ -28,6 +30,7 @@ help:
 	@echo "make model      the protocol and pipeline models"
 	@echo "make bank-place the bank through detailed placement"
 	@echo "make top-place  the top through detailed placement"
+	@echo "make signoff    both levels to GDS, their sign-off, hand-off views and own checks"
 
 deps:
 	scripts/install_deps.sh
@@ -48,3 +51,28 @@ early: bank-early top-early
 check: bank-check
 
 ci: function bank-gpl bank-equivalence early check
+
+# Sign-off of the routed bank, then of the top, which needs the bank's whole run
+signoff-bank: bank-final bank-views
+	signoff run signoff/cache_bank.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cache_bank
+
+signoff-top: top-final signoff-bank
+	signoff run signoff/atomic_cache.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/atomic_cache
+
+# The project's own checks on the final layouts; each runs even when another fails
+FINAL_BANK_NETLIST := $(BANK_RESULTS)/6_final.v
+FINAL_TOP_NETLIST := $(TOP_RESULTS)/6_final.v
+OWN_CHECKS := scan-flush scan-flush-selftest clock-report flat-timing power-runs sram-enables cell-stats bank-views-check
+OWN_CHECKS += top-congestion
+
+own-checks: bank-final top-final
+	@failed=""; \
+	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	$(MAKE) --no-print-directory bank-check BANK_CHECK_DEF=$(BANK_RESULTS)/6_final.def || failed="$$failed bank-check"; \
+	$(MAKE) --no-print-directory top-check TOP_CHECK_DEF=$(TOP_RESULTS)/6_final.def || failed="$$failed top-check"; \
+	SIM_FOUR_STATE='$(SIM_FOUR_STATE)' CELL_MODELS=$(FLOW_HOME)/platforms/asap7/verilog/stdcell XCHECK_BUILD=$(CHECKS_BUILD)/reset_xcheck_final \
+	  BANK_NETLIST=$(FINAL_BANK_NETLIST) TOP_NETLIST=$(FINAL_TOP_NETLIST) scripts/reset_xcheck.sh || failed="$$failed reset-xcheck"; \
+	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; echo "Own checks passed"
+
+# Everything from a clean checkout: layouts, sign-off of both levels, hand-off views, own checks
+signoff: signoff-top handoff own-checks
