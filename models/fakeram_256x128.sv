@@ -4,7 +4,8 @@
 // 1 forces that bit of that word on every write and read. PATH selects every macro whose
 // instance name (%m) contains it. Before the match, backslashes and spaces are dropped,
 // brackets, dots and slashes become underscores, and runs of underscores count as one, in both
-// names. So g_bank[2].u_bank.u_data_ram0, g_bank_2_.u_bank.u_data_ram0 and
+// names, and the path's segments must then appear in the instance name in the same order.
+// So g_bank[2].u_bank.u_data_ram0, g_bank_2_.u_bank.u_data_ram0 and
 // g_bank_2_u_bank_u_data_ram0 all select dut.g_bank[2].u_bank.u_data_ram0.u_macro, both in
 // RTL simulation (where %m keeps the brackets of a generate loop) and in a netlist with
 // flattened names.
@@ -50,13 +51,42 @@ module fakeram_256x128 (
     return result;
   endfunction
 
+  // Split a canonical name into its segments
+  function automatic void split(string name, ref string words[$]);
+    string word;
+    word = "";
+    for (int i = 0; i < name.len(); i++) begin
+      if (name.getc(i) == "_") begin
+        if (word.len() > 0)
+          words.push_back(word);
+        word = "";
+      end else begin
+        word = $sformatf("%s%c", word, name.getc(i));
+      end
+    end
+    if (word.len() > 0)
+      words.push_back(word);
+  endfunction
+
+  // Match when every segment of part appears in text in the same order, because a flattened
+  // netlist may add segments of its own between the levels of a name
   function automatic bit contains(string text, string part);
-    if (part.len() == 0)
+    string words[$];
+    string wanted[$];
+    int    at;
+    split(text, words);
+    split(part, wanted);
+    if (wanted.size() == 0)
       return 0;
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part)
-        return 1;
-    return 0;
+    at = 0;
+    foreach (wanted[w]) begin
+      while (at < words.size() && words[at] != wanted[w])
+        at++;
+      if (at == words.size())
+        return 0;
+      at++;
+    end
+    return 1;
   endfunction
 
   function automatic logic [BITS-1:0] faulty(logic [7:0] row, logic [BITS-1:0] word);
