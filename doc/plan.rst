@@ -342,6 +342,31 @@ the nearest outline on the row and track grids. The first outlines, 120 um x 104
 124 um x 106 um, finished at 57.4% and 54.5%. The die follows from the bank, the 12 um
 channels and the 64 um strip.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 2009350, the last change to ``rtl/``, ``design.json`` and
+``designs/``. The first full pass (runs r09 to r13) called for no RTL change. The outline is
+fixed from it at 52% partition utilization and the 64 um strip that the global route of
+run r10 confirmed.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - bank (partition)
+     - 128 um x 108 um, 13,824 um2
+   * - die
+     - 592 um x 296 um, 175,232 um2, 2:1
+   * - channels between banks
+     - 12 um
+   * - strip
+     - 64 um
+
+After the freeze, an RTL change needs a reason from a report, a review finding or a failing
+test, and its commit names that reason.
+
 Port budgets
 ------------
 
@@ -375,10 +400,11 @@ gate logic, which run along the strip.
 Power grid and IR drop
 ----------------------
 
-The bank's grid runs on M1 to M6, with M6 straps as its supply pins. The top adds M7 straps
-that land on the banks' M6, and M8 and M9 straps for power only. Bumps are on a 50 um grid
-over the whole block, VDD and VSS alternating, and each bump is modelled as the M9 feed
-points under a 20 um pad.
+The bank's grid runs on M1 to M6, with M6 straps as its supply pins, M5 pairs every
+2.7 um over the core and every 1.08 um over each SRAM. The top adds M7 straps that land on
+the banks' M6, and 2 um M8 and M9 straps (the kit's widest) 1 um apart, for power only.
+Bumps are on a 50 um grid over the whole block, VDD and VSS alternating, and each bump is
+modelled as the M9 feed points under a 20 um pad, on the three straps of its net there.
 
 Static IR drop must be at most 3% per rail at 1.25 times the full-load power. Drop scales
 with current, so at the full-load power itself the limit is 3% / 1.25 = 2.4%. The levels'

@@ -118,3 +118,13 @@ standard cells without taps or fill.
      - not run
      - 49,705 synthesized
      - static drop 1.81% at the corner banks, scan output edges, interface bits to list
+   * - r12
+     - top
+     - sign-off of the routed top, logic, timing and layout
+     - pass (sign-off)
+     - 0
+     - pass (sign-off)
+     - 497
+     - not run
+     - 49,705 synthesized
+     - 2 um M8 and M9 straps every 6 um take the drop to 1.24%; bank outputs sized for 25 fF
