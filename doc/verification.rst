@@ -48,18 +48,26 @@ sign-off command runs the same twelve runs.
      - O1
    * - ``expiry``
      - A clean lease past the 256-tick wrap, a dirty line written back while the block is
-       idle, exclusive grant expiry, LEASE_LEN and LEASE_DIV changes.
+       idle, exclusive grant expiry, LEASE_LEN and LEASE_DIV changes, and a line in every
+       set of banks 0 and 4 expiring at one tick while no other bank holds a line, each
+       released within 32 ticks.
      - O3, L2
    * - ``resets``
      - Each reset alone in mid-traffic with an access in the first cycle after it, fills
-       across one and two core resets, a joint reset, and the resets in test mode.
+       across one and two core resets, a joint reset, BIST runs cut short by a core reset
+       at each of the 64 phases of a lease-clock tick, a run started from the TAP alone and
+       cut short, and the resets in test mode.
      - L1, R5
    * - ``ahb_tap``
-     - Registers, saturation, ERROR responses, IDCODE, IR capture, BYPASS, BIST_STATUS.
+     - Registers, saturation, ERROR responses, IDCODE, IR capture, BYPASS, BIST_STATUS,
+       scans that wait in Pause-DR and Pause-IR, IR and DR scans with no shift, and TDO low
+       outside the shift states.
      -
    * - ``bist``
-     - A clean run from AHB, a run during traffic, AHB and TAP together, a run after
-       lease ticks, and each domain reset alone after a run.
+     - A clean run from AHB, a run started during traffic with the responses held back and
+       the queues full, AHB and TAP together, a run after lease ticks, and each domain reset
+       alone after a run. The same misses after power-on and after a run must retire the
+       same lines.
      - L3
    * - ``bist_fault``
      - A stuck-at fault in bank 2's data array found from the TAP, and only that flag set.
@@ -69,8 +77,11 @@ sign-off command runs the same twelve runs.
        changes, and the fairness case with CAS streams on one bank.
      - R3, R4
 
-Results on the RTL at the commit that adds this page: all twelve runs pass in Verilator
-(8 s together) and in the four-state simulator (13 s). ``bench_ops_per_cycle`` is 1.946 and
+Results on the RTL as committed here, with the cases described under Mutants and
+Coverage: all twelve runs pass in Verilator and in the four-state simulator. In ``make tb``
+with two threads on two cores of a loaded build machine they take about 10 s together,
+of which ``bist`` takes 3.6 s, ``resets`` 1.8 s and ``expiry`` 0.7 s. The four-state
+simulator, also on two threads, takes 14 s. ``bench_ops_per_cycle`` is 1.946 and
 ``bench_hit_latency_cycles`` is 11.
 
 Each counterexample of the models (``tests/cases/model_*.txt``) is a directed case inside a
@@ -107,21 +118,201 @@ Unit benches
 Mutants
 -------
 
-The sign-off command's mutant check passes: 28 of 30 mutants are caught over all modules
-(the bar is 26) and 18 of 20 in control logic (the bar is 14). Four mutants survive. None
-of them changes anything that the specification defines at the ports, so no test was
-written for them:
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control
+logic from the RTL, and runs the twelve testbench runs on each until one fails. The
+testbench must catch 26 of the 30 and 14 of the 20. A mutant that the check proves
+equivalent to the RTL is left out, and another is drawn in its place. You run the check
+with::
 
-* ``atc_bank_bist_control.sv`` line 74, ``clear`` never asserted (18) or asserted one cycle
-  early (108). The drain has already emptied every valid bit and the pending table when
-  the run starts, so only the replacement pointer keeps its value. The specification
-  leaves the replacement order free.
-* ``atc_bank_scrub.sv`` line 37, ``!flushing`` stuck at 1 (23). The scrubber's tick count
-  may wrap during a BIST flush, which moves the start of the run by up to three cycles and
-  the scrubber's next set. Neither has a specified value.
-* ``atc_bank_data.sv`` line 220, the reset of ``read_pending`` lost (111). The register
-  reloads from logic that is zero from the second reset edge, and every legal reset gives
-  the bank at least three edges.
+    taskset -c 13-14 signoff run signoff/atomic_cache.toml --only bench,mutants -j 2 --out build/mut/check
+
+``mutants/mutants.csv`` in the output folder gives each mutant's place, change, verdict and
+the run that caught it, and ``mutants/runs/NUMBER.log.cmd`` repeats a mutant's last run.
+Both rows below were taken with sign-off command 1.6d on the RTL as committed here, the
+first into ``build/cov/mutants`` and the second into ``build/mut/check``, and both drew the
+same mutants. Mutants 24 and 104 were proved equivalent in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Over all modules
+     - In control logic
+     - Survivors
+   * - before the cases below
+     - 28 of 30
+     - 17 of 20
+     - 17, 23, 90, 100, 107
+   * - with them
+     - 29 of 30
+     - 20 of 20
+     - 23
+
+Each survivor of the first row was traced from its change to the ports. Four of them change
+what the specification defines, and a case now catches each:
+
+* 17, ``atc_bank_bist_control.sv`` line 74, ``clear`` never asserted in bank 6. Besides the
+  valid bits and the pending table, which the drain has already emptied, ``clear`` resets
+  the replacement pointer, so the bank keeps its pointer across a run. The specification
+  says that after a run the cache is empty, as after reset. The ``bist`` run therefore
+  makes five misses into set 20 of every bank from one port, in order, once after power-on
+  and again after its first run, and the fifth miss must retire the same line both times.
+  On the mutant, bank 6 retires the second line after the run, where it retired the first
+  after power-on.
+* 107, ``atomic_cache.sv`` line 392, the drain report inverted. The BIST sequencer then
+  raises ``bist_run`` in the first cycle of the hold instead of waiting for the block to be
+  quiet. The banks stop taking requests while some still wait in the queues of the strip,
+  and those complete only after the run. The ``bist`` run's case with traffic now holds both
+  response channels low until neither port takes a request, so that the queues are full,
+  and then starts the run from AHB. Every request taken before the start must be answered
+  before either port is ready again. On the mutant, 19 of the 106 requests waiting at the
+  start were still unanswered when the ports opened.
+* 90, ``atomic_cache.sv`` line 328, ``column_live[0]`` inverted, and 100, line 340,
+  ``west_live`` stuck at 0. ``west_live`` reaches only the block gate's wake term
+  (``lease_tick & block_live`` in the clock control). With 100 a tick no longer opens the
+  block gate at once while only banks 0, 1, 4 and 5 hold live lines, and with 90 while only
+  banks 0 and 4 do. The bank's own gate still opens for three cycles, but the block gate
+  follows two cycles late, through the column and half-strip registers, so the bank gets
+  one clock edge instead of three. That edge registers the new lease-clock value, and the
+  bank takes the tick only at its next edge, which comes with the next tick. Its scrubber
+  then visits its sets two at a time at every second tick. Each set is still visited every
+  32 ticks, except when a tick finds the bank already clocked by other work. The pairing
+  then changes phase, one gap between two visits of a set grows to 33 ticks, and a line
+  that expired just after the first visit is released after the bound. The ``expiry`` run
+  now restarts the lease clock with a core reset, at 512 cycles per tick, and acquires one
+  line in each set (sets 0 to 15 in bank 0, 16 to 31 in bank 4) within one tick, so that all
+  expire at one tick while no other bank holds a line. A device-scope request keeps column
+  0 clocked across the eighth tick after the expiry, and the case runs with lease lengths
+  of 2 and 3 ticks so that this tick falls on both parities. Every line must be released
+  before the lease clock, counted from the reset, is 32 ticks past its expiry, with 4
+  cycles for the reset synchronizer. The RTL releases the last line 502 cycles before that
+  tick. On both mutants, one line of the second round is released 12 cycles after it.
+
+The remaining survivor changes only what the specification leaves free, so no test was
+written for it:
+
+* 23, ``atc_bank_scrub.sv`` line 37, ``!flushing`` stuck at 1 in bank 2. During the BIST
+  flush every set step then also counts down the scrubber's tick count, which wraps (0, 3,
+  2, 1) and returns to where it started after the 32 sets. A tick that meets a set step in
+  the same cycle is kept, because the step's count-down is skipped with it. A tick that
+  arrives while the wrapped count reads 3 is dropped by the saturation test, and a flush
+  that sees four ticks or more keeps their number modulo 4 instead of 3, so the count after
+  the flush is low by up to 3. Each count is one scrub lookup after the flush, which finds
+  its set empty, because the flush has invalidated every line and requests are stopped,
+  and takes one cycle. The bank therefore starts its march up to 3 cycles earlier, in a
+  drain whose length the specification does not fix, and the block reports done only when
+  its last bank has finished. The scrubber stands up to 3 sets behind from then on, but
+  still visits every set once in 32 ticks, so a line acquired after the run is retired
+  within the bound, only at a different tick. In a copy of the RTL with this change in bank
+  2, a tick of the ``bist`` run meets a set step in the flush of bank 2, and the run's log
+  is the same as on the RTL, cycle for cycle. Only the ``bist`` run was traced.
+
+The bank's own sign-off draws its mutants from the bank's RTL alone. Its run r13 caught 28
+of 30 (bar 26) and 18 of 20 (bar 14), and four mutants survived that no test has answered
+yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+   * - 5 (all)
+     - ``atc_bank_lookup.sv:223``, bit 146 of the BIST tag read data stuck at 1 in
+       ``tag_rdata[w].scope >= t_request.scope``
+   * - 17 (all)
+     - ``atc_bank_pending.sv:121``, bit 2 of a constant inverted in ``pred[i]``
+   * - 97 (control)
+     - ``atc_bank_slots.sv:210``, ``alloc`` stuck at 1 in the logic of ``slot_reserve``
+   * - 107 (control)
+     - ``cache_bank.sv:212``, the ALU's reset stuck inactive in the logic of ``bist_run_q``
+
+Each needs a case of its own, which has not been written. They are listed under Known
+weaknesses.
+
+Coverage
+--------
+
+The sign-off command's coverage check builds the RTL with line and branch coverage in
+Verilator, runs the twelve testbench runs and merges what they reached. Both arms of every
+``if`` and ``?:`` and every case item count as branches, and the instances of a module count
+as one. Each level must reach 90% of its lines and 90% of its branches. The bank level runs
+the same testbench and counts the bank's own modules. You run the check for each level with::
+
+    taskset -c 13-14 signoff run signoff/atomic_cache.toml --only coverage -j 2 --out build/cov/top
+    taskset -c 13-14 signoff run signoff/cache_bank.toml --only coverage -j 2 --out build/cov/bank
+
+and read ``report.json`` and ``coverage/uncovered.txt`` in each output folder. The figures
+below come from sign-off command 1.6d, on the RTL as committed here, first with the
+testbench before the two cases described below and then with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Testbench
+     - Lines
+     - Branches
+   * - top
+     - before the cases
+     - 99.76% (1,247 of 1,250)
+     - 97.93% (708 of 723)
+   * - top
+     - with the cases
+     - 100% (1,250 of 1,250)
+     - 100% (723 of 723)
+   * - bank
+     - before the cases
+     - 100% (745 of 745)
+     - 99.78% (456 of 457)
+   * - bank
+     - with the cases
+     - 100% (745 of 745)
+     - 100% (457 of 457)
+
+Before the cases, the TAP never entered Pause-DR, Exit2-DR, Pause-IR or Exit2-IR, and never
+went from Capture to Exit1, because the JTAG driver always went straight through Shift.
+The bank's BIST control never waited in its drain state (``atc_bank_bist_control.sv`` line
+41). The top raises ``bist_run`` only once the whole block has been quiet for four cycles, so
+the bank is busy in its drain cycle only when a lease-clock tick reaches it in the cycles
+between the top's drain and its own, and its scrubber starts a lookup. Two cases reach
+this code and check its results:
+
+* ``ahb_tap`` reads IDCODE in two parts around three cycles in Pause-DR, reads it again with
+  a pause before Update-DR, selects BYPASS with a pause inside Shift-IR and BIST_STATUS with
+  a pause before Update-IR, and shifts BYPASS across Pause-DR. An IR scan with no shift must
+  select IDCODE, because Capture-IR loads 0001, and a BIST_START scan with no shift updates
+  the captured 0 and must start no run. The JTAG driver checks that TDO is low in every
+  state outside Shift-DR and Shift-IR.
+* ``resets`` cuts BIST runs short with a core reset. Before each run, both ports make dirty
+  lines in set 0 and in one other set of every bank. After the start from AHB, both ports
+  must drop ready, every line must be written back and released within 600 cycles, and the
+  L2 image must match the scoreboard. A core reset then ends the run in the march, and the
+  AHB side must read done and fail with all 56 flags set. The lease clock restarts with each
+  core reset and ticks every 64 cycles here, so the case repeats the run until the cycle in
+  which the ports closed has fallen on each of the 64 phases of a tick (109 runs in
+  Verilator, 94 in the four-state simulator). It then checks a run that the TAP started
+  alone: the TAP reads done and every flag, and the AHB side, reset before the run, reads
+  nothing.
+
+The drain wait is reached in about two of the 64 phases. A copy of the RTL whose bank drain
+does not wait for the bank to be idle fails the ``resets`` run, with a line still held 600
+cycles after the start, while the ``bist`` run passes on it.
+
+No exclusion is needed, so the sign-off configurations of both levels have no
+``[[coverage.exclude]]`` entry. Nothing that the check counts is left uncovered. The check
+leaves out 2 points at the top and 1 in the bank that lie in constant functions or in code
+that package constants switch off, for example the second ALU pass, which only a build with
+fewer than four lanes uses. Note that the check measures lines and branches only. It does
+not measure which combinations of conditions or which state transitions were taken, nor
+the toggling of signals in procedural RTL.
+
+With the cases, ``resets`` takes 1.2 s of the 7.1 s that the twelve runs take in Verilator
+(``make tb``), and all twelve runs pass there and in the four-state simulator (17 s). The
+mutant check run afterwards (``--only bench,mutants -j 2``) catches 28 of 30 mutants over
+all modules and 17 of 20 in control logic. On this draw the testbench before the cases
+catches the same mutants, and the new ``resets`` case catches the AHB side's done flag stuck
+at 0 (mutant 12) before the ``bist`` run does. The survivors of this draw are 17, 23, 90,
+100 and 107, not those listed under Mutants.
 
 Own checks
 ----------
@@ -148,10 +339,318 @@ Own checks
      - ``make bank-check``, ``make top-check``
      - see the run records
 
+Scan shift simulation
+---------------------
+
+The scan shift simulation flushes a pattern through every scan chain of a layout netlist
+in the four-state simulator, and fails on any chain that does not deliver it at its scan
+output. You run it with ``make -f scripts/scan.mk scan-flush`` for both levels, or with the
+targets ``scan-flush-bank`` and ``scan-flush-top``. It takes the ``6_final`` netlists unless
+you set ``SCAN_FLUSH_STAGE`` (``4_cts``, for example), or ``SCAN_TOP_STAGE`` for the top
+alone. The top's run loads the bank's netlist for its eight copies. The harness, the simulator's log and a copy of every input go
+to ``build/checks/scan_flush``.
+
+The check first traces each chain in the netlist. At the top, the bank's chains are added by
+the numbering of *Atomic cache interface* (Scan and test pins), where chain c of bank b is
+scan port 4b+c. Each chain is followed from its ``scan_out`` back through buffers, inverters,
+scan flops (SI to QN), lockup elements and the bank instances. The trace must end at the
+chain's own ``scan_in``, pass the flops of ``scan_chains.txt`` in their listed order, and
+find every flop clocked from the chain's clock port. Every scan flop of the level must be on
+a chain, and every bit of ``scan_in`` and ``scan_out`` must belong to exactly one chain.
+The inversions counted on the way give the polarity expected at ``scan_out``. Note that
+SDFHx1 stores through QN alone, so every flop inverts, and the stitching puts an inverter
+behind a chain of odd length.
+
+The harness then holds ``scan_en`` and ``test_mode`` at 1 as the shift mode does, so every
+clock gate passes the clock. Resets are held inactive and all other inputs at 0. Each chain
+clock has its own period (10 ns for ``core_clk``, 14 ns for ``fabric_clk``), so a flop of one
+domain on another domain's chain falls out of step. Timing is off. Every chain is given 64
+bits, runs of eight, four, two and one 0s and 1s followed by 32 pseudo-random bits seeded by
+the chain number, and then X. The chain's clock runs for its length plus 64 cycles. Each
+``scan_out`` must stay X until the first bit can arrive, which shows that the run started
+from X and that the chain is not shorter than listed. After that it must match the pattern
+bit by bit, delayed by the listed length and with the traced polarity.
+
+The check prints one line per chain with its number, clock, length, polarity, verdict and
+first mismatch. It exits non-zero when a chain fails, when a listed chain has no port, when
+a scan port belongs to no chain, when the scan flop count differs from the chain list, and
+when the simulation reports an error, times out or does not finish.
+
+``make -f scripts/scan.mk scan-flush-selftest`` checks two broken copies of the bank netlist.
+In one, the first flop of chain 2 has its SI cut. In the other, a flop in the middle of chain
+1 has its SE tied low, which only the simulation can see. The target passes only when the
+broken chain fails in simulation and no other chain fails.
+
+The results below were taken on the final layouts of run r13 (``make -f scripts/scan.mk
+scan-flush`` and ``scan-flush-selftest``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Result
+   * - Bank ``6_final.v``
+     - 4 chains of 1,103 flops pass, each with ``scan_out`` in the polarity of
+       ``scan_in``, in 1 s of simulation
+   * - The same, first SI of chain 2 cut (self-test)
+     - chain 2 fails with X from shift cycle 1,102 on (64 wrong bits), the others pass
+   * - The same, SE low in a flop of chain 1 (self-test)
+     - chain 1 fails with known bits before the pattern could arrive and X from shift cycle
+       1,102 on, the others pass
+   * - Top ``6_final.v`` with the bank's
+     - all 40 chains pass in the polarity of ``scan_in`` (32 bank chains of 1,103 flops,
+       six of 2,368 and one of 2,369 on ``core_clk``, one of 150 on ``fabric_clk``)
+   * - Top ``5_route.v`` of an earlier layout, first SI of chain 39 cut, and SE low in a
+       flop of chain 35
+     - only the broken chain fails, each time
+
+A whole top run takes under 20 s, so the four-state simulator serves both levels.
+
+The check has these limits:
+
+* Capture is not simulated, because ``scan_en`` stays high throughout.
+* Only the trace checks the order of the flops. Two flops swapped in a chain still shift
+  the pattern through unchanged.
+* With timing off, shift timing and hold are left to the shift mode's timing analysis.
+* A break for the self-test can only be placed in a chain of the level's own flops, so it
+  cannot cut a bank's chain inside the top.
+* The trace accepts DHL and DLL latches and DFFLQN flops as lockup elements. Any other cell
+  on a scan path ends the trace and fails the chain.
+* The top's bank chains are found through the instance names ``g_bank[b].u_bank``.
+
+Power runs
+----------
+
+The power runs at TT on the layout netlists, with their figures, are described in *Atomic
+cache power runs*.
+
+Clock trees and flat timing
+---------------------------
+
+Two checks look at the built clock trees of both levels and at the timing of the whole block
+with every bank copy in gates. Both run OpenROAD or OpenSTA sessions of one thread each,
+pinned to the cores in ``CLOCKS_CPUS`` (12 and 13), and write under ``build/checks``.
+
+Clock report
+~~~~~~~~~~~~
+
+You run ``make -f scripts/clocks.mk clock-report``. For each level, ``openroad`` reads the
+stage's DEF, because it can't read the layout tool's database, with the kit's SS Liberty of
+RVT, LVT and SLVT, the SRAMs' typical views (the bank's slow view at the top), the functional
+constraints with propagated clocks, and the level's ``6_final.spef``. A routed stage without a
+SPEF is extracted first, and at ``4_cts`` the wires are estimated from placement with the
+flow's settings. The report walks every clock from its port through buffers, inverters and
+clock gates to each register, SRAM and bank clock pin, and reads the clock arrival at each pin
+midway between early and late, so the 5% derates cancel. For each clock it gives the insertion
+delay at the registers, at the SRAMs and at the bank pins (minimum, mean and maximum), the skew
+over all registers, among the ungated ones and within each register-group gate, the depth in
+buffers and the gated share. The table goes to ``build/checks/clocks/LEVEL.txt``. Set
+``CLOCK_STAGE`` for another stage, or ``CLOCK_BANK_DEF``, ``CLOCK_TOP_DEF``,
+``CLOCK_BANK_SPEF`` and ``CLOCK_TOP_SPEF`` for other files.
+
+.. list-table:: Clock report checks
+   :header-rows: 1
+
+   * - Check
+     - Bar
+   * - Flops behind a clock gate, over every clock of the level (a bank's flops count at the
+       bank)
+     - at least 90%
+   * - Every clock
+     - propagated, with buffers between its port and its registers
+   * - Every register clock pin
+     - reached from a clock port
+   * - Each SRAM clock pin of the bank
+     - behind at least one buffer, and within the buffer depths of its ten nearest registers
+   * - Each bank clock pin of the top
+     - reached through the block gate and a bank gate of its own
+   * - The block gate and the eight bank gates
+     - fewer buffers from the root than the shallowest register of ``core_clk``, and clocked
+       ahead of the earliest one
+
+*Atomic cache implementation plan* (Clocks and resets) gives no depth for the gates, so a
+gate counts as near the root when it lies above every register. ``CLOCK_ARGS=--gate-depth N`` sets a firmer bar. The report also gives each
+gate's distance from the clock port and each bank pin's arrival against the mean at the top's
+registers.
+
+Flat timing
+~~~~~~~~~~~
+
+You run ``make -f scripts/clocks.mk flat-timing``. Each of the six pairs of mode (``func``,
+``shift``, ``mbist``) and corner (SS, FF) is a ``sta`` session of its own, two at a time. A
+session reads the corner's Liberty of RVT, LVT and SLVT with the SRAMs' typical views, reads
+the bank's and the top's netlists and links ``atomic_cache``, so that the eight
+``g_bank[i].u_bank`` copies resolve to the bank's gates. It reads the top's SPEF and then the
+bank's SPEF for each copy (``read_spef -path``), and sources the mode's constraints. The
+netlists and SPEF files are the ``6_final`` ones unless ``FLAT_TOP_NETLIST``,
+``FLAT_BANK_NETLIST``, ``FLAT_TOP_SPEF`` or ``FLAT_BANK_SPEF`` name others. Where a level has
+no ``6_final.spef``, one is extracted from its ``6_final.def`` in ``openroad``.
+
+Two settings are added to the top's constraints:
+
+* The SRAM cells get the 10% derate of the bank's constraints. The top's constraints lack it,
+  since the SRAMs are hidden in the bank's timing view there.
+* In ``shift``, ``scan_en`` is held at 1 on the scan flops' SE pins instead of at the port.
+  OpenSTA passes no clock edge through an ASAP7 clock gate whose SE is held at 1, which left
+  106,000 endpoints of the placed block unconstrained.
+
+Each session writes ``build/checks/flat_timing/MODE_CORNER.rpt``, with the parasitic
+annotation, the five worst setup and hold paths with their clock paths expanded, and the
+unconstrained endpoints. ``summary.txt`` gives the slack, the violating endpoints and the
+worst paths of every session, and whether each path crosses a bank's edge. The check fails on
+a negative setup or hold slack, on more than five drivers that have loads but no parasitics,
+on a bank copy that is not in gates, on an unconstrained endpoint, on a session that fails or
+needs more than 12 GB, and on a run without parasitics.
+
+Note that OpenSTA also lists as unconstrained the endpoints that only a ``set_max_delay``
+times, such as the reset synchronizers' first stages. The check counts them as timed. The only
+endpoints that may stay unconstrained are the scan-chain heads in ``func`` and ``mbist`` whose
+every path starts at a ``scan_in`` port, since those modes cut the scan ports by false path.
+
+Results
+~~~~~~~
+
+Both checks were run with the targets' defaults on the final layouts of run r13
+(``make -f scripts/clocks.mk clock-report`` and ``flat-timing``). Each check copies the files
+it reads into its build folder first, because the layout flows can rewrite their results
+folders during a run. The clock report passes at both levels. Flat timing fails on input-port
+paths only, as described below, and that miss is listed in ``signoff/pending``.
+
+.. list-table:: Clock report on the final layouts (SS, extracted parasitics), in ps
+   :header-rows: 1
+
+   * - Figure
+     - bank ``core_clk``
+     - top ``core_clk``
+     - top ``fabric_clk``
+     - top ``jtag_tck``
+   * - Insertion at the registers, min / mean / max
+     - 240.0 / 253.5 / 268.2
+     - 646.8 / 678.6 / 724.3
+     - 114.5 / 115.3 / 115.9
+     - 164.9 / 167.7 / 173.2
+   * - Insertion at the SRAM clock pins
+     - 278.1 / 285.0 / 301.4
+     -
+     -
+     -
+   * - Insertion at the bank clock pins
+     -
+     - 442.5 / 455.8 / 493.4
+     -
+     -
+   * - Skew over all registers
+     - 28.2
+     - 77.5
+     - 1.4
+     - 8.4
+   * - Register depth in buffers
+     - 4
+     - 10 to 13
+     - 3
+     - 3 to 4
+   * - Flops behind a clock gate
+     - 3,990 of 4,412 (90.4%)
+     - 16,224 of 16,582 (97.8%)
+     - 0 of 154
+     - 63 of 139
+   * - Gated share of the level
+     - 90.4%
+     - 96.5%
+     -
+     -
+
+Every SRAM clock pin of the bank hangs four buffers deep, as deep as the registers around it,
+and is clocked about 30 ps after them. At the top, the block gate lies 52 um from the clock
+port with no buffer ahead of it, and the eight bank gates lie 50 to 53 um from the port,
+behind 0 to 7 buffers that delay each bank's clock so that the bank pins arrive 185 to 236 ps
+ahead of the mean at the top's registers, which is the bank's own insertion.
+
+.. list-table:: Flat timing on the final layouts in ps, with violating endpoints in brackets
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS
+     - Hold WNS
+     - Hold TNS
+   * - ``func`` SS
+     - -0.6 (1)
+     - +25.4
+     - 0
+   * - ``func`` FF
+     - +240.5
+     - +10.2
+     - 0
+   * - ``shift`` SS
+     - +5,423.7
+     - -8.9 (11)
+     - -43.8
+   * - ``shift`` FF
+     - +6,605.5
+     - +10.2
+     - 0
+   * - ``mbist`` SS
+     - -0.6 (1)
+     - +25.4
+     - 0
+   * - ``mbist`` FF
+     - +240.5
+     - +10.2
+     - 0
+
+Every violating endpoint is fed from an input port: ``l2_req_ready`` into the L2 port's
+FIFO for setup, and ``lsu0_rsp_ready`` into the port-0 response FIFO for hold in shift. The
+input delay counts from the register that the constraints pick nearest the mean clock
+arrival, and in the flat block that choice is made among the banks' registers too, whose
+clocks arrive later than the top's. The sign-off command, which times the top with the
+banks' views, passes the same paths. Every register-to-register path passes, the worst
+setup at +11.8 ps and the worst hold at +10.2 ps. No worst path of any session crosses a
+bank's edge. The 99 drivers without parasitics drive no load. Each session took 6 to 12
+minutes and at most 5.0 GB.
+
+Each check was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - Clock report, bank
+     - ``--min-gated 95`` on ``6_final``
+     - ``FAIL flops behind a clock gate: 3990 of 4412, 90.4% (at least 95%)``
+   * - Clock report, bank
+     - the placed DEF (``3_5_place_dp``), which has no tree
+     - ``FAIL core_clk has a built tree (0 buffers)``, and each SRAM clock pin driven through
+       0 buffers
+   * - Flat timing, ``func`` FF
+     - no SPEF for ``g_bank[3].u_bank`` (``--skip-bank-spef 3``), on the earlier ``6_final``
+       of the top
+     - ``FAIL func_ff: 26091 unannotated and 709 partially unannotated drivers``, 8 SPEF files
+       read, and hold at -21.1 ps in that copy
+
+The checks have these limits:
+
+* One SPEF of each level, extracted at a single RC corner, serves both SS and FF.
+* In flat timing the top's constraints take their port budgets from the mean clock arrival
+  over every register of the flat block, bank flops and SRAMs included, so the reference pin
+  differs from the one the top's flow used.
+* The gate check of the clock report cannot catch a tree in which every level is deep. An
+  earlier ``4_cts`` of the top put its registers 177 buffers deep (5.7 ns of insertion) and
+  four bank gates 148 deep, which the report showed but did not fail.
+* The SRAM check compares buffer depths only. An SRAM clock pin has no gate by design, while
+  most registers beside it have one.
+* Flat timing reads no slew, capacitance or fanout limits, and times SS and FF only.
+
 Known weaknesses
 ----------------
 
-* Coverage and gate-level simulation have not been run.
+* Four mutants of the bank's own draw (5, 17, 97 and 107) survive without a test, as listed
+  under Mutants.
+* The gate-level runs of the sign-off command (every run of the testbench on the
+  synthesized and final netlists, from three random starts and from all ones) pass at both
+  levels in run r13. Their starts hold the design's assertions off until the power-on reset
+  has reached the registers, so an assertion cannot see the first cycles after power-on.
 * The testbench checks an old word only once no other request to that word is in flight,
   and it orders requests of the two ports by the cycle in which each response was taken.
 * The fairness case passes when the waiting port is taken within 64 cycles and four grants

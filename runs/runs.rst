@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is setup at SS with ideal clocks
+One row for each run that decided something. ``signoff.csv`` beside this table is written
+by ``signoff run --record`` and holds the recorded figures that the sign-off command's
+``record`` check compares with. Slack is setup at SS with ideal clocks
 unless the stage has a clock tree. Overflow is the global router's, in tracks. Cells are
 standard cells without taps or fill.
 
