@@ -74,7 +74,8 @@ R1 to R6. Testbench runs are named by their ``+test=`` plusarg.
        at full load.
      - medium
      - Each engine enables its macro in one cycle of four on average.
-     - memory unit bench (enable duty), ``make sram-enables`` (BIST against full load)
+     - memory unit bench (enable duty), ``make sram-enables`` and ``make power-runs``
+       (BIST against full load, each macro)
    * - B2
      - Per-bank crossbar buses need about 2,485 wires across the middle cut against 1,458
        tracks.
@@ -82,14 +83,16 @@ R1 to R6. Testbench runs are named by their ``+test=`` plusarg.
      - Response and L2-request buses are chains merged by column, requests and fills are
        broadcast, and the strip is 48 um.
      - global route of the top: at 48 um the strip overflowed by 75,094 tracks, so it
-       became 64 um high, with 1,156 tracks left (runs r05, r07)
+       became 64 um high, with 1,156 tracks left (runs r05, r07); with the banks' pins
+       spread, 187 tracks, all within free tracks, and a clean detailed route (runs r10,
+       r13, congestion map in ``doc/layout/top_congestion.png``)
    * - B3
      - The stated heights did not add up, and the strip height was frozen before any
        congestion map.
      - medium
-     - The outline adds up, and the strip height is set from the global route: 288 um x
-       576 um with a 64 um strip.
-     - floorplan check in CI
+     - The outline adds up, and the strip height is set from the global route: 296 um x
+       592 um with a 64 um strip, frozen with the RTL.
+     - floorplan check in CI, congestion map of run r13 (``make top-congestion``)
    * - B4
      - A post-reset tag sweep makes 1,024 SRAM enables in the idle run.
      - medium

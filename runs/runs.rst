@@ -130,3 +130,13 @@ standard cells without taps or fill.
      - not run
      - 49,705 synthesized
      - 2 um M8 and M9 straps every 6 um take the drop to 1.24%; bank outputs sized for 25 fF
+   * - r13
+     - bank and top
+     - sign-off of both levels on the frozen outline
+     - bank +42.7, top +23.7 (sign-off)
+     - 0
+     - bank +10.4, top +10.1 (sign-off)
+     - 187
+     - bank 0; top 10,559 V6.S markers in 36 of 360 windows
+     - 25,498 and 82,339 in the final netlists
+     - the bank signs off; the top passes all but DRC, whose grid via stacks need a cut pitch

@@ -1,4 +1,5 @@
 name,figure,value
+atomic_cache,power_mw,182.017
 cache_bank,bench_hit_latency_cycles,11
 cache_bank,bench_ops_per_cycle,1.946
 cache_bank,bench_window_end_ns,20168
