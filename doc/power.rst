@@ -128,16 +128,11 @@ Settings
    * - ``POWER_SIMULATOR``, ``POWER_TIMER``, ``POWER_LAYOUT_TOOL``
      - ``verilator``, ``sta``, the layout tool of ``tools/tools.mk``
 
-Development figures
--------------------
+Results
+-------
 
-The figures below are development figures. They were taken on the layout runs in the work
-tree on 2026-12-20, which have no run record yet and were rerun afterwards: the bank's
-``6_final.v`` of 11:02 (SHA-256 692491f054bf) with its SPEF (6156d95daff9), and the top's
-``6_final.v`` of 11:31 (d703b5b38e44) with its SPEF (6a49b62f4570). The netlist runs were
-simulated on a bench built with the testbench as it stood at 12:11, and the report was made
-from those dumps with ``--activity``, because the testbench changed again at 12:40 in the
-``expiry`` run alone. The check passed.
+The figures below come from ``make power-runs`` on the final layouts of run r13 (both
+``6_final`` netlists with the flow's SPEF files). The check passed.
 
 .. list-table:: Power in mW at TT
    :header-rows: 1
@@ -152,36 +147,36 @@ from those dumps with ``--activity``, because the testbench changed again at 12:
      - Total
    * - ``workload``
      - 13,150 to 17,147
-     - 31.87
-     - 32.80
-     - 0.25
-     - 64.92
+     - 33.83
+     - 33.76
+     - 0.17
+     - 67.77
      - 23.97
-     - 88.89
+     - 91.73
    * - ``partial``
      - 12,854 to 16,851
-     - 11.78
-     - 9.81
-     - 0.28
-     - 21.86
+     - 12.37
+     - 9.98
+     - 0.20
+     - 22.55
      - 5.52
-     - 27.38
+     - 28.07
    * - ``idle``
      - 510 to 6,507
-     - 1.03
-     - 0.71
-     - 0.32
-     - 2.07
+     - 0.95
+     - 0.68
+     - 0.24
+     - 1.86
      - 2.80
-     - 4.87
+     - 4.66
    * - ``bist``
      - 1,227 to 29,375
-     - 15.58
-     - 13.32
-     - 0.31
-     - 29.21
+     - 17.21
+     - 13.94
+     - 0.22
+     - 31.38
      - 9.03
-     - 38.24
+     - 40.41
 
 .. list-table:: Limits
    :header-rows: 1
@@ -190,10 +185,10 @@ from those dumps with ``--activity``, because the testbench changed again at 12:
      - Measured
      - Limit
    * - idle standard-cell power against full load's
-     - 3.2%
+     - 2.7%
      - at most 15%
    * - partial-load total power against full load's
-     - 30.8%
+     - 30.6%
      - at most 40%
    * - SRAM enables in the idle window
      - none in the RTL log, none on the netlist
@@ -202,12 +197,11 @@ from those dumps with ``--activity``, because the testbench changed again at 12:
      - 18.0%, 44.7% and 21.3% of full load's 23.96 mW
      - at most 100%
 
-Every pin of the netlist was annotated from the simulation in each run, and 92 drivers had
-no parasitics. All 6,424 clock-gate outputs in the dump stayed still through the idle
-window, against 3,173 at full load. Each netlist run reported one testbench error at cycle 8,
-``ahb_hreadyout`` high while the fabric domain is in reset, which the RTL runs do not show.
-In the full-load window the netlist answered 1,943 requests in the first 1,000 cycles where
-the RTL answered 1,965.
+Every pin of the netlist was annotated from the simulation in each run. All 6,424
+clock-gate outputs stayed still through the idle window, against 3,173 at full load. In the
+full-load window the netlist answered 1,957 requests in its first 1,000 cycles where the
+RTL answered 1,965: the netlist runs start from random state, and the check only reports
+the difference.
 
 What was not run or checked
 ---------------------------
@@ -217,10 +211,5 @@ What was not run or checked
 * The BIST run's standard-cell power covers the whole first BIST run. Only its SRAM power is
   split by the macro under test.
 * A net that is high when the dump opens and later toggles keeps one transition too many.
-* The error at cycle 8 and the lower full-load count on the netlist were not traced to
-  their cause. Both are before or outside the checks that fail a run.
-* The top's layout was rerun after these figures, so they must be taken again with
-  ``make -f scripts/power.mk power-runs`` on the final layouts.
-* A run on the top's placed netlist with parasitics estimated from placement was started
-  and did not finish with a report, because of faults in the check that were mended
-  before the run above.
+* The lower full-load count on the netlist was not traced to its cause. It lies outside the
+  checks that fail a run.
