@@ -317,6 +317,9 @@ at 0 (mutant 12) before the ``bist`` run does. The survivors of this draw are 17
 Own checks
 ----------
 
+``make own-checks`` runs every check below on the final layouts and names those that fail.
+The results are those of run r13's layouts.
+
 .. list-table::
    :header-rows: 1
 
@@ -328,16 +331,29 @@ Own checks
      - idle 0 enables, full load 17.44 mW average, BIST 8.17 mW
    * - SLVT share and gated-flop share of a netlist
      - ``make cell-stats``
-     - bank 5.9% SLVT and 90.4% gated after placement
+     - bank 0.9% SLVT and 90.4% gated, top 8.1% SLVT and 96.5% gated (final netlists)
    * - No unknown control output after reset, from an all-unknown start
-     - ``make reset-xcheck``
-     - passes on the top RTL and on the bank's synthesized netlist
+     - ``make reset-xcheck``, and ``scripts/reset_xcheck.sh`` on the final netlists
+     - passes on the top RTL and on both final netlists
    * - Equivalence of the bank's placed netlist to the RTL
      - ``make bank-equivalence``
      - proved
    * - Floorplan and scan targets
      - ``make bank-check``, ``make top-check``
-     - see the run records
+     - pass on both final layouts (bank 51.5% utilized)
+   * - Scan shift through every chain
+     - ``make scan-flush``, ``make scan-flush-selftest``
+     - all chains pass; see below
+   * - Clock trees, flat timing
+     - ``make clock-report``, ``make flat-timing``
+     - clock report passes; flat timing misses on input-port paths only, see below
+   * - Power runs at TT
+     - ``make power-runs``
+     - pass; see *Atomic cache power runs*
+   * - Congestion map of the strip
+     - ``make top-congestion``
+     - 2,138 tracks over the router's adjusted capacity after hold repair, all in free
+       tracks of the 64 um strip
 
 Scan shift simulation
 ---------------------
