@@ -120,9 +120,19 @@ A victim is invalidated when it is chosen. Requests to the victim line then miss
 behind its write-back, which stays correct because each bank's L2 messages leave in order.
 Operations to a line that is being fetched, upgraded or written back wait in the
 pending-atomic table and are replayed in arrival order, ahead of new requests, when the
-line is ready. The bank stops taking requests when 12 of the 16 entries are in use, which
-keeps room for replays. Fill beats are written straight into the data arrays in the odd
-slots.
+line is ready. The bank stops taking requests when 15 of the 16 entries are in use, so the
+table fills all 16 entries and never overflows. Only a new request takes an entry: a
+replayed operation keeps its own, also when it misses again, and fills and write-backs take
+none. Both ports reach the bank through its one request queue. ``req_ready`` in cycle 1 is
+loaded from the count of cycle 0, which misses at most one request taken earlier: one that
+enters the compare stage in cycle 1 or one already in it in cycle 0, never both, because no
+lookup follows a new request in compare. The request taken in cycle 1 holds ``req_ready``
+low until it leaves the input register. If the request ahead of it enters the table in
+cycle 1, its row writes hold the lookup until cycle 5, and the new request enters the table
+in cycle 6, five cycles after it was taken. The count read for the next request includes
+the first, and the second is then the one it may miss. With at most 14 entries in use in
+cycle 0, at most 16 are ever in use, and 16 are reached when both requests wait. Fill beats
+are written straight into the data arrays in the odd slots.
 
 Request crossbar
 ~~~~~~~~~~~~~~~~

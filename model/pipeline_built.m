@@ -8,7 +8,7 @@ const
   MAX_OPS: 3;
   BEATS: 2;
   CHANNEL: 2;
-  -- free entries that req_ready keeps back (4 of 16 in the RTL)
+  -- free entries that req_ready keeps back (2 of 16 in the RTL)
   ROOM_MARGIN: 2;
   LOAD_CYCLES: 4;
   INSERT_ROWS: 4;

@@ -41,7 +41,8 @@ module atc_bank_input
   output logic                       busy
 );
 
-  localparam int ROOM_LIMIT = PENDING_ENTRIES - 4;
+  // The count read here misses at most one earlier request, and one more is taken, so the table fills exactly
+  localparam int ROOM_LIMIT = PENDING_ENTRIES - 2;
 
   logic accept;
   logic loading;

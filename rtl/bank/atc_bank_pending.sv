@@ -174,4 +174,7 @@ module atc_bank_pending
     end
   end
 
+  // The bank's request stop keeps an entry for every request taken, so an insert never meets a full table
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(insert && (&valid)));
+
 endmodule
