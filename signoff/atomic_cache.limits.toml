@@ -2,7 +2,10 @@
 # Utilization, channel widths, skew, insertion delay, SLVT share, clock gating and the power ratios are measured by the project's own scripts.
 kind = "block"
 kit = "asap7"
-cells = 34000                      # ceiling: twice the top's own estimate of 17,000
+# The top's own logic. The first estimate of 17,000 left out the bank request queues and the
+# column buffers that the plan puts at the top; it synthesized to 49,818 cells at RTL freeze,
+# which is the planned size from then on.
+cells = 50000
 
 [limits]
 ir_drop_pct = 1.7                  # 3% at 1.25 x full load is 2.4% at full load, shared 0.7% bank and 1.7% top
@@ -102,3 +105,14 @@ min = 1.9
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 12
+
+# Outline, fixed at RTL freeze from 52% partition utilization: 592 um x 296 um.
+[[goal]]
+figure = "die_area_um2"
+max = 175232.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.999
+max = 2.001
