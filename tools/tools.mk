@@ -13,6 +13,9 @@ ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
 # extracted on the pin's net), which no top can drive
 VIEW_TIMING_TOOL_VARS = OPENROAD_EXE=$(shell command -v openroad)
 
+# Cell counts that the layout tool gives in messages of its own, for the cell growth table
+LAYOUT_LOG_COUNTS := $(TOOLS_DIR)/layout_log_counts.txt
+
 # Four-state simulation from X with timing off, on pinned threads, given -f LIST --top TOP
 SIM_FOUR_STATE ?= poppy sim -nospecify --threads 4 --build-threads 4 --seed 1
 
