@@ -53,6 +53,162 @@ cells smaller at synthesis, which would still leave the block near 224,000 and m
 full-load rate (run r01). The planned size is therefore corrected to about 239,000 placed
 cells, at four lanes.
 
+Where the cells come from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run r14 the block synthesizes to 209,242 cells (eight banks of 19,928 and a top of
+49,818), and its final netlists hold 280,595. Each bank gains 5,142 cells between synthesis
+and its final netlist, and the top gains 30,217. ``make cell-growth`` sorts every cell that
+the layout adds by the name that the flow gives it and by the stage file in which it first
+appears, and checks the counts against the stage logs and the final report. Cells are
+counted as ``make cell-stats`` counts them, without taps, end caps, fillers and decaps.
+*Added* is the number of cells that a cause adds, and *In final* the number of them left
+in the final netlist.
+
+.. list-table:: Cells of a bank, ``make cell-growth`` on run r14
+   :header-rows: 1
+
+   * - Cause
+     - Stage
+     - Added
+     - In final
+   * - Synthesis netlist
+     - synthesis
+     - 19,928
+     - 19,854
+   * - Port buffers
+     - global placement
+     - 697
+     - 697
+   * - Scan-out drivers
+     - scan stitch
+     - 4
+     - 4
+   * - Tie cells
+     - resized placement
+     - 63
+     - 63
+   * - Repair in placement
+     - global placement
+     - 1,105
+     - 1,016
+   * - Clock tree buffers and inverters
+     - clock tree
+     - 858
+     - 858
+   * - SRAM clock pin buffers
+     - clock tree
+     - 8
+     - 8
+   * - Repair on the tree
+     - clock tree
+     - 172
+     - 172
+   * - Hold buffers after the tree
+     - clock tree
+     - 1,892
+     - 1,892
+   * - Hold buffers at global route
+     - global route
+     - 506
+     - 506
+   * - Hold buffers after routing
+     - detailed route
+     - 0
+     - 0
+   * - Final netlist
+     - final
+     -
+     - 25,070
+
+.. list-table:: Cells of the top, ``make cell-growth`` on run r14
+   :header-rows: 1
+
+   * - Cause
+     - Stage
+     - Added
+     - In final
+   * - Synthesis netlist
+     - synthesis
+     - 49,818
+     - 47,530
+   * - Port buffers
+     - global placement
+     - 896
+     - 813
+   * - Scan-out drivers
+     - global placement
+     - 8
+     - 8
+   * - Tie cells
+     - detailed placement
+     - 1
+     - 1
+   * - Repair in placement
+     - floorplan, global placement, detailed placement
+     - 14,766
+     - 12,619
+   * - Clock tree buffers and inverters
+     - clock tree
+     - 3,231
+     - 3,231
+   * - Repair on the tree
+     - clock tree
+     - 861
+     - 861
+   * - Hold buffers after the tree
+     - clock tree
+     - 6,300
+     - 6,300
+   * - Repair at global route
+     - global route
+     - 6,078
+     - 6,078
+   * - Hold buffers at global route
+     - global route
+     - 2,247
+     - 2,247
+   * - Repair after routing
+     - detailed route
+     - 77
+     - 77
+   * - Hold buffers after routing
+     - detailed route
+     - 270
+     - 270
+   * - Final netlist
+     - final
+     -
+     - 80,035
+
+The top's flow writes no netlist after resized placement, so its repairs before detailed
+placement are counted at detailed placement. The repairs also take synthesis cells out,
+mostly buffers that they replace and, in the top, the gates of the logic cones that setup
+repair rebuilds. Apart from these counts, the final bank holds 1,973 taps and end caps and
+34,739 fillers and decaps, and the final top 3,154 and 137,044.
+
+Port buffers, scan-out drivers and tie cells are inherent to the design. The flow puts a
+buffer on every port bit except the scan outputs, so that each port sees one known load
+and the logic behind it one known driver. Timing-driven placement in the top takes some of
+them out again for buffer trees of its own. Each scan chain ends in a scan-out driver that
+the stitch adds and keeps whole for the chain's polarity. The bank's new tie cells hold the
+write mask of the pending-table SRAM high, one beside each mask pin, because a single tie
+would carry the wire along the whole macro edge.
+
+The clock tree buffers follow from the number of registers and the fanout of the tree's
+leaves. The bank adds one more buffer beside each SRAM clock pin, so that no leaf net of
+the register tree carries the wire to a macro.
+
+Repair and hold cells come from the implementation, and they are where the block can
+shrink. They make up 3,586 of the cells that each bank gains and 28,452 of those that the
+top gains. Repair buffers hold the slew, capacitance and length limits on long wires
+(``rebuffer``, ``load_slew``, ``max_length``), and setup repair also rebuilds logic cones
+(``remap``). Most of them are in the top, whose strip carries nets across the die, and
+shorter wires need fewer. Hold buffers make up for clock skew. The top's ``core_clk`` tree
+spreads its 16,590 sinks over 214 ps of skew, against 25 ps in the bank. Scan inputs also
+take hold buffers, where a chain joins neighbouring flops with no logic between them. The hold repair after the tree adds most of them, and the repairs at global
+route and after routing add those that the routes' own delays call for.
+
 Pipeline
 --------
 

@@ -14,7 +14,17 @@ CELL_STATS_STAGES := 6_final 5_route 4_cts 3_5_place_dp 3_3_place_gp
 cell_stats_placed = $(firstword $(wildcard $(foreach stage,$(CELL_STATS_STAGES),build/$(1)/results/asap7/$(1)/base/$(stage).v)))
 cell_stats_netlists = $(wildcard build/$(1)/synth/synth.v) $(call cell_stats_placed,$(1))
 
-.PHONY: sram-enables cell-stats reset-xcheck checks
+# Stage files of each level in flow order, as its flow writes them
+CELL_GROWTH_STAGES_cache_bank := 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_cts 5_1_grt 5_route 6_final
+CELL_GROWTH_STAGES_atomic_cache := 2_floorplan 3_3_place_gp 3_5_place_dp 4_cts 5_1_grt 5_route 6_final
+
+# A saved run (CELL_GROWTH_RUN=build/r14) keeps each level's synth, results and logs folders side by side
+CELL_GROWTH_RUN ?=
+cell_growth_synth = $(if $(CELL_GROWTH_RUN),$(CELL_GROWTH_RUN)/$(1)/synth,build/$(1)/synth)/synth.v
+cell_growth_results = $(if $(CELL_GROWTH_RUN),$(CELL_GROWTH_RUN)/$(1)/results,build/$(1)/results/asap7/$(1)/base)
+cell_growth_logs = $(if $(CELL_GROWTH_RUN),$(CELL_GROWTH_RUN)/$(1)/logs,build/$(1)/logs/asap7/$(1)/base)
+
+.PHONY: sram-enables cell-stats cell-growth reset-xcheck checks
 
 # SRAM enables of the idle, partial, workload and bist runs
 sram-enables:
@@ -28,6 +38,17 @@ cell-stats:
 	  $(foreach netlist,$(call cell_stats_netlists,$(level)), \
 	    $(PYTHON) scripts/cell_stats.py $(netlist) --top $(level) \
 	      $(if $(wildcard $(netlist:.v=.def)),--def $(netlist:.v=.def)) || status=1;)) \
+	exit $$status
+
+# Cells added from synthesis to the final netlist, by cause, checked against the stage logs
+cell-growth:
+	@mkdir -p $(CHECKS_BUILD)/cell_growth
+	@status=0; \
+	$(foreach level,$(CELL_STATS_LEVELS), \
+	  $(PYTHON) scripts/cell_growth.py --top $(level) --synth $(call cell_growth_synth,$(level)) \
+	    --results $(call cell_growth_results,$(level)) --logs $(call cell_growth_logs,$(level)) \
+	    --stages $(CELL_GROWTH_STAGES_$(level)) $(if $(LAYOUT_LOG_COUNTS),--log-counts $(LAYOUT_LOG_COUNTS)) \
+	    --rst $(CHECKS_BUILD)/cell_growth/$(level).rst || status=1;) \
 	exit $$status
 
 # Control outputs from an all-X start, on the RTL and on each synthesized netlist
