@@ -566,12 +566,12 @@ Scan and test pins
      - Makes the resets controllable from their pins (synchronizers bypassed).
    * - ``scan_in``
      - in
-     - 40
-     - Chain inputs: 4b+c is chain c of bank b, 32 to 38 the top's core-clock chains, 39
+     - 49
+     - Chain inputs: 4b+c is chain c of bank b, 32 to 47 the top's core-clock chains, 48
        its fabric-clock chain.
    * - ``scan_out``
      - out
-     - 40
+     - 49
      - Chain outputs, numbered alike.
 
 The TAP and the synchronizers' first stages are on no chain. Chains are stitched by the

@@ -425,9 +425,12 @@ Test
 ----
 
 Every functional flop is a scan flop, stitched after placement by location. Each bank has
-four chains, and the top has seven core-clock chains and one fabric-clock chain, 40 in
-all. Every chain stays within one clock domain, and no chain ends on a synchronizer's
-first stage. ``scan_en`` drives every clock gate's test enable. The TAP (IEEE 1149.1 with
+four chains of 1,103 flops. The top's chains must be no longer than the bank's, so its
+16,577 core-clock flops are cut into 16 chains (16,577 / 1,103 rounded up) of 1,036 or
+1,037 flops, and its 150 fabric-clock flops form one chain, 49 chains in all. A scan load
+then takes 1,103 shift cycles, 11.03 us at the 100 MHz shift clock, set by the banks.
+Every chain stays within one clock domain, and no chain ends on a synchronizer's first
+stage. ``scan_en`` drives every clock gate's test enable. The TAP (IEEE 1149.1 with
 IDCODE, BYPASS and the BIST registers, no boundary register) stays out of the chains.
 
 A BIST engine in each bank runs March C- on its seven macros one at a time, all banks
@@ -517,10 +520,15 @@ channels and the 64 um strip.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit 2009350, the last change to ``rtl/``, ``design.json`` and
+The RTL is frozen at commit 2009350, then the last change to ``rtl/``, ``design.json`` and
 ``designs/``. The first full pass (runs r09 to r14) called for no RTL change. The outline is
 fixed from it at 52% partition utilization and the 64 um strip that the global route of
-run r10 confirmed.
+run r10 confirmed. Two changes followed the freeze, each for a named finding. The bank's
+request stop moved from 13 to 15 entries in use, because a review found that entries 14
+and 15 of the pending table were never used (see Pipeline). The top's scan ports grew from
+40 to 49, because the top's seven core-clock chains of up to 2,369 flops had set the shift
+time at more than twice the bank's (see Test). Both changes were reviewed against the
+requirements (*Design review*, changes after the freeze).
 
 .. list-table:: Frozen outline
    :header-rows: 1

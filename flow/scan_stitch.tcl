@@ -36,7 +36,11 @@ foreach clock [dict keys $domains] {
 
 # Order the flops of one chain's stripe. A loop climbs the west half and
 # comes back down the east half, so that both ends lie by the south pins.
-# Bands run a few rows high, west to east and back, up the stripe.
+# Bands run a few rows high, west to east and back, up the stripe. Gates
+# takes the flops behind one clock gate in a row, because neighbours on one
+# gate have little skew between them and need fewer hold buffers in shift.
+# The groups follow their centres through the bands, and each group is
+# walked from the flop nearest to the chain's last one.
 proc stripe_order {flops order band} {
   if {$order eq "loop"} {
     set half [expr {[llength $flops] / 2}]
@@ -44,18 +48,64 @@ proc stripe_order {flops order band} {
     set down [lsort -integer -decreasing -index 1 [lrange $flops $half end]]
     return [lmap flop [concat $up $down] {lindex $flop 2}]
   }
-  set rows [dict create]
+  if {$order eq "bands"} {
+    return [band_order $flops $band]
+  }
+
+  # Group the flops by clock gate, each group at its centre
+  set groups [dict create]
   foreach flop $flops {
-    dict lappend rows [expr {[lindex $flop 1] / $band}] $flop
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set centres {}
+  dict for {gate members} $groups {
+    set count [llength $members]
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 0}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]] / $count}]
+    lappend centres [list $x $y $gate]
+  }
+
+  # Walk the groups from the stripe's south-west corner
+  set here [list [tcl::mathfunc::min {*}[lmap flop $flops {lindex $flop 0}]] \
+    [tcl::mathfunc::min {*}[lmap flop $flops {lindex $flop 1}]]]
+  set ordered {}
+  foreach gate [band_order $centres $band] {
+    set members [dict get $groups $gate]
+    while {[llength $members] > 0} {
+      set nearest 0
+      set shortest Inf
+      set index 0
+      foreach flop $members {
+        set distance [expr {abs([lindex $flop 0] - [lindex $here 0]) + abs([lindex $flop 1] - [lindex $here 1])}]
+        if {$distance < $shortest} {
+          set shortest $distance
+          set nearest $index
+        }
+        incr index
+      }
+      set flop [lindex $members $nearest]
+      lappend ordered [lindex $flop 2]
+      set here [lrange $flop 0 1]
+      set members [lreplace $members $nearest $nearest]
+    }
+  }
+  return $ordered
+}
+
+# Take items {x y name} band by band up the stripe, west to east and back
+proc band_order {items band} {
+  set rows [dict create]
+  foreach item $items {
+    dict lappend rows [expr {int([lindex $item 1]) / $band}] $item
   }
   set ordered {}
   set eastward 1
   foreach row [lsort -integer [dict keys $rows]] {
-    set sorted [lsort -integer -index 0 [dict get $rows $row]]
+    set sorted [lsort -real -index 0 [dict get $rows $row]]
     if {!$eastward} {
       set sorted [lreverse $sorted]
     }
-    lappend ordered {*}[lmap flop $sorted {lindex $flop 2}]
+    lappend ordered {*}[lmap item $sorted {lindex $item 2}]
     set eastward [expr {!$eastward}]
   }
   return $ordered
@@ -63,10 +113,11 @@ proc stripe_order {flops order band} {
 
 # Cut each domain into upright stripes of equal counts, one per chain
 set order $::env(SCAN_ORDER)
-if {$order ni {loop bands}} {
-  utl::error FLW 944 "SCAN_ORDER is $order, not loop or bands."
+if {$order ni {loop bands gates}} {
+  utl::error FLW 944 "SCAN_ORDER is $order, not loop, bands or gates."
 }
-set band [expr {$order eq "bands" ? round($::env(SCAN_BAND) * $dbu) : 1}]
+set band [expr {$order in {bands gates} ? round($::env(SCAN_BAND) * $dbu) : 1}]
+set where [dict create]
 set chains {}
 dict for {clock range} $plan {
   lassign $range first last
@@ -75,7 +126,9 @@ dict for {clock range} $plan {
   }
   set flops [lmap inst [dict get $domains $clock] {
     lassign [$inst getLocation] x y
-    list $x $y $inst
+    set gate [clock_gate [$inst findITerm CLK]]
+    dict set where $inst [list $x $y $gate]
+    list $x $y $inst $gate
   }]
   set flops [lsort -integer -index 0 $flops]
   set count [expr {$last - $first + 1}]
@@ -143,3 +196,20 @@ foreach chain $chains {
 close $report
 set_dont_touch [get_cells scan_out_driver_*]
 utl::info FLW 940 "Stitched [llength $chains] chains of [join [lmap chain $chains {llength [lindex $chain 2]}] {, }] scan flops."
+
+# Count the links between flops behind one clock gate, and the wire between linked flops
+set links 0
+set shared 0
+set wire 0
+foreach chain $chains {
+  set flops [lindex $chain 2]
+  foreach previous [lrange $flops 0 end-1] flop [lrange $flops 1 end] {
+    lassign [dict get $where $previous] x0 y0 gate0
+    lassign [dict get $where $flop] x1 y1 gate1
+    incr links
+    incr shared [expr {$gate0 eq $gate1}]
+    incr wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+}
+utl::info FLW 947 [format "%d of %d links join flops behind one clock gate, over %.2f mm of wire (SCAN_ORDER %s)." \
+  $shared $links [expr {$wire / 1000.0 / $dbu}] $order]

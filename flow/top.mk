@@ -128,4 +128,4 @@ TOP_CHECK_DEF ?= $(TOP_RESULTS)/3_5_place_dp.def
 
 top-check: $(TOP_CHECK_DEF) $(BANK_LEF)
 	$(PYTHON) scripts/check_floorplan.py --level top --config $(TOP_CONFIG) --def $(TOP_CHECK_DEF) --lef $(BANK_LEF) \
-	  --chains $(TOP_RESULTS)/scan_chains.txt
+	  --chains $(TOP_RESULTS)/scan_chains.txt --bank-chains $(BANK_RESULTS)/scan_chains.txt

@@ -59,7 +59,7 @@ package atc_pkg;
 
   // Test
   localparam int BANK_SCAN_CHAINS = 4;
-  localparam int TOP_CORE_SCAN_CHAINS = 7;
+  localparam int TOP_CORE_SCAN_CHAINS = 16;
   localparam int TOP_FABRIC_SCAN_CHAINS = 1;
   localparam int SCAN_CHAINS = BANKS * BANK_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + TOP_FABRIC_SCAN_CHAINS;
   localparam int BANK_MACROS = 7;

@@ -34,7 +34,7 @@ TOP_LAYER = "M7"
 TOP_SUPPLY_LAYERS = {"M8", "M9"}
 TOP_SUPPLY_PIN_LAYER = "M9"
 TOP_WEST_PINS = ("ahb_*", "*_clk", "*_rst_n", "jtag_*", "scan_*", "test_mode")
-TOP_CHAINS = {"core_clk": range(32, 39), "fabric_clk": range(39, 40)}
+TOP_CHAINS = {"core_clk": range(32, 48), "fabric_clk": range(48, 49)}
 TOP_OFF_CHAIN_CLOCKS = {"jtag_tck"}
 
 failures = []
@@ -457,6 +457,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", action="append", default=[], help="a further LEF, such as the bank's abstract at the top")
+    parser.add_argument("--bank-chains", help="the bank's scan_chains.txt, for the top")
     args = parser.parse_args()
 
     project = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(args.config))))
@@ -467,7 +468,10 @@ def main():
     if args.level == "bank":
         lefs += [os.path.join(platform, "lef", f"{macro}.lef") for macro in ("fakeram_32x46", "fakeram_256x128", "fakeregfile_64x64")]
     lefs += args.lef
-    for path in lefs + [args.def_file, args.chains]:
+    if args.level == "top" and not args.bank_chains:
+        print("FAIL  the top needs --bank-chains")
+        return 1
+    for path in lefs + [args.def_file, args.chains] + ([args.bank_chains] if args.level == "top" else []):
         if not os.path.isfile(path):
             print(f"FAIL  {path} is missing")
             return 1
@@ -494,7 +498,15 @@ def main():
     check(set(settings.get("SCAN_OFF_CLOCKS", "").split()) == off_chain_clocks, f"SCAN_OFF_CLOCKS is {settings.get('SCAN_OFF_CLOCKS', 'unset')}")
     setting = {entry.split(":")[0]: entry.split(":")[1] for entry in settings.get("SCAN_CHAINS", "").split() if ":" in entry}
     check(setting == {clock: f"{indexes[0]}-{indexes[-1]}" for clock, indexes in plan.items()}, f"SCAN_CHAINS is {settings.get('SCAN_CHAINS')}")
-    check_chains(design, masters, read_chains(args.chains), plan, off_chain_clocks)
+    chains = read_chains(args.chains)
+    check_chains(design, masters, chains, plan, off_chain_clocks)
+
+    # The bank's chains set the shift time, so no top chain may be longer
+    if args.level == "top":
+        bank_longest = max((c["length"] for c in read_chains(args.bank_chains)), default=0)
+        top_longest = max((c["length"] for c in chains), default=0)
+        check(bank_longest > 0 and top_longest <= bank_longest,
+              f"the longest top chain has {top_longest} flops, the bank's {bank_longest}")
 
     print(f"{len(failures)} failed" if failures else f"{args.level} floorplan and scan checks passed")
     return 1 if failures else 0

@@ -57,7 +57,7 @@ model = ["models/fakeregfile_64x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the top's chains 32 to 39 stitched after a first placement"
+reason = "scan flops are swapped in after the floorplan and the top's chains 32 to 48 stitched after a first placement"
 
 # Interface bits that the specification leaves unused
 [[allow]]

@@ -56,15 +56,16 @@ set jtag_in [get_ports {jtag_tms jtag_tdi}]
 set jtag_out [get_ports jtag_tdo]
 set test_in [get_ports {scan_en test_mode}]
 
-# Chains 0 to 38 shift on the core clock and chain 39 on the fabric clock
+# Chains 0 to 47 shift on the core clock and chain 48 on the fabric clock
+set fabric_chain 48
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < $fabric_chain} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set fabric_scan_in [get_ports {scan_in[39]}]
-set fabric_scan_out [get_ports {scan_out[39]}]
+set fabric_scan_in [get_ports "scan_in\[$fabric_chain\]"]
+set fabric_scan_out [get_ports "scan_out\[$fabric_chain\]"]
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -66,13 +66,14 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# Placement: units fenced along the strip, chains stitched after a first placement
+# Placement: units fenced along the strip, chains stitched after a first placement with the
+# flops of each clock gate kept together, so that shift paths between neighbours see little skew
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export REGION_DENSITY = 0.5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export SCAN_CHAINS = core_clk:32-38 fabric_clk:39-39
-export SCAN_ORDER = bands
+export SCAN_CHAINS = core_clk:32-47 fabric_clk:48-48
+export SCAN_ORDER = gates
 export SCAN_BAND = 2.16
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_constraints.tcl
 export ASYNC_INPUTS = core_rst_n fabric_rst_n jtag_trst_n
