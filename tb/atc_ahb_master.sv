@@ -13,7 +13,10 @@ module atc_ahb_master
   output logic [31:0] ahb_hwdata,
   input logic [31:0] ahb_hrdata,
   input logic ahb_hreadyout,
-  input logic ahb_hresp
+  input logic ahb_hresp,
+
+  // Signals taken in the same strobe as each read's data
+  input logic [1:0] watch
 );
 
   localparam logic [1:0] IDLE = 2'b00;
@@ -22,6 +25,8 @@ module atc_ahb_master
 
   int transfers = 0;
   int wait_states = 0;
+  logic [1:0] read_watch;
+  longint read_cycle;
 
   initial begin
     ahb_hsel = 0;
@@ -58,6 +63,8 @@ module atc_ahb_master
       end
       if (ahb_hreadyout === 1'b1) begin
         rdata = ahb_hrdata;
+        read_watch = watch;
+        read_cycle = core_cycle;
         break;
       end
       wait_states++;

@@ -6,7 +6,10 @@ module atc_jtag_driver
   output logic trst_n,
   output logic tms,
   output logic tdi,
-  input logic tdo
+  input logic tdo,
+
+  // Signals taken on the edge that leaves Capture-DR
+  input logic [1:0] watch
 );
 
   timeunit 1ns;
@@ -22,6 +25,8 @@ module atc_jtag_driver
   tap_state_t state = UNKNOWN;
   bit busy = 0;
   int tdo_checks = 0;
+  logic [1:0] capture_watch;
+  longint capture_cycle;
 
   initial begin
     trst_n = 0;
@@ -60,6 +65,10 @@ module atc_jtag_driver
     #8;
     out = tdo;
     @(posedge tck);
+    if (state == CAPTURE_DR) begin
+      capture_watch = watch;
+      capture_cycle = core_cycle;
+    end
     if (trst_n && state != UNKNOWN && state != SHIFT_DR && state != SHIFT_IR) begin
       tdo_checks++;
       if (tdo !== 1'b0) fail($sformatf("TDO is %b outside Shift-DR and Shift-IR (state %s)", tdo, state.name()));

@@ -25,6 +25,11 @@ package atc_tb_pkg;
   // L2 backing memory shared by the L2 model and the scoreboard
   atc_memory l2_image;
 
+  // Pending-table occupancy of each bank, kept by the probe that only `make tb` binds into the banks
+  bit pending_probe_bound = 0;
+  int pending_peak[BANKS];
+  logic [PENDING_ENTRIES-1:0] pending_used[BANKS];
+
   function automatic void fail(string message);
     error_count++;
     if (error_count <= error_limit) $display("ERROR [%0t ps, cycle %0d] %s", $time, core_cycle, message);

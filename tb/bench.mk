@@ -11,10 +11,14 @@ TB_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('des
 TB_MODELS = models/fakeram_32x46.sv models/fakeram_256x128.sv models/fakeregfile_64x64.sv $(wildcard tb/cells/*.sv)
 TB_BINARY = $(TB_BUILD)/obj/atc_tb
 
-$(TB_BINARY): $(TB_RTL) $(TB_FILES) $(TB_MODELS) design.json
+# Probes that look inside the banks for coverage. The sign-off bench must not reach inside the design, so they
+# stay out of design.json and each run is told with +probes that they are there.
+TB_PROBES = tb/atc_pending_probe.sv
+
+$(TB_BINARY): $(TB_RTL) $(TB_FILES) $(TB_MODELS) $(TB_PROBES) design.json
 	mkdir -p $(TB_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(TB_THREADS) \
-		--top-module atc_tb -Mdir $(TB_BUILD)/obj -o atc_tb $(TB_RTL) $(TB_MODELS) $(TB_FILES) \
+		--top-module atc_tb -Mdir $(TB_BUILD)/obj -o atc_tb $(TB_RTL) $(TB_MODELS) $(TB_FILES) $(TB_PROBES) \
 		> $(TB_BUILD)/build.log 2>&1 || (grep -E '%Error' $(TB_BUILD)/build.log | head -40; exit 1)
 
 .PHONY: tb tb-build
@@ -28,7 +32,7 @@ tb: $(TB_BINARY)
 		[ -z "$$args" ] && continue; \
 		name=$$(echo $$args | sed 's/^+//; s/ +/,/g'); \
 		start=$$(date +%s.%N); \
-		$(TB_BINARY) $$args +period_ns=$(TB_PERIOD_NS) > "$(TB_BUILD)/logs/$$name.log" 2>&1; \
+		$(TB_BINARY) $$args +probes +period_ns=$(TB_PERIOD_NS) > "$(TB_BUILD)/logs/$$name.log" 2>&1; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		verdict=$$(grep -E '^BENCH (PASS|FAIL)' "$(TB_BUILD)/logs/$$name.log" | tail -1); \
 		printf '%-64s %6.2f s  %s\n' "$$name" "$$seconds" "$${verdict:-NO VERDICT}"; \
