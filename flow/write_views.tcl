@@ -47,9 +47,14 @@ if {$stage >= 4} {
 # Clear any source latency, which the model would add to every arc
 set_clock_latency -source 0 [all_clocks]
 
-# Parasitics of the stage
+# Parasitics of the stage: the routed bank's SPEF from its final report
+# Extraction in a session that reads the DEF left most wire capacitance out, and the views then
+# gave the bank's clock tree 50 ps less latency than sign-off extraction does.
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$stage >= 5} {
+if {$stage >= 6} {
+  read_spef $::env(VIEW_SPEF)
+  report_parasitic_annotation
+} elseif {$stage >= 5} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
   estimate_parasitics -placement
@@ -70,6 +75,33 @@ set text [read $channel]
 close $channel
 foreach supply $supplies {
   set text [regsub [format {\n *pin\("%s"\) \{[^\}]*\}} $supply] $text ""]
+}
+
+# Give the clock pin the mean latency of the bank's registers as its tree path, early and late
+# The model takes the latest sink, an SRAM clock pin that lags the registers on purpose, and the
+# top's tree then clocked the bank's registers 60 ps before its own.
+set waveform [[sta::find_clock core_clk] waveform]
+foreach {type side} {min_clock_tree_path min max_clock_tree_path max} {
+  set values {}
+  foreach edge {rise fall} {
+    set sum 0.0
+    set time [sta::time_sta_ui [lindex $waveform [expr {$edge eq "rise" ? 0 : 1}]]]
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match ICG* $master] || [string match fake* $master]} {
+        continue
+      }
+      set sum [expr {$sum + [get_property $pin arrival_${side}_$edge]}]
+      incr count
+    }
+    lappend values [format %.5f [expr {$sum / $count - $time}]]
+  }
+  set pattern [format {(timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*(")} $type]
+  if {[regsub $pattern $text "\\1[lindex $values 0]\\2[lindex $values 1]\\3" text] != 1} {
+    error "found no single $type in $view"
+  }
+  puts "Set $type to the registers' mean latency, [join $values { and }] (rise and fall)."
 }
 set channel [open $view w]
 puts -nonewline $channel $text

@@ -10,3 +10,18 @@ proc set_driving_cell {args} {}
 source [file join [file dirname [info script]] bank.sdc]
 rename set_driving_cell {}
 rename bank_set_driving_cell set_driving_cell
+
+# Take the derates off, since the top's constraints derate the views' arcs as they do every cell.
+# Derated here as well, the views gave the bank's clock tree the latency of its latest register
+# at 1.05 times, and the top's tree then clocked the bank's registers 40 ps before its own. The
+# SRAMs keep the part of their derate that comes from their typical-only views.
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+set_timing_derate -early 0.95 -cell_delay $sram_cells
+set_timing_derate -late 1.05 -cell_delay $sram_cells
+
+# Edge at the clock pin as the top's pin buffers give it, so that the views carry the latency of the
+# bank's tree as the top sees it
+set_input_transition 30 [get_ports core_clk]
