@@ -36,19 +36,23 @@ set_load 45 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# Hold side of the input budget: a strip register may be clocked up to 35 ps before the bank's
+# mean, which is the flat block's skew aim of 50 ps less half the bank's own spread
+set strip_early 35
+
 set in_ports [get_ports -filter "direction == input" {req_* rsp_ready l2_req_ready l2_fill_* cfg_* bist_run core_rst_n scan_en test_mode scan_in*}]
 set out_ports [get_ports -filter "direction == output" {req_ready rsp_* l2_req_* l2_fill_ready bist_done bist_fail* busy lease_live scan_out*}]
 
 if {$bank_mode eq "shift"} {
   # Scan shift at the top's test pins
   set_input_delay {*}$outside -max 2000 $in_ports
-  set_input_delay {*}$outside -min 0 $in_ports
+  set_input_delay {*}$outside -min [expr {-$strip_early}] $in_ports
   set_output_delay {*}$outside -max 2000 $out_ports
   set_output_delay {*}$outside -min 0 $out_ports
 } else {
   # Inputs from registers in the strip, the grants from the column buffers' ready registers
   set_input_delay {*}$outside -max 700 $in_ports
-  set_input_delay {*}$outside -min 0 $in_ports
+  set_input_delay {*}$outside -min [expr {-$strip_early}] $in_ports
 
   # Outputs into registers in the strip, the valids into the column buffers
   set_output_delay {*}$outside -max 750 $out_ports

@@ -61,8 +61,9 @@ export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW_DIR)/check_constraints.tcl
 export SCAN_CHAINS = core_clk:0-3
 export SCAN_ORDER = loop
 
-# Clock tree of RVT buffers; timing is repaired once the port budgets follow the tree
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# Clock tree of LVT buffers, which take about 20% off the insertion delay of RVT ones;
+# timing is repaired once the port budgets follow the tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(BANK_FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_FLOW_DIR)/post_cts.tcl

@@ -63,7 +63,7 @@ foreach iterm $::bank_sram_clock_pins {
   }
   set y [expr {double([$pin yCenter]) / $dbu}]
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name] -location [list $x $y] \
+  insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins [get_pins $name] -location [list $x $y] \
     -buffer_name sram_clkbuf -net_name sram_clknet
   puts "Buffered $name from the net above [$best getName], [expr {$best_distance / double($dbu)}] um away"
 }
