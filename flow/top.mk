@@ -64,7 +64,7 @@ top-synth: $(TOP_SYNTH)/synth.v
 
 # Floorplan: constraint names, outline, pins, scan flops, banks, rows, taps and grid
 TOP_FLOORPLAN_INPUTS = $(TOP_SYNTH)/synth.v $(TOP_CONFIG) $(TOP_SDC) $(TOP_MODE_SDC) flow/pins/atomic_cache.pins $(BANK_LEF) $(BANK_LIB_SLOW) \
-  $(BANK_LIB_FAST) $(addprefix flow/atomic_cache/,pins.tcl macros.tcl check_banks.tcl tapcell.tcl pdn.tcl) \
+  $(BANK_LIB_FAST) $(addprefix flow/atomic_cache/,pins.tcl macros.tcl check_banks.tcl tapcell.tcl pdn.tcl fastroute.tcl) \
   $(addprefix flow/,check_sdc.tcl pin_order.tcl scan_clock.tcl scan_swap.tcl check_macros.tcl tapcell.tcl check_supplies.tcl write_def.tcl)
 
 $(TOP_STAMPS)/floorplan.sum: $(TOP_SYNTH)/synth.v $(BANK_VIEW_FILES) FORCE

@@ -22,7 +22,7 @@ endef
 .PHONY: top-cts top-grt top-route top-final top-routed-picture top-congestion
 
 # Clock tree and timing repair on the tree
-TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_ROUTE_SETTINGS) $(addprefix flow/,clock_tree.tcl post_cts.tcl atomic_cache/cts.tcl scan_out_drivers.tcl)
+TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_ROUTE_SETTINGS) $(addprefix flow/,clock_tree.tcl post_cts.tcl atomic_cache/cts.tcl atomic_cache/cts_trunks.tcl scan_out_drivers.tcl)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_5_place_dp.def ;
 
@@ -37,7 +37,7 @@ top-cts: $(TOP_RESULTS)/4_cts.def
 
 # Global route and repair on its parasitics
 $(TOP_STAMPS)/grt.sum: $(TOP_RESULTS)/4_cts.def FORCE
-	$(call content_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_SETTINGS),$(TOP_ROUTE_ORFS))
+	$(call content_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_SETTINGS) flow/atomic_cache/reroute.tcl,$(TOP_ROUTE_ORFS))
 
 $(TOP_RESULTS)/5_1_grt.def: $(TOP_STAMPS)/grt.sum
 	$(call top_route_steps,Global route,do-5_1_grt)

@@ -65,6 +65,7 @@ export BUMP_PITCH = 50
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 
 # Placement: units fenced along the strip, chains stitched after a first placement with the
 # flops of each clock gate kept together, so that shift paths between neighbours see little skew
@@ -84,7 +85,8 @@ export SLVT_LIMIT = 32
 
 # Clock tree and repair
 export HOLD_BUF_CELL = BUFx2_ASAP7_75t_R
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export BANK_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

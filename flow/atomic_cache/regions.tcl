@@ -115,5 +115,5 @@ for {set column 0} {$column < 4} {incr column} {
   anchor column$column $prefixes [bank_span $column] top
 }
 
-# Control unit at the west end, beside its pins, with the block and bank clock gates beside core_clk at the tree's root
+# Control unit at the west end, beside its pins; its clock gates move to the tree's taps at the clock tree step
 anchor control {u_control. u_clock_ctrl.} [list [$core xMin] [lindex [pin_span lsu0_req_] 0]] bottom
