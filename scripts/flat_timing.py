@@ -83,7 +83,7 @@ def run_session(args, folder, script, mode, corner, top_netlist, bank_netlist, t
 
 
 def read_session(mode, records):
-    result = {"banks": [], "spefs": [], "clocks": {}, "slack": {}, "paths": [], "endpoints": []}
+    result = {"banks": [], "spefs": [], "clocks": {}, "slack": {}, "paths": [], "endpoints": [], "arrivals": {}}
     for number, line in enumerate(Path(records).read_text().splitlines(), 1):
         fields = line.split()
         try:
@@ -110,6 +110,8 @@ def read_session(mode, records):
             elif kind == "path":
                 _, check, rank, slack, crosses, start, end, domains = fields
                 result["paths"].append((check, int(rank), float(slack), crosses, start, end, domains))
+            elif kind == "arrivals":
+                result["arrivals"][fields[1]] = (int(fields[2]), *map(float, fields[3:6]))
             elif kind == "seconds":
                 result["seconds"] = int(fields[1])
             else:
@@ -261,6 +263,21 @@ def main():
             lines.append(f"    allowed unconstrained: {len(result['allowed'])} such as {endpoint}, {rule['reason']}")
         for endpoint, _ in result["open"][:5]:
             lines.append(f"    unconstrained: {endpoint}")
+    # Clock arrivals over the flat block, against the aim of 50 ps of skew over every register at SS
+    for name, result, _, _ in rows:
+        if result is None or not result["arrivals"] or not name.startswith("func_"):
+            continue
+        groups = sorted(result["arrivals"], key=lambda group: (group != "top", group))
+        lows = [result["arrivals"][group][1] for group in groups]
+        highs = [result["arrivals"][group][3] for group in groups]
+        lines += ["", f"core_clk arrivals at the registers of the flat block, {name} (ps, midway between early and late):", "",
+                  "| Registers | count | min | mean | max | spread |", "|---|---|---|---|---|---|"]
+        for group in groups:
+            count, low, mean, high = result["arrivals"][group]
+            label = "top" if group == "top" else f"bank {group}"
+            lines.append(f"| {label} | {count} | {low:.1f} | {mean:.1f} | {high:.1f} | {high - low:.1f} |")
+        skew = max(highs) - min(lows)
+        lines.append(f"Skew over every register: {skew:.1f} ps (aim at SS: 50 ps or less)")
     lines += ["", "Checks:"] + [f"  FAIL {failure}" for failure in failures]
     lines.append(f"Verdict: {'FAIL' if failures else 'pass'}")
     text = "\n".join(lines) + "\n"

@@ -93,6 +93,37 @@ proc section {title command} {
   return $text
 }
 
+# Clock arrivals at every core_clk register of the flat block, midway between early and late so that the
+# derates cancel, by level: the top and each bank copy
+if {$::env(FLAT_TREE)} {
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || [string match fake* $master]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {abs($early) > 1e20 || abs($late) > 1e20} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    set group top
+    regexp {^g_bank\\?\[(\d)\\?\]\.u_bank/} [get_full_name $pin] -> group
+    dict lappend arrivals $group [expr {($early + $late) / 2.0}]
+  }
+  dict for {group values} $arrivals {
+    set sorted [lsort -real $values]
+    set sum 0.0
+    foreach value $values {
+      set sum [expr {$sum + $value}]
+    }
+    puts $records [format "arrivals %s %d %.2f %.2f %.2f" $group [llength $values] [lindex $sorted 0] \
+      [expr {$sum / [llength $values]}] [lindex $sorted end]]
+  }
+  puts "Read core_clk arrivals at [llength [concat {*}[dict values $arrivals]]] registers"
+}
+
 set text [section "Parasitic annotation" {report_parasitic_annotation}]
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
   error "report_parasitic_annotation: no count of unannotated drivers"

@@ -865,9 +865,10 @@ def report(build_dir, args, runs, windows, activities, results, module, period, 
 
     # Run table
     figures = {}
-    header = f"{'run':<10}{'window':>15}{'internal':>10}{'switching':>10}{'leakage':>9}{'cells':>9}{'SRAM':>9}" \
-             f"{'total':>9}{'annotated':>11}"
-    lines += ["Power by run in mW (cells are the standard cells, with the clock tree)", header]
+    header = f"{'run':<10}{'window':>15}{'internal':>10}{'switching':>10}{'leakage':>9}{'cells':>9}{'clock':>9}" \
+             f"{'SRAM':>9}{'total':>9}{'annotated':>11}"
+    lines += ["Power by run in mW (cells are the standard cells, with the clock tree; clock is the tree's",
+              "buffers and clock gates alone, the timer's clock network group)", header]
     for run in runs:
         if run not in results or run not in windows:
             lines.append(f"{run:<10}  not measured")
@@ -883,9 +884,12 @@ def report(build_dir, args, runs, windows, activities, results, module, period, 
         if share < MIN_ANNOTATED:
             failures.append(f"{run}: {percent(share)} of the pins annotated from the simulation, below "
                             f"{percent(MIN_ANNOTATED)}")
-        figures[run] = {"cells": cells, "sram": sram, "total": cells["total"] + sram, "window": window}
+        if "Clock" not in design:
+            failures.append(f"{run}: the power report has no clock network group")
+        clock = design.get("Clock", {}).get("total", float("nan")) * 1e3
+        figures[run] = {"cells": cells, "clock": clock, "sram": sram, "total": cells["total"] + sram, "window": window}
         lines.append(f"{run:<10}{window[0]:>7}-{window[1]:<7}{cells['internal']:>10.3f}{cells['switching']:>10.3f}"
-                     f"{cells['leakage']:>9.3f}{cells['total']:>9.3f}{sram:>9.3f}{cells['total'] + sram:>9.3f}"
+                     f"{cells['leakage']:>9.3f}{cells['total']:>9.3f}{clock:>9.3f}{sram:>9.3f}{cells['total'] + sram:>9.3f}"
                      f"{percent(share):>11}")
     lines.append("")
 
