@@ -62,7 +62,7 @@ signoff-top: top-final signoff-bank
 # The project's own checks on the final layouts; each runs even when another fails
 FINAL_BANK_NETLIST := $(BANK_RESULTS)/6_final.v
 FINAL_TOP_NETLIST := $(TOP_RESULTS)/6_final.v
-OWN_CHECKS := scan-flush scan-flush-selftest clock-report flat-timing power-runs sram-enables cell-stats bank-views-check
+OWN_CHECKS := scan-flush scan-flush-selftest clock-report flat-timing power-runs sram-enables cell-stats cell-growth bank-views-check
 OWN_CHECKS += top-congestion
 
 own-checks: bank-final top-final

@@ -15,6 +15,7 @@ SCAN_OUT = re.compile(r"^(scan_out_driver)_\d+$")
 TIE = re.compile(r"^(TIEHI|TIELO)")
 CLOCK_TREE = re.compile(r"^(clkbuf|clkinv|clkload|delaybuf)_")
 SRAM_CLOCK = re.compile(r"^(sram_clkbuf)\d*$")
+BANK_CLOCK = re.compile(r"^(bank_clkbuf)\d*$")
 HOLD = re.compile(r"^(hold)\d+$")
 REPAIR = re.compile(r"^(rebuffer|split|wire|load_slew|max_length|max_cap|fanout|buffer|remap|clone)\d+$")
 REBUILT = {"remap", "clone"}
@@ -28,6 +29,7 @@ CLASSES = [
     ("hold_place", "Hold buffers before the tree"),
     ("clock", "Clock tree buffers and inverters"),
     ("sram_clock", "SRAM clock pin buffers"),
+    ("bank_clock", "Bank clock pin buffers"),
     ("repair_tree", "Repair on the tree"),
     ("hold_tree", "Hold buffers after the tree"),
     ("repair_grt", "Repair at global route"),
@@ -65,6 +67,7 @@ LOG_COUNTS = [
     ("removed", r"\[INFO RSZ-0059\] Removed (\d+) buffers"),
     ("scan_out", r"\[INFO FLW-0940\] Stitched (\d+) chains"),
     ("sram_clock", r"^Buffered \S+ from the net above"),
+    ("bank_clock", r"\[INFO FLW-1056\] Placed the block gate .*?, (\d+) bank gates and pin buffers"),
 ]
 TIMING_DRIVEN_REPAIR = re.compile(r"\[INFO GPL-0107\] Timing-driven: repair_design")
 CELL_TYPE_REPORT = re.compile(r"^Cell type report:")
@@ -77,6 +80,7 @@ LOG_CHECKS = [
     ("tie", "tie cells", "equal"),
     ("clock", "clock tree buffers", "equal"),
     ("sram_clock", "SRAM clock pin buffers", "equal"),
+    ("bank_clock", "bank clock pin buffers", "equal"),
     ("repair", "repair buffers", "at most"),
     ("hold", "hold buffers", "equal"),
 ]
@@ -106,7 +110,8 @@ def phase(stage):
 def classify(path, cell, stage):
     # Cells added inside a kept module carry its path
     name = path.rsplit("/", 1)[-1]
-    for pattern, key in ((PORT, "port"), (SCAN_OUT, "scan_out"), (CLOCK_TREE, "clock"), (SRAM_CLOCK, "sram_clock")):
+    for pattern, key in ((PORT, "port"), (SCAN_OUT, "scan_out"), (CLOCK_TREE, "clock"), (SRAM_CLOCK, "sram_clock"),
+                         (BANK_CLOCK, "bank_clock")):
         match = pattern.match(name)
         if match:
             return key, match.group(1)
@@ -308,6 +313,7 @@ def main():
                 "tie": found["tie"],
                 "clock": found["clock"],
                 "sram_clock": found["sram_clock"],
+                "bank_clock": found["bank_clock"],
                 "repair": sum(n for key, n in found.items() if key.startswith("repair_")) - rebuilt,
                 "hold": sum(n for key, n in found.items() if key.startswith("hold_")),
             }
@@ -383,7 +389,7 @@ def main():
     else:
         physical = sum(n for name, n in report.items() if re.search(r"^(Macro|Fill|Tap|Endcap)", name))
         ties = sum(1 for cell in final.values() if TIE.match(cell))
-        clock = in_final["clock"] + in_final["sram_clock"]
+        clock = in_final["clock"] + in_final["sram_clock"] + in_final["bank_clock"]
         checks = [
             ("logic cells", report["Total"] - physical, len(final)),
             ("tie cells", report.get("Tie cell", 0), ties),
