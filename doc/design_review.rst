@@ -136,3 +136,38 @@ R1 to R6. Testbench runs are named by their ``+test=`` plusarg.
      - Accesses come in bursts of four consecutive cycles with write-then-read and
        read-then-write, followed by twelve idle cycles.
      - memory unit bench (burst check)
+
+Changes after the RTL freeze
+----------------------------
+
+Each change to the plan's microarchitecture after the RTL freeze was read by a reviewer
+who saw only the requirements and the changed plan. The table gives the change, its reason
+and the review's result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 22 24 18
+
+   * - Id
+     - Change
+     - Reason
+     - Review
+     - Covered by
+   * - C1
+     - The bank stops taking requests when 15 of the 16 pending-table entries are in use
+       (13 before), so the table fills all 16 entries.
+     - Entries 14 and 15 were never used (the trace of bank mutant 17).
+     - Accepted with one comment: the plan must say in which cycle an entry joins the
+       count. The plan now says that it joins in the cycle of its first row write, which
+       is where the RTL counts it.
+     - pending-table assertion in the bank, bank unit bench (16 entries reached in every
+       configuration), as-built pipeline model
+   * - C2
+     - The top's 16,577 core-clock flops form 16 scan chains of 1,036 or 1,037 flops (7
+       before), and the scan ports grow from 40 to 49.
+     - The top's chains of up to 2,369 flops set the shift time at more than twice the
+       bank's 1,103 cycles.
+     - Accepted with comments: the counts and the shift time agree, the requirements set
+       no port count or test time, and the plan must name the change's reason in its
+       freeze section, which it now does.
+     - ``top-check`` chain lengths, scan flush of all 49 chains

@@ -279,7 +279,9 @@ pending-atomic table and are replayed in arrival order, ahead of new requests, w
 line is ready. The bank stops taking requests when 15 of the 16 entries are in use, so the
 table fills all 16 entries and never overflows. Only a new request takes an entry: a
 replayed operation keeps its own, also when it misses again, and fills and write-backs take
-none. Both ports reach the bank through its one request queue. ``req_ready`` in cycle 1 is
+none. An entry joins the count in the cycle of its first row write, when the compare stage
+inserts it, and the other three rows follow. Both ports reach the bank through its one
+request queue. ``req_ready`` in cycle 1 is
 loaded from the count of cycle 0, which misses at most one request taken earlier: one that
 enters the compare stage in cycle 1 or one already in it in cycle 0, never both, because no
 lookup follows a new request in compare. The request taken in cycle 1 holds ``req_ready``

@@ -44,7 +44,8 @@ sign-off command runs the same twelve runs.
    * - ``misses``
      - An evicted leased dirty line named one cycle after the miss, two misses one cycle
        apart, hits and misses back to back in one set, slow fills with new requests,
-       requests to lines being written back.
+       requests to lines being written back, and a bank's pending table filled to all 16
+       entries until both ports stall.
      - O1
    * - ``expiry``
      - A clean lease past the 256-tick wrap, a dirty line written back while the block is
@@ -68,7 +69,8 @@ sign-off command runs the same twelve runs.
      - A clean run from AHB, a run started during traffic with the responses held back and
        the queues full, AHB and TAP together, a run after lease ticks, and each domain reset
        alone after a run. The same misses after power-on and after a run must retire the
-       same lines.
+       same lines. Both ports must stay not ready for a whole run, checked against
+       BIST_STATUS in the cycle in which it is captured.
      - L3
    * - ``bist_fault``
      - A stuck-at fault in bank 2's data array found from the TAP, and only that flag set.
@@ -89,6 +91,34 @@ Each counterexample of the models (``tests/cases/model_*.txt``) is a directed ca
 run: an expired held line retired before it is acquired again (``expiry``), a fill before
 its victim is read, a full pending table, replay in age order and a tag change in every
 cycle (``misses``), and a system reset during a drain (``resets``).
+
+Three more cases follow. The last two are kept in ``tests/cases/`` with the traces that led
+to them.
+
+* The ``misses`` run sends 48 ADDs from both ports to six counters on three lines of bank 3
+  while L2 holds the three fills. Both ports must stop taking requests for 300 cycles, no
+  ADD may be answered before its fill, and after the fills every counter must return each
+  value once, in the order that each port took its ADDs. ``make tb`` binds a probe into
+  every bank's pending table (``tb/atc_pending_probe.sv``) and passes ``+probes``, and the
+  case then also fails unless all 16 entries were in use at once. The sign-off command's
+  bench may not look inside the design, so it runs without the probe, and the case prints
+  that the occupancy was not observed. A bank with the earlier stop point (no new request
+  with more than 12 entries in use) fills at most 14 of them, and the case fails. A bank that fills all 16
+  takes 24 ADDs before both ports stall.
+* The ``bist`` and ``bist_fault`` runs take both ``req_ready`` pins in the cycle in which
+  BIST_STATUS is captured (the AHB data phase, or the TCK edge that leaves Capture-DR), and
+  poll back to back once the ports have been closed for 300 cycles less than a run, so
+  that reads fall around the end of each run (``bist_status_race.txt``). A busy status
+  with a port ready fails unless the ports opened at most 10 cycles of the reading side's
+  clock before the capture, because the end of a run reaches BIST_STATUS through that
+  side's synchronizer after the ports have opened. When the status reads done, the ports
+  must have been closed for at least the 28,161 cycles of a run. ``+bist_ready_fault``
+  forces ``lsu1_req_ready`` high for 1,000 cycles in the middle of each run, and both
+  checks then fail.
+* ``+test=misses +set_progress`` makes requests wait on a line of bank 6 set 18 while the
+  other port keeps missing on 24 other lines of the set, and fails when a round of requests
+  is not answered within 20,000 cycles (``set_progress_starvation.txt``). It fails on the
+  RTL, so it is not in ``tb/runs.txt``.
 
 Unit benches
 ------------
@@ -685,6 +715,21 @@ this path at least 6.4 ps more hold than the bank's gates do in the flat read, s
 needs that much more hold margin at its inputs. The 82 drivers without parasitics drive no load. Each
 session took 5 to 6.5 minutes and at most 4.7 GB.
 
+Port budget reference
+~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets of *Interface* are a contract with the chip, and they count from the mean
+clock arrival over every register of the flat block, bank registers included. The chip sees
+one block with one ``core_clk`` pin. Its integrator balances the chip's tree against the
+block's insertion delay, and every register behind that pin, in the strip or in a bank, is
+clocked from it, so the mean over all of them is the edge that the block promises to the
+chip. The sign-off command counts the top's budgets from the top's own registers instead,
+because the banks' registers are hidden in their timing views at the top. That reference
+serves the top's flow and the sign-off run, and flat timing holds the block to the contract
+on the same constraints read over the flat netlists. The two references differ by the
+difference of the two means (the table of clock arrivals in ``summary.txt``), which the
+flat clock tree keeps to a few picoseconds, and the top's hold margin of 10 ps covers it.
+
 Each check was seen to fail on a bad input:
 
 .. list-table::
@@ -711,7 +756,7 @@ The checks have these limits:
 * One SPEF of each level, extracted at a single RC corner, serves both SS and FF.
 * In flat timing the top's constraints take their port budgets from the mean clock arrival
   over every register of the flat block, bank flops and SRAMs included, so the reference pin
-  differs from the one the top's flow used.
+  differs from the one that the top's flow and the sign-off command use (see below).
 * The gate check of the clock report cannot catch a tree in which every level is deep. An
   earlier ``4_cts`` of the top put its registers 177 buffers deep (5.7 ns of insertion) and
   four bank gates 148 deep, which the report showed but did not fail.
@@ -737,15 +782,18 @@ Known weaknesses
 * With a bank's clock gated, its read-slot parity only advances on the bank's own edges,
   so isolated hits after an idle time always wait for the slot. This is why the worst hit
   takes 11 cycles.
-* Other misses in one set could keep evicting a newly installed line before its waiting
-  requests replay. No case has shown it.
+* A request waiting on a line can starve while other misses of its set go on. A miss that
+  reaches the compare stage before the new line's own waiters can only evict the new line
+  while the other ways wait for fills, and the bank replays the lowest-numbered waiting
+  entry, not the oldest. With 24 lines competing, a round of ADDs was still unanswered
+  after 20,000 cycles, its line fetched 146 times. With 8 lines the slowest ADD took 7,391
+  cycles. The case stays out of the runs until the bank is changed.
 * The as-built pipeline model's finished run leaves lease expiry and the scrubber out.
 * The top's unit bench uses stand-ins that never report a live line or a BIST failure.
-* The ``bist`` run's check that both ports stay not ready during a run reads BIST_STATUS
-  and then ``req_ready`` some cycles later, so a run that ends in between would be flagged.
-  It failed once when the run's random stream shifted, and passed again on the stream
-  that the committed bench uses. Whether the check or the RTL is at fault has not been
-  settled.
+* The specification gives no time for the end of a BIST run to reach BIST_STATUS. The
+  BIST check allows 10 cycles of the reading side's clock, as for a configuration write
+  (22 core cycles through AHB, 171 through the TAP). The most seen is 5 core cycles
+  through AHB and 38 through the TAP.
 * Three of the six model cases (pending table full, replay age order, tag change in every
   cycle) have not been seen to fail on a broken design, because earlier checks in the same
   run stopped it first.
