@@ -600,7 +600,8 @@ Ordering and collisions
        request was taken in the same cycle as one of the other port's to that bank.
    * - A fill arrives for a line while new requests to it come in.
      - New requests wait in the pending-atomic table behind those already waiting, and
-       all run in the order they were taken once the line is installed.
+       all run in the order they were taken once the line is installed. No other line
+       takes its way before the last of them has run.
    * - A request names a line that is being written back or fetched.
      - It waits for the line and then runs as a request to the line in its new state.
    * - A BIST run is started while traffic flows.

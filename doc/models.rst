@@ -36,9 +36,9 @@ of 300 s. Every product and log is written to ``build/model/``, and an error tra
      - 5 s
    * - ``model/pipeline_built.m``
      - 1 set of 2 ways, 3 lines, 3 pending entries, 2 L2 slots, 3 operations per batch
-     - 3,084,269
-     - 6,970,352
-     - 62 to 70 s
+     - 2,040,005
+     - 4,639,751
+     - 55 s on 3 threads
 
 Protocol model
 --------------
@@ -195,16 +195,20 @@ read in the lookup cycle. The rules below are taken from the RTL.
        cycles and starts only with the register empty, ``req_ready`` low and no row write.
    * - Pending table
      - The match is made at lookup. A new entry is linked behind the youngest entry of its
-       line and waits for an L2 slot, for any completion (no slot or no victim) or for
-       its predecessor. The lowest eligible entry is replayed.
+       line and waits for an L2 slot, for any completion or release (no slot or no
+       victim) or for its predecessor. An entry whose line is ready is replayed ahead of
+       a resource wait. The RTL takes the oldest, and the model lets the replay take any
+       of them, which covers that order.
    * - Victim
      - The expired line itself, else the lowest free way, else the next valid way from the
-       rotating pointer. A retired victim is invalidated at once and its way is reserved
-       by the slot.
+       rotating pointer that is neither reserved nor kept. A retired victim is invalidated
+       at once and its way is reserved by the slot.
    * - Fill
      - Each response has 2 beats, beats of the 2 slots interleave, and every beat is
        written straight into the data array. The last beat registers the tag write,
-       which sets the valid bit, frees the slot and wakes its waiters.
+       which sets the valid bit, keeps the way, frees the slot and wakes its waiters.
+       The last request of the line to leave the table releases the way, and the
+       resource waits are woken in the next cycle.
    * - Data stage and L2
      - Operations leave the compare stage in order. An action sends one message for the
        write-back and release of its victim and one for the acquire, in order, on a
@@ -231,6 +235,11 @@ read in the lookup cycle. The rules below are taken from the RTL.
      - assertion
    * - No line is in two ways or fetched twice, and a valid line holds its serial value.
      - invariant
+   * - No line is chosen as a victim while a request that was in the table at its tag
+       write is still there, and no such request waits again.
+     - assertion
+   * - A kept way holds a valid line with a request waiting on it.
+     - invariant
    * - From every state a state is reachable where every operation has completed.
      - liveness
 
@@ -239,6 +248,12 @@ statement confirms that they were reached: a replayed miss that evicts a dirty l
 a request to that line is in lookup, and two misses of one set in flight at once. New
 requests from the input register are at least 2 cycles apart, so a lookup one cycle
 behind a miss is a replay or a scrub.
+
+Before installed lines were kept, the victim check failed on a new request of the set
+that reached the compare stage while the other way was reserved by a fill, and it evicted
+the line whose request had just been woken. With 3 operations per batch the model cannot
+show the starvation itself, which takes an endless stream of misses, so it checks the
+rule that prevents it instead.
 
 The model leaves out scopes, promotion and forwarding, the grant's tag write, illegal
 requests, the timing inside the data stage (read slots, ALU latency and write forwarding)
@@ -334,7 +349,7 @@ Broken variants
 ---------------
 
 ``make model-mutants`` builds each variant from the model with one change and requires an
-error trace. The run takes about 80 s.
+error trace. The run takes about 60 s on 3 threads.
 
 .. list-table::
    :header-rows: 1
@@ -378,5 +393,11 @@ error trace. The run takes about 80 s.
    * - ``pipeline_built_no_link``
      - a new entry is not linked behind its line's entries
      - one way per line
+   * - ``pipeline_built_no_keep``
+     - a kept way can be chosen as a victim
+     - line evicted before the requests waiting on it replayed
+   * - ``pipeline_built_no_retry``
+     - the release of a kept way wakes no resource wait
+     - deadlock
 
 The protocol variants run with one line to keep them short.

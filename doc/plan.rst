@@ -292,6 +292,25 @@ the first, and the second is then the one it may miss. With at most 14 entries i
 cycle 0, at most 16 are ever in use, and 16 are reached when both requests wait. Fill beats
 are written straight into the data arrays in the odd slots.
 
+A line installed by a fill or an upgrade is kept for the requests that wait on it. A kept
+way is not chosen as a victim, and the last of those requests to leave the table releases
+it. A miss that finds every way reserved or kept waits, as it does when every way is
+reserved, and the release wakes it like a completion. The bank replays the oldest entry
+whose line is ready and retries the oldest request that waits for a slot or a way only
+when no such entry is ready.
+
+This bounds the wait after a fill. A replay reaches the compare stage 6 cycles after it
+starts, and the first request of the line is in the compare stage at most 16 cycles after
+the tag write. Each later request of the line starts at most 2 cycles after its
+predecessor's compare, and one other replay or one new request with its 4 row writes can
+come in between, so it adds at most 14 cycles. A replay of an older ready entry adds 6
+cycles, and an entry is replayed at most twice in that time (the second time after an
+upgrade). The *j*-th request that waits on a line therefore executes at most
+2 + 14 *j* + 12 (16 - *j*) cycles after the tag write, which is 226 cycles with 16
+entries. The bound holds when the line's requests execute in the bank without an upgrade
+and no lease ends in that time. It leaves out the cycles in which a tag write or a full
+data stage holds the lookup.
+
 Request crossbar
 ~~~~~~~~~~~~~~~~
 

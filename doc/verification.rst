@@ -84,7 +84,7 @@ Results on the RTL as committed here, with the cases described under Mutants and
 Coverage: all twelve runs pass in Verilator and in the four-state simulator. In ``make tb``
 with two threads on two cores of a loaded build machine they take about 10 s together,
 of which ``bist`` takes 3.6 s, ``resets`` 1.8 s and ``expiry`` 0.7 s. The four-state
-simulator, also on two threads, takes 14 s. ``bench_ops_per_cycle`` is 1.946 and
+simulator, also on two threads, takes 14 s. ``bench_ops_per_cycle`` is 1.942 and
 ``bench_hit_latency_cycles`` is 11.
 
 Each counterexample of the models (``tests/cases/model_*.txt``) is a directed case inside a
@@ -782,12 +782,15 @@ Known weaknesses
 * With a bank's clock gated, its read-slot parity only advances on the bank's own edges,
   so isolated hits after an idle time always wait for the slot. This is why the worst hit
   takes 11 cycles.
-* A request waiting on a line can starve while other misses of its set go on. A miss that
-  reaches the compare stage before the new line's own waiters can only evict the new line
-  while the other ways wait for fills, and the bank replays the lowest-numbered waiting
-  entry, not the oldest. With 24 lines competing, a round of ADDs was still unanswered
-  after 20,000 cycles, its line fetched 146 times. With 8 lines the slowest ADD took 7,391
-  cycles. The case stays out of the runs until the bank is changed.
+* A request waiting on a line could starve while other misses of its set went on: a miss
+  that reached the compare stage before the new line's own waiters could only evict the
+  new line, and the bank replayed the lowest-numbered waiting entry, not the oldest. With 24
+  lines competing, a round of ADDs was still unanswered after 20,000 cycles. The bank now
+  keeps an installed line for its waiting requests and replays the oldest first (*Atomic
+  cache implementation plan*, Pipeline).
+* The case of progress in one set runs only with ``+set_progress``, which is not among
+  the twelve runs. It checks each round against 20,000 cycles, not against the bound on
+  the wait after a fill.
 * The as-built pipeline model's finished run leaves lease expiry and the scrubber out.
 * The top's unit bench uses stand-ins that never report a live line or a BIST failure.
 * The specification gives no time for the end of a BIST run to reach BIST_STATUS. The

@@ -67,4 +67,6 @@ model-mutants: model-rumur
 	$(call model_mutant,pipeline_no_match,model/pipeline.m,s/if compare.source = NEW_REQUEST & PendingFor(compare.line) then/if false then/)
 	$(call model_mutant,pipeline_built_no_write_stall,model/pipeline_built.m,s/^                  \& !tagWrite.valid$$/                  \& true/)
 	$(call model_mutant,pipeline_built_no_link,model/pipeline_built.m,s/^        e.hasPred := anyPred;$$/        e.hasPred := false;/)
+	$(call model_mutant,pipeline_built_no_keep,model/pipeline_built.m,s/ \& !kept\[w\];$$/;/)
+	$(call model_mutant,pipeline_built_no_retry,model/pipeline_built.m,s/^    retry := keptDropped;$$/    retry := false;/)
 	@echo "model: every variant failed as it must"

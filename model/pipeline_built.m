@@ -38,6 +38,8 @@ type
     waitResource: boolean;
     waitSlot: SlotId;
     inflight: boolean;
+    -- ghost: in the table when its line was installed
+    covered: boolean;
   end;
 
   -- compare stage register
@@ -125,6 +127,8 @@ var
   valid: array [Way] of boolean;
   dirty: array [Way] of boolean;
   expired: array [Way] of boolean;
+  kept: array [Way] of boolean;
+  retry: boolean;
   victimPointer: Way;
   scrubActive: boolean;
   scrubInFlight: boolean;
@@ -164,6 +168,29 @@ end;
 function ReplayValid(): boolean;
 begin
   return exists p: Index do Eligible(p) endexists;
+end;
+
+-- Entries whose line is ready go ahead of resource waits. The RTL takes the oldest of them,
+-- and the model lets the replay take any, which covers that order.
+function Ready(p: Index): boolean;
+begin
+  if Eligible(p) then
+    return !pending[p].waitResource;
+  endif;
+  return false;
+end;
+
+function Candidate(r: Index): boolean;
+begin
+  if Ready(r) then
+    return true;
+  endif;
+  return Eligible(r) & !exists p: Index do Ready(p) endexists;
+end;
+
+function TakeNow(): boolean;
+begin
+  return ReplayValid() & load = 0 & !inValid & !ready & inserting = 0;
 end;
 
 function SlotFree(): boolean;
@@ -256,8 +283,10 @@ startstate "reset"
     valid[w] := false;
     dirty[w] := false;
     expired[w] := false;
+    kept[w] := false;
     undefine dataRam[w];
   endfor;
+  retry := false;
   victimPointer := 0;
   scrubActive := false;
   scrubInFlight := false;
@@ -424,8 +453,9 @@ rule "data stage"
 endrule;
 
 -- one core cycle of the lookup, the pending table and the input register
+ruleset r: Index do
 rule "cycle"
-  true
+  (TakeNow() & Candidate(r)) | (!TakeNow() & r = 0)
 ==>
   var wake: boolean;
   var wakeSlot: SlotId;
@@ -483,6 +513,8 @@ rule "cycle"
   var scrubSkip: boolean;
   var scrubDone: boolean;
   var count: PendingCount;
+  var releaseLine: boolean;
+  var keptDropped: boolean;
   begin
     -- tag write and wake
     wake := tagWrite.valid;
@@ -495,12 +527,7 @@ rule "cycle"
     -- values seen by this cycle's lookup
     scrubValid := ScrubValid();
     replayValid := ReplayValid();
-    replayIndex := 0;
-    for p: Index do
-      if Eligible(PENDING-1-p) then
-        replayIndex := PENDING-1-p;
-      endif;
-    endfor;
+    replayIndex := r;
     selectReplay := inValid & inReplay;
     selectScrub := !selectReplay & scrubValid;
     selectNew := !selectReplay & !selectScrub & inValid;
@@ -557,7 +584,7 @@ rule "cycle"
           assert compare.tag[w] = tagLine[w] "compare used a stale tag";
         endif;
         freeWays[w] := !valid[w] & !Reserved(w);
-        evict[w] := wayOk[w] & !Reserved(w);
+        evict[w] := wayOk[w] & !Reserved(w) & !kept[w];
       endfor;
 
       if compare.source = SCRUB then
@@ -653,6 +680,11 @@ rule "cycle"
           PushOp(op);
           markDirty := true;
         elsif acquire then
+          if victimRetire & !hit then
+            assert forall p: Index do
+              !(pending[p].valid & pending[p].covered & pending[p].line = compare.tag[victimWay])
+            endforall "line evicted before the requests waiting on it replayed";
+          endif;
           allocSlot := FreeSlot();
           undefine op;
           op.kind := ACTION;
@@ -682,6 +714,16 @@ rule "cycle"
     insert := compare.valid & compare.source = NEW_REQUEST & (behind | acquire | resource);
     update := compare.valid & compare.source = REPLAY & (acquire | resource);
     remove := compare.valid & compare.source = REPLAY & execute;
+
+    -- the last request of a kept line to leave the table releases the way
+    releaseLine := remove & pending[compare.index].isTail;
+    keptDropped := false;
+    if releaseLine then
+      keptDropped := kept[hitWay];
+    endif;
+    if clearLine then
+      keptDropped := keptDropped | kept[clearWay];
+    endif;
     if alloc then
       waitSlot := allocSlot;
     else
@@ -707,8 +749,8 @@ rule "cycle"
       if !pending[PENDING-1-p].valid then
         freeIndex := PENDING-1-p;
       endif;
-      woken[p] := wake & pending[p].valid & pending[p].waiting
-                  & (pending[p].waitResource | pending[p].waitSlot = wakeSlot);
+      woken[p] := pending[p].valid & pending[p].waiting
+                  & (pending[p].waitResource ? (wake | retry) : (wake & pending[p].waitSlot = wakeSlot));
     endfor;
     if insert then
       assert !pending[freeIndex].valid "pending table overflow";
@@ -731,7 +773,8 @@ rule "cycle"
       pending[replayIndex].inflight := true;
     endif;
     if update then
-      pending[compare.index].waiting := !(resource & wake);
+      assert EXPIRIES > 0 | !pending[compare.index].covered "request waits again after its line was installed";
+      pending[compare.index].waiting := !(resource & (wake | retry));
       pending[compare.index].waitResource := resource;
       pending[compare.index].inflight := false;
       if alloc then
@@ -755,7 +798,7 @@ rule "cycle"
           undefine e.pred;
         endif;
         e.isTail := true;
-        e.waiting := !behind & !(resource & wake);
+        e.waiting := !behind & !(resource & (wake | retry));
         e.waitResource := resource;
         if alloc then
           e.waitSlot := waitSlot;
@@ -763,6 +806,7 @@ rule "cycle"
           undefine e.waitSlot;
         endif;
         e.inflight := false;
+        e.covered := false;
       endalias;
     endif;
     if insert & !remove then
@@ -822,16 +866,27 @@ rule "cycle"
 
     -- line state: install, retire, first write
     if tagWrite.valid then
+      for p: Index do
+        if pending[p].valid & pending[p].line = tagWrite.line then
+          pending[p].covered := true;
+        endif;
+      endfor;
       tagLine[tagWrite.way] := tagWrite.line;
       valid[tagWrite.way] := true;
       dirty[tagWrite.way] := false;
       expired[tagWrite.way] := false;
+      kept[tagWrite.way] := true;
     endif;
     if clearLine then
       valid[clearWay] := false;
       dirty[clearWay] := false;
       expired[clearWay] := false;
+      kept[clearWay] := false;
     endif;
+    if releaseLine then
+      kept[hitWay] := false;
+    endif;
+    retry := keptDropped;
     if markDirty then
       dirty[hitWay] := true;
     endif;
@@ -851,6 +906,7 @@ rule "cycle"
 
     compare := next;
 endrule;
+endruleset;
 
 -- start another batch once everything has completed
 rule "restart"
@@ -879,6 +935,11 @@ invariant "one way per line"
   & forall s: SlotId do forall t: SlotId do
     (s != t & slots[s].valid & slots[t].valid) -> slots[s].line != slots[t].line
   endforall endforall;
+
+invariant "a kept way holds a line with requests waiting on it"
+  forall w: Way do
+    kept[w] -> (valid[w] & exists p: Index do pending[p].valid & pending[p].line = tagLine[w] endexists)
+  endforall;
 
 invariant "resident line holds the serial value"
   forall w: Way do

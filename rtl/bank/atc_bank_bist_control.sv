@@ -70,8 +70,9 @@ module atc_bank_bist_control
   assign stop = state != IDLE;
   assign engine_start = state == RUN;
 
-  // The arrays hold test patterns afterwards, so every line and pending entry is dropped
-  assign clear = ((state == RUN) && (state_next != RUN));
+  // The arrays hold test patterns afterwards, so every line and pending entry is dropped. Decode the end of the run
+  // from its own terms, because synthesis may otherwise route the drain's work_idle to every flop that clear resets.
+  assign clear = (state == RUN) && (engine_done || !bist_run);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

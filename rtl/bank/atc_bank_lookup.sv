@@ -50,6 +50,7 @@ module atc_bank_lookup
   output logic [PENDING_ENTRIES-1:0] pend_insert_match,
   output logic [LINE_ADDR_W-1:0]     pend_insert_line,
   input  logic [PENDING_INDEX_W-1:0] pend_free_index,
+  input  logic [PENDING_ENTRIES-1:0] pend_tail,
   output logic                       pend_update,
   output logic                       pend_update_resource,
   output logic [PENDING_INDEX_W-1:0] pend_index,
@@ -59,6 +60,7 @@ module atc_bank_lookup
   output logic [5:0]                 pend_write_addr,
   output logic [PENDING_ROW_W-1:0]   pend_write_data,
   output logic                       insert_busy,
+  output logic                       retry,
 
   // Slots
   input  logic                       slot_free,
@@ -81,6 +83,7 @@ module atc_bank_lookup
   // Line state flops
   logic [SETS-1:0][WAYS-1:0] valid;
   logic [SETS-1:0][WAYS-1:0] dirty;
+  logic [SETS-1:0][WAYS-1:0] kept;
 
   // Compare stage register
   logic                       t_valid;
@@ -109,6 +112,7 @@ module atc_bank_lookup
   logic [TAG_W-1:0] t_tag;
   logic [WAYS-1:0] valid_set;
   logic [WAYS-1:0] dirty_set;
+  logic [WAYS-1:0] kept_set;
   logic [WAYS-1:0] way_ok;
   logic [WAYS-1:0] tag_match;
   logic [WAYS-1:0] live;
@@ -152,6 +156,10 @@ module atc_bank_lookup
   logic [1:0] clear_way;
   logic mark_dirty;
   logic clean_line;
+  logic release_line;
+  logic [WAYS-1:0] kept_drop;
+  logic [WAYS-1:0] kept_install;
+  logic kept_dropped;
 
   // Choose the lookup source: replay, then scrubber, then a new request
   assign select_replay = in_valid && in_replay;
@@ -212,6 +220,7 @@ module atc_bank_lookup
   assign t_tag = t_request.line[LINE_ADDR_W-1:SET_W];
   assign valid_set = valid[t_set];
   assign dirty_set = dirty[t_set];
+  assign kept_set = kept[t_set];
   assign way_ok = t_read & valid_set;
   assign wide = t_request.scope != SCOPE_BLOCK;
 
@@ -242,7 +251,7 @@ module atc_bank_lookup
   // Choose the victim: the expired line itself, else a free way, else a valid way in turn
   assign query_set = t_set;
   assign free_ways = ~valid_set & ~reserved_ways;
-  assign evict_ways = way_ok & ~reserved_ways;
+  assign evict_ways = way_ok & ~reserved_ways & ~kept_set;
 
   always_comb begin
     first_free = '0;
@@ -406,6 +415,25 @@ module atc_bank_lookup
   assign mark_dirty = outcome_execute && (t_request.mask != '0);
   assign clean_line = outcome_promote;
 
+  // Keep an installed line for the requests that wait on it. The last of them to leave the table releases it.
+  assign release_line = pend_remove && hit && pend_tail[t_index];
+
+  always_comb begin
+    kept_drop = '0;
+    kept_install = '0;
+    if (release_line) begin
+      kept_drop[hit_way] = 1'b1;
+    end
+    if (clear_line) begin
+      kept_drop[clear_way] = 1'b1;
+    end
+    if (tag_write) begin
+      kept_install[tag_write_way] = 1'b1;
+    end
+  end
+
+  assign kept_dropped = |(kept_drop & kept_set);
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       valid <= '0;
@@ -432,7 +460,33 @@ module atc_bank_lookup
     end
   end
 
+  // Load the kept ways a set at a time, so that each set shares one clock gate. Set and clear by way would leave all
+  // 128 flops without a gate and the bank below its gated share.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      kept <= '0;
+    end else begin
+      for (int s = 0; s < SETS; s++) begin
+        if ((tag_write && (tag_write_set == SET_W'(s))) || ((|kept_drop) && (t_set == SET_W'(s)))) begin
+          kept[s] <= (kept[s] | ((tag_write_set == SET_W'(s)) ? kept_install : '0))
+                   & ~((t_set == SET_W'(s)) ? kept_drop : '0);
+        end
+      end
+    end
+  end
+
+  // Wake the resource waits one cycle after a kept way is released, since no fill may follow to wake them
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry <= 1'b0;
+    end else begin
+      retry <= kept_dropped;
+    end
+  end
+
   assign any_valid = |valid;
   assign busy = t_valid || inserting;
+
+  a_kept_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (kept & ~valid) == '0);
 
 endmodule

@@ -103,6 +103,8 @@ module cache_bank
   logic [PENDING_INDEX_W-1:0] replay_index;
   logic replay_take;
   logic [PENDING_INDEX_W:0] pend_count;
+  logic [PENDING_ENTRIES-1:0] pend_tail;
+  logic retry;
   logic insert_busy;
   logic pend_read;
   logic [5:0] pend_read_addr;
@@ -283,9 +285,11 @@ module cache_bank
     .remove_index(pend_index),
     .wake(wake),
     .wake_slot(wake_slot),
+    .retry(retry),
     .replay_valid(replay_valid),
     .replay_index(replay_index),
     .replay_take(replay_take),
+    .tail(pend_tail),
     .count(pend_count)
   );
 
@@ -343,6 +347,7 @@ module cache_bank
     .pend_insert_match(pend_insert_match),
     .pend_insert_line(pend_insert_line),
     .pend_free_index(pend_free_index),
+    .pend_tail(pend_tail),
     .pend_update(pend_update),
     .pend_update_resource(pend_update_resource),
     .pend_index(pend_index),
@@ -352,6 +357,7 @@ module cache_bank
     .pend_write_addr(pend_write_addr),
     .pend_write_data(pend_write_data),
     .insert_busy(insert_busy),
+    .retry(retry),
     .slot_free(slot_free),
     .free_slot(free_slot),
     .reserved_ways(reserved_ways),
