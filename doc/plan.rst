@@ -544,12 +544,14 @@ RTL freeze and outline
 The RTL is frozen at commit 2009350, then the last change to ``rtl/``, ``design.json`` and
 ``designs/``. The first full pass (runs r09 to r14) called for no RTL change. The outline is
 fixed from it at 52% partition utilization and the 64 um strip that the global route of
-run r10 confirmed. Two changes followed the freeze, each for a named finding. The bank's
+run r10 confirmed. Three changes followed the freeze, each for a named finding. The bank's
 request stop moved from 13 to 15 entries in use, because a review found that entries 14
 and 15 of the pending table were never used (see Pipeline). The top's scan ports grew from
 40 to 49, because the top's seven core-clock chains of up to 2,369 flops had set the shift
-time at more than twice the bank's (see Test). Both changes were reviewed against the
-requirements (*Design review*, changes after the freeze).
+time at more than twice the bank's (see Test). The bank keeps an installed line for its
+waiting requests and replays the oldest first, because a testbench case showed a request
+starving while other misses of its set went on (see Pipeline). Each change was reviewed
+against the requirements (*Design review*, changes after the freeze).
 
 .. list-table:: Frozen outline
    :header-rows: 1

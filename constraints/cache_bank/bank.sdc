@@ -36,9 +36,10 @@ set_load 45 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Hold side of the input budget: a strip register may be clocked up to 35 ps before the bank's
-# mean, which is the flat block's skew aim of 50 ps less half the bank's own spread
-set strip_early 35
+# Hold side of the input budget: a strip register may be clocked up to 30 ps before the bank's
+# mean. Flat timing of run r15 measured 24.8 ps between the earliest strip register and the
+# latest bank mean, and 5 ps is kept for the tree's change from run to run.
+set strip_early 30
 
 set in_ports [get_ports -filter "direction == input" {req_* rsp_ready l2_req_ready l2_fill_* cfg_* bist_run core_rst_n scan_en test_mode scan_in*}]
 set out_ports [get_ports -filter "direction == output" {req_ready rsp_* l2_req_* l2_fill_ready bist_done bist_fail* busy lease_live scan_out*}]
