@@ -17,7 +17,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/atomic_cache,.gds .lef _slow.lib _typ
 # Write one view of the routed top in a session of its own: $(call top_view,CORNER or abstract,STAGE FILE,TOOL SETTINGS)
 define top_view
 	@echo "Writing the $(1) view of atomic_cache"
-	@VIEW_CORNER=$(1) VIEW_LEF=$(abspath $(HANDOFF_DIR))/atomic_cache.lef VIEW_DB=$(abspath $(2)) VIEW_SDC=$(abspath $(HANDOFF_SDC)) \
+	@VIEW_CORNER=$(1) VIEW_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef VIEW_LEF=$(abspath $(HANDOFF_DIR))/atomic_cache.lef VIEW_DB=$(abspath $(2)) VIEW_SDC=$(abspath $(HANDOFF_SDC)) \
 	VIEW_DIR=$(abspath $(HANDOFF_DIR)) $(HANDOFF_ORFS) $(3) run RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=views_$(1) > /dev/null \
 	  || { tail -20 $(HANDOFF_DIR)/logs/views_$(1).log; exit 1; }
 endef

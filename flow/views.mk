@@ -36,7 +36,7 @@ define bank_view
 	@echo "Writing the $(1) view of cache_bank from $(notdir $(2))"
 	@start=$$(date +%s); \
 	VIEW_CORNER=$(1) VIEW_LEF=$(abspath $(BANK_VIEW_DIR))/cache_bank.lef VIEW_DB=$(abspath $(2)) VIEW_SDC=$(abspath $(BANK_VIEW_SDC)) \
-	VIEW_SPEF=$(abspath $(BANK_VIEW_SPEF)) VIEW_DIR=$(abspath $(BANK_VIEW_DIR)) $(BANK_VIEW_ORFS) $(3) run RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=views_$(1) > /dev/null \
+	VIEW_SPEF=$(abspath $(BANK_VIEW_SPEF)) VIEW_TREE_CLOCKS=core_clk VIEW_DIR=$(abspath $(BANK_VIEW_DIR)) $(BANK_VIEW_ORFS) $(3) run RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=views_$(1) > /dev/null \
 	  || { tail -20 $(BANK_VIEW_DIR)/logs/views_$(1).log; exit 1; }; \
 	echo "Wrote the $(1) view in $$(( $$(date +%s) - start )) s"
 endef

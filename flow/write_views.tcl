@@ -77,31 +77,34 @@ foreach supply $supplies {
   set text [regsub [format {\n *pin\("%s"\) \{[^\}]*\}} $supply] $text ""]
 }
 
-# Give the clock pin the mean latency of the bank's registers as its tree path, early and late
+# Give the clock pin the mean latency of the partition's registers as its tree path, early and late
 # The model takes the latest sink, an SRAM clock pin that lags the registers on purpose, and the
 # top's tree then clocked the bank's registers 60 ps before its own.
-set waveform [[sta::find_clock core_clk] waveform]
-foreach {type side} {min_clock_tree_path min max_clock_tree_path max} {
-  set values {}
-  foreach edge {rise fall} {
-    set sum 0.0
-    set time [sta::time_sta_ui [lindex $waveform [expr {$edge eq "rise" ? 0 : 1}]]]
-    set count 0
-    foreach pin [all_registers -clock_pins] {
-      set master [get_property [get_cells -of_objects $pin] ref_name]
-      if {[string match ICG* $master] || [string match fake* $master]} {
-        continue
+set tree_clocks [expr {[info exists ::env(VIEW_TREE_CLOCKS)] ? $::env(VIEW_TREE_CLOCKS) : {}}]
+foreach clock_name $tree_clocks {
+  set waveform [[sta::find_clock $clock_name] waveform]
+  foreach {type side} {min_clock_tree_path min max_clock_tree_path max} {
+    set values {}
+    foreach edge {rise fall} {
+      set sum 0.0
+      set time [sta::time_sta_ui [lindex $waveform [expr {$edge eq "rise" ? 0 : 1}]]]
+      set count 0
+      foreach pin [all_registers -clock_pins -clock $clock_name] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match ICG* $master] || [string match fake* $master]} {
+          continue
+        }
+        set sum [expr {$sum + [get_property $pin arrival_${side}_$edge]}]
+        incr count
       }
-      set sum [expr {$sum + [get_property $pin arrival_${side}_$edge]}]
-      incr count
+      lappend values [format %.5f [expr {$sum / $count - $time}]]
     }
-    lappend values [format %.5f [expr {$sum / $count - $time}]]
+    set pattern [format {(timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*(")} $type]
+    if {[regsub $pattern $text "\\1[lindex $values 0]\\2[lindex $values 1]\\3" text] != 1} {
+      error "found no single $type in $view"
+    }
+    puts "Set $type of $clock_name to the registers' mean latency, [join $values { and }] (rise and fall)."
   }
-  set pattern [format {(timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*(")} $type]
-  if {[regsub $pattern $text "\\1[lindex $values 0]\\2[lindex $values 1]\\3" text] != 1} {
-    error "found no single $type in $view"
-  }
-  puts "Set $type to the registers' mean latency, [join $values { and }] (rise and fall)."
 }
 set channel [open $view w]
 puts -nonewline $channel $text
