@@ -171,3 +171,19 @@ and the review's result.
        no port count or test time, and the plan must name the change's reason in its
        freeze section, which it now does.
      - ``top-check`` chain lengths, scan flush of all 49 chains
+   * - C3
+     - A line installed for waiting requests is kept out of the victim choice until the
+       last of them leaves the pending table, and the bank replays the oldest entry whose
+       line is ready.
+     - A request waiting on a line starved while other misses of its set went on
+       (``tests/cases/set_progress_starvation.txt``).
+     - Rejected, with five findings. Three described behaviour that the RTL does not have
+       (a kept line that blocks its set, a younger request of a line replayed first, a bound
+       that stops at the compare stage), and the plan's text now states which events drop
+       the keep, how a line's chain keeps order and the bound at the ports. Two are faults
+       of the RTL and stay open: a request that waits for a slot or a way can still be
+       overtaken by new misses without bound (``tests/cases/resource_wait_starvation.txt``),
+       and at the least lease length a line can be fetched again and again and never used
+       (``tests/cases/short_lease_livelock.txt``).
+     - ``misses`` run (progress in one set), pending-table assertions, as-built pipeline
+       model

@@ -588,7 +588,8 @@ Ordering and collisions
    * - Both ports offer requests to one line in the same cycle, and both are taken.
      - Port 0's executes first. Port 1's response returns the word as port 0 left it.
    * - One port sends several requests to one line.
-     - They execute in the order they were taken. Their responses may return in any
+     - They execute in the order they were taken, also when an earlier one waits for an
+       L2 slot or an upgrade while the line is resident. Their responses may return in any
        order.
    * - Two ports send requests to one line in different cycles.
      - Each executes once and sees the effect of every request that executed before it.
@@ -601,7 +602,8 @@ Ordering and collisions
    * - A fill arrives for a line while new requests to it come in.
      - New requests wait in the pending-atomic table behind those already waiting, and
        all run in the order they were taken once the line is installed. No other line
-       takes its way before the last of them has run.
+       takes its way before the last of them has run, unless one of them is forwarded or
+       the lease ends first, which retires the line.
    * - A request names a line that is being written back or fetched.
      - It waits for the line and then runs as a request to the line in its new state.
    * - A BIST run is started while traffic flows.

@@ -292,24 +292,82 @@ the first, and the second is then the one it may miss. With at most 14 entries i
 cycle 0, at most 16 are ever in use, and 16 are reached when both requests wait. Fill beats
 are written straight into the data arrays in the odd slots.
 
-A line installed by a fill or an upgrade is kept for the requests that wait on it. A kept
-way is not chosen as a victim, and the last of those requests to leave the table releases
-it. A miss that finds every way reserved or kept waits, as it does when every way is
-reserved, and the release wakes it like a completion. The bank replays the oldest entry
-whose line is ready and retries the oldest request that waits for a slot or a way only
-when no such entry is ready.
+A line installed by a fill or granted by an upgrade is kept for the requests that wait on
+it, and a kept way is not chosen as a victim. The keep is dropped when the request at the
+tail of the line's chain leaves the pending table (it executes or is forwarded), and when
+the line is retired: a forwarded request finds it resident, a request or the scrubber finds
+its lease ended, or a BIST run clears the bank. A retired way is invalid and therefore free
+for the next miss at once, kept or not, because the keep guards valid ways only.
 
-This bounds the wait after a fill. A replay reaches the compare stage 6 cycles after it
-starts, and the first request of the line is in the compare stage at most 16 cycles after
-the tag write. Each later request of the line starts at most 2 cycles after its
-predecessor's compare, and one other replay or one new request with its 4 row writes can
-come in between, so it adds at most 14 cycles. A replay of an older ready entry adds 6
-cycles, and an entry is replayed at most twice in that time (the second time after an
-upgrade). The *j*-th request that waits on a line therefore executes at most
-2 + 14 *j* + 12 (16 - *j*) cycles after the tag write, which is 226 cycles with 16
-entries. The bound holds when the line's requests execute in the bank without an upgrade
-and no lease ends in that time. It leaves out the cycles in which a tag write or a full
-data stage holds the lookup.
+A miss that finds no free slot, or every way of its set reserved or kept, waits for a
+resource. Every completion wakes all such waits, and a dropped keep wakes them one cycle
+later, since no fill may follow. A wakeup reserves no slot and no way. The woken request
+takes what it finds when it reaches the compare stage, and a new request that gets there
+first can take the freed slot or way. A request that waits for a resource therefore has no
+bound on its wait (``tests/cases/resource_wait_starvation.txt``).
+
+Requests to one line keep their order through a chain in the pending table. A new request
+that matches a waiting entry is linked behind the youngest entry of its line, and it cannot
+be replayed before that entry has left the table, whatever the state of its line. Only the
+head of a chain can be replayed, so a younger request never runs ahead of an older one of
+its line, also when the older one waits for a slot and the line is resident. Among the
+heads that can be replayed, the bank takes the oldest one that waits for its line, and the
+oldest one that waits for a resource only when no such head is eligible.
+
+The wait after a fill is bounded at the ports. You count it from the edge at which the last
+beat of the fill (or the grant) is taken to the first cycle in which ``rsp_valid`` shows
+the response, with ``rsp_ready`` and ``l2_req_ready`` held high. The *j*-th request that
+waits on the line has these parts in its span.
+
+.. list-table:: Wait after a fill
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - Last beat to the tag write. The beat is registered, written into the data array in
+       the next even cycle, and the tag write follows.
+     - 3
+   * - Tag write to the compare stage of the line's first request. The request starts its
+       replay at most 2 cycles after it is woken and reaches the compare stage 6 cycles
+       later, and one new request with its 4 row writes or one other replay can go first.
+     - 16
+   * - Each later request of the line, from its predecessor's compare stage to its own. It
+       starts at most 2 cycles after that, and again one new request or one other replay
+       can go first.
+     - 14 each, *j* - 1 in all
+   * - Each older entry whose line is ready, replayed twice (the second time after its
+       upgrade).
+     - 12 each, 16 - *j* in all
+   * - Compare stage to ``rsp_valid``: the data read in the next even cycle, the response
+       register and the response queue.
+     - 4
+   * - Each other tag write in the span, which takes the lookup slot of its cycle.
+     - 1 each, *W* in all
+   * - Each beat of another fill in the span, which takes the write slot of the data
+       arrays ahead of a read.
+     - 2 each, *B* in all
+
+The span is at most 7 + 16 + 14 (*j* - 1) + 12 (16 - *j*) + *W* + 2 *B* = 201 + 2 *j* + *W* + 2 *B*
+cycles, which is 233 + *W* + 2 *B* cycles for the 16th request. Compared with the count of
+2 + 14 *j* + 12 (16 - *j*) cycles from the tag write to the compare stage, it adds the 3
+cycles before the tag write, the 4 cycles after the compare stage, and the other tag writes
+and fill beats.
+
+The bound holds under four conditions:
+
+* No request of the line needs an upgrade or is forwarded in the span. An upgrade waits for
+  an L2 grant, whose latency the bank does not set. The requests behind it wait for the
+  grant, and the bound then applies again from the grant. A forwarded request retires the
+  line, and the requests behind it fetch it again.
+* The lease does not end in the span. When it ends, the next request of the line retires
+  it and fetches it again, and the bound applies again from that fill. A grant stays live
+  for at least LEASE_LEN - 1 full ticks, and a tick is at least 64 cycles.
+  With LEASE_LEN 1 a grant can end before its first request runs, and with an L2 latency
+  in step with the tick the line is fetched forever (``tests/cases/short_lease_livelock.txt``).
+* No victim write-back is in the data stage ahead of the line's requests. Its 4 reads hold
+  the data stage, and a full data stage holds the lookup.
+* No earlier operation writes its new word into the data array of the last beat in the
+  cycle that the beat would take. Each such write delays the tag write by 2 cycles.
 
 Request crossbar
 ~~~~~~~~~~~~~~~~
