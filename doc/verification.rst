@@ -44,8 +44,9 @@ sign-off command runs the same twelve runs.
    * - ``misses``
      - An evicted leased dirty line named one cycle after the miss, two misses one cycle
        apart, hits and misses back to back in one set, slow fills with new requests,
-       requests to lines being written back, and a bank's pending table filled to all 16
-       entries until both ports stall.
+       requests to lines being written back, a bank's pending table filled to all 16
+       entries until both ports stall, and requests that wait on a line while the other
+       port keeps missing in its set.
      - O1
    * - ``expiry``
      - A clean lease past the 256-tick wrap, a dirty line written back while the block is
@@ -115,10 +116,109 @@ to them.
   must have been closed for at least the 28,161 cycles of a run. ``+bist_ready_fault``
   forces ``lsu1_req_ready`` high for 1,000 cycles in the middle of each run, and both
   checks then fail.
-* ``+test=misses +set_progress`` makes requests wait on a line of bank 6 set 18 while the
-  other port keeps missing on 24 other lines of the set, and fails when a round of requests
-  is not answered within 20,000 cycles (``set_progress_starvation.txt``). It fails on the
-  RTL, so it is not in ``tb/runs.txt``.
+* The ``misses`` run makes requests wait on a line of bank 6 set 18 while the other port
+  keeps missing on 24 other lines of the set (``set_progress_starvation.txt``). Each round
+  must be answered within limits derived from the plan's bound on the wait after a fill,
+  and with ``+probes`` every waiting request is checked against the bound itself. The case
+  is described under Progress in one set.
+
+Progress in one set
+~~~~~~~~~~~~~~~~~~~
+
+Port 1 streams block-scope operations over the competing lines of bank 6 set 18. In each
+round, port 0 sends six ADDs, 0 to 7 cycles apart, to two words of a new line of the set
+and waits for their answers. Rounds follow one another until port 1 has made the set
+number of misses. The settings are plusargs of the ``misses`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Setting
+     - Default
+   * - ``+progress_lines=N``
+     - lines of the set that port 1 misses on
+     - 24
+   * - ``+progress_gap=N``
+     - idle cycles between two requests of port 1
+     - 0
+   * - ``+progress_latency_min=N``, ``+progress_latency_max=N``
+     - L2 latency range in cycles
+     - 4 and 40
+   * - ``+progress_misses=N``
+     - misses of port 1, after which no new round starts
+     - 1,000
+
+*Atomic cache implementation plan* (Pipeline) bounds the wait after a line's tag write.
+The case adds the fetch before it and the answer after it to get the fetch limit, the
+longest time from a line's last ACQ_LEASE to the last answer of its round. *L* is the
+largest L2 latency.
+
+.. list-table:: Fetch limit
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - L2 latency
+     - *L*
+   * - 16 fill beats, the line's own 4 behind the 12 of the bank's other three slots, taken
+       in odd cycles only
+     - 32
+   * - ``l2_fill_ready`` low while the bank installs the other three lines, 4 cycles each
+     - 12
+   * - from the last beat through the strip to the tag write
+     - 8
+   * - wait of the line's requests after the tag write, as bounded by the plan
+     - 226
+   * - other tag writes in that time, which the bound leaves out, at most one per 8 cycles
+       of fill beats
+     - 28
+   * - from the compare stage to the response at the port, with the wait for an even read
+       slot
+     - 6
+   * - fetch limit
+     - *L* + 312, which is 352 at the defaults
+
+The specification bounds neither the wait for a slot and a way before a fetch nor a second
+fetch, which requests make when they reach the table after the line's waiters have left.
+A round is therefore allowed two fetches, each after a wait of one fetch limit, and it fails
+when it is not answered within four fetch limits (1,408 cycles at the defaults).
+
+``make tb`` also binds a probe into every bank (``tb/atc_wait_probe.sv``), which follows
+the pending table from its ports while the case runs. It takes the wake of a slot that
+carried an ACQ or an UPGRADE as that line's tag write, and the removal of an entry as the
+execution of its request. Every request that is in the table at its line's tag write must
+then execute at its first replay, and the *j*-th of them within 2 + 14 *j* + 12 (16 - *j*)
+cycles. The cycles with another tag write or with the bank's ``rsp_ready`` low are not
+counted. The case fails when the probe sees no such request, or sees an UPGRADE in bank 6,
+because the bound does not hold across an upgrade. No lease ends during the case, since a
+lease of 64 ticks of 4,096 cycles outlasts it.
+
+At the defaults, the slowest round takes 378 cycles, the last answer of a round comes at
+most 163 cycles after the line's last ACQ_LEASE, and the longest wait after a tag write
+is 89 cycles (86 counted, against 206 for the sixth request). The case adds about 0.5 s to
+the ``misses`` run, which took 0.15 s without it. Other settings are given in the case
+file. Each check was seen to fail on a scratch copy of the bank, on seeds 1 to 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - With the probe
+     - Without the probe
+   * - kept mask forced to zero
+     - a request of an installed line waits again, 13 to 22 cycles after its tag write, in
+       the first round
+     - round 0 or 1 unanswered after 1,408 cycles, with the line fetched up to 15 times.
+       The former limit of 20,000 cycles passed this bank, whose slowest round took
+       12,934 cycles.
+   * - replays started only in the first 4 cycles of every 128
+     - a request executed 205 to 325 cycles after its tag write (202 to 322 counted)
+       against a bound of 196 or 198
+     -
+   * - replays started only in the first 4 cycles of every 64
+     -
+     - round 0 answered 556 to 748 cycles after the line's last ACQ_LEASE, against 352
 
 Unit benches
 ------------
@@ -788,9 +888,19 @@ Known weaknesses
   lines competing, a round of ADDs was still unanswered after 20,000 cycles. The bank now
   keeps an installed line for its waiting requests and replays the oldest first (*Atomic
   cache implementation plan*, Pipeline).
-* The case of progress in one set runs only with ``+set_progress``, which is not among
-  the twelve runs. It checks each round against 20,000 cycles, not against the bound on
-  the wait after a fill.
+* The specification does not bound the wait for a slot and a way. The case of progress in
+  one set allows each round two such waits of one fetch limit each, so a bank that delays
+  a waiting miss by less than that passes it.
+* The fetch limit counts from the line's last ACQ_LEASE. An ADD that stays in the request
+  queue while the bank's table is full, and that then hits the line, could exceed it on a
+  correct bank. This has not been seen.
+* The interface gives no time for ``l2_fill_ready`` to stay low during an install. The
+  fetch limit allows 4 cycles for each, and the most seen from a response's ready cycle to
+  its last beat is 43 cycles, against the 44 that the limit allows for beats and installs.
+* The wait probe cannot see a tag write or a full data stage. It takes the wake of a slot
+  that carried an ACQ or an UPGRADE as the tag write, and leaves out every cycle with the
+  bank's ``rsp_ready`` low. The sign-off bench runs without the probe, so only the two
+  limits of a round apply there.
 * The as-built pipeline model's finished run leaves lease expiry and the scrubber out.
 * The top's unit bench uses stand-ins that never report a live line or a BIST failure.
 * The specification gives no time for the end of a BIST run to reach BIST_STATUS. The

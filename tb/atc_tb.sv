@@ -1054,8 +1054,7 @@ module atc_tb;
     case_pending_table_filled();
     case_replay_age_order();
     case_write_buffer_full();
-    if ($test$plusargs("set_progress")) case_set_progress();
-    else note("misses: the case of progress in one set runs only with +set_progress");
+    case_set_progress();
     u_l2.set_timing(4, 16, 100, 0);
 
     sweep_lines();
@@ -1228,34 +1227,65 @@ module atc_tb;
     end
   endtask
 
-  // Port 0 makes requests wait on a line of bank 6 set 18 that is being filled, while port 1 keeps missing on 24
-  // other lines of the same set, so that every fill in the set could pick the newly installed line as its victim.
-  // The RTL lets a waiting request starve here, so the case runs only with +set_progress.
+  // Port 0 makes requests wait on a line of bank 6 set 18 that is being filled, while port 1 keeps missing on other
+  // lines of the same set, so that every fill in the set could pick the newly installed line as its victim.
   task automatic case_set_progress();
     string label = "progress in one set";
     int bank = 6;
     int set = 18;
-    int wanted = 3000;
-    int limit = 20000;
+    int competing = 24;
+    int gap = 0;
+    int latency_min = 4;
+    int latency_max = 40;
+    int wanted = 1000;
+    int fetch_limit, round_limit;
     line_t others[$];
     line_t target;
     word_addr_t words[2];
     int totals[2];
-    int misses, rounds, refetched, worst_round;
+    int misses, rounds, refetched, worst_round, worst_after_fetch;
     longint since = core_cycle;
-    longint round_start;
-    bit starved = 0;
+    longint round_start, last_fetch;
+    bit late = 0;
 
-    note($sformatf("misses: %0d misses on port 1 into bank %0d set %0d while port 0 waits on fills there", wanted, bank,
-                   set));
-    u_l2.set_timing(4, 40, 100, 0);
-    for (int k = 0; k < 24; k++) others.push_back(line(bank, set, 16'hA80 + k));
+    // Take the settings of the run
+    void'($value$plusargs("progress_lines=%d", competing));
+    void'($value$plusargs("progress_gap=%d", gap));
+    void'($value$plusargs("progress_latency_min=%d", latency_min));
+    void'($value$plusargs("progress_latency_max=%d", latency_max));
+    void'($value$plusargs("progress_misses=%d", wanted));
+
+    // Derive the limits from the L2 latency. After its ACQ_LEASE, a line's last fill beat arrives within the latency
+    // and 16 beats (its own 4 behind the 12 of the bank's other slots), which the bank takes in odd cycles only and not
+    // for up to 4 cycles during each of the other three installs. The tag write follows within 8 cycles. The waiting
+    // requests then execute within the plan's 226 cycles, which leave out one cycle for each other tag write (at most
+    // one per 8 cycles of fill beats), and are answered 6 cycles later.
+    fetch_limit = latency_max + 2 * 16 + 3 * 4 + 8 + 226 + 226 / 8 + 6;
+
+    // The wait for a slot and a way has no bound of its own, and requests that reach the table after the line's waiters
+    // have left fetch it again. A round is allowed two fetches, each after a wait of one fetch limit for its way.
+    round_limit = 4 * fetch_limit;
+    note($sformatf("%s: %0d misses of port 1 over %0d lines of bank %0d set %0d, gap %0d, L2 latency %0d to %0d",
+                   label, wanted, competing, bank, set, gap, latency_min, latency_max));
+    note($sformatf("%s: answers within %0d cycles of the line's last ACQ_LEASE and %0d of the round's start", label,
+                   fetch_limit, round_limit));
+
+    u_l2.set_timing(latency_min, latency_max, 100, 0);
+    for (int k = 0; k < competing; k++) others.push_back(line(bank, set, 16'hA80 + k));
     u_mon0.clear_latency();
     u_mon1.clear_latency();
     u_mon0.measure = 1;
     u_mon1.measure = 1;
+    wait_tracked[bank] = 0;
+    wait_worst[bank] = 0;
+    wait_worst_raw[bank] = 0;
+    wait_worst_rank[bank] = 0;
+    wait_over[bank] = 0;
+    wait_again[bank] = 0;
+    wait_upgrades[bank] = 0;
+    wait_watch[bank] = 1;
     u_lsu1.stream_lines = others;
-    u_lsu1.stream_gap = 0;
+    u_lsu1.stream_gap = gap;
     u_lsu1.stream = 1;
 
     // Send six ADDs to a new line in each round, and wait for their answers
@@ -1263,6 +1293,7 @@ module atc_tb;
     rounds = 0;
     refetched = 0;
     worst_round = 0;
+    worst_after_fetch = 0;
     while (misses < wanted && !stop_requested) begin
       target = line(bank, set, 16'hB00 + rounds);
       words[0] = {target, 2'd0};
@@ -1275,19 +1306,34 @@ module atc_tb;
         count_up(0, words[k % 2], (k == 0) ? 0 : random_below(8));
         totals[k % 2]++;
       end
-      while ((!u_lsu0.idle() || scoreboard.pending(0) > 0) && core_cycle - round_start < limit) wait_core(1);
+      while ((!u_lsu0.idle() || scoreboard.pending(0) > 0) && core_cycle - round_start < round_limit) wait_core(1);
       misses = 0;
       foreach (others[k]) misses += u_l2.count(L2_ACQ_LEASE, others[k], since);
       if (!u_lsu0.idle() || scoreboard.pending(0) > 0) begin
-        starved = 1;
+        late = 1;
         fail($sformatf("%s: round %0d, ADDs to line %h unanswered after %0d cycles, the line fetched %0d times", label,
-                       rounds, {target, 6'h0}, limit, u_l2.count(L2_ACQ_LEASE, target, round_start)));
+                       rounds, {target, 6'h0}, round_limit, u_l2.count(L2_ACQ_LEASE, target, round_start)));
         note($sformatf("%s: line %h saw \"%s\" at L2", label, {target, 6'h0}, history(target, round_start)));
         scoreboard.print_pending();
         break;
       end
       capture = 0;
       foreach (words[k]) check_counter($sformatf("%s, round %0d word %0d", label, rounds, k), words[k], totals[k]);
+
+      // Time the answers from the line's last fetch
+      last_fetch = -1;
+      foreach (u_l2.log[k]) begin
+        if (u_l2.log[k].cycle >= round_start && u_l2.log[k].command == L2_ACQ_LEASE
+            && line_of(u_l2.log[k].addr) == target) last_fetch = u_l2.log[k].cycle;
+      end
+      if (last_fetch < 0) begin
+        fail($sformatf("%s: round %0d, line %h answered without an ACQ_LEASE", label, rounds, {target, 6'h0}));
+      end else begin
+        if (core_cycle - last_fetch > worst_after_fetch) worst_after_fetch = int'(core_cycle - last_fetch);
+        if (core_cycle - last_fetch > fetch_limit)
+          fail($sformatf("%s: round %0d, last ADD to line %h answered %0d cycles after its ACQ_LEASE, limit %0d", label,
+                         rounds, {target, 6'h0}, core_cycle - last_fetch, fetch_limit));
+      end
       if (u_l2.count(L2_ACQ_LEASE, target, round_start) > 1) refetched++;
       if (core_cycle - round_start > worst_round) worst_round = int'(core_cycle - round_start);
       rounds++;
@@ -1296,14 +1342,34 @@ module atc_tb;
     // Stop the misses, after which every request must complete
     u_lsu1.stream = 0;
     capture = 0;
-    wait_idle(4 * limit);
+    wait_idle();
+    wait_watch[bank] = 0;
     u_mon0.measure = 0;
     u_mon1.measure = 0;
     note($sformatf("%s: %0d rounds against %0d misses, %0d fetched their line again, the slowest took %0d cycles",
                    label, rounds, misses, refetched, worst_round));
+    note($sformatf("%s: last answer of a round at most %0d cycles after the line's last ACQ_LEASE", label,
+                   worst_after_fetch));
     note($sformatf("%s: waiting ADDs answered %0d to %0d cycles after they were taken, misses of port 1 at most %0d%s",
                    label, u_mon0.latency_min, u_mon0.latency_max, u_mon1.latency_max,
-                   starved ? ", counted until the misses stopped" : ""));
+                   late ? ", counted until the misses stopped" : ""));
+
+    // Check the waits after each tag write where the probe is bound, and fail a build that should have it but does not
+    if (wait_probe_bound) begin
+      note($sformatf("%s: %0d requests waited at their line's tag write, the longest %0d cycles to execution", label,
+                     wait_tracked[bank], wait_worst_raw[bank]));
+      note($sformatf("%s: at most %0d cycles counted against the bound (request %0d of its line), %0d over it", label,
+                     wait_worst[bank], wait_worst_rank[bank], wait_over[bank]));
+      note($sformatf("%s: %0d requests had to wait again after their line's tag write", label, wait_again[bank]));
+      if (wait_tracked[bank] == 0) fail($sformatf("%s: no request was seen waiting at its line's tag write", label));
+      if (wait_upgrades[bank] != 0)
+        fail($sformatf("%s: %0d UPGRADEs in bank %0d, outside the bound's conditions", label, wait_upgrades[bank],
+                       bank));
+    end else if ($test$plusargs("probes")) begin
+      fail($sformatf("%s: +probes given, but no wait probe is bound", label));
+    end else begin
+      note($sformatf("%s: waits after the tag write not observed, because the probe is bound only by make tb", label));
+    end
   endtask
 
   // Replay order after an entry is freed (model_replay_age_order)
@@ -2792,7 +2858,12 @@ module atc_tb;
 
     case (test_name)
       "bist", "bist_fault": watchdog_ns = 400_000.0;
-      "misses": watchdog_ns = $test$plusargs("set_progress") ? 400_000.0 : 120_000.0;
+      // Give the case of progress in one set 50 ns for each miss of port 1, where its slowest settings take 41 ns
+      "misses": begin
+        int progress_misses = 1000;
+        void'($value$plusargs("progress_misses=%d", progress_misses));
+        watchdog_ns = 60_000.0 + 50.0 * progress_misses;
+      end
       "expiry": watchdog_ns = 150_000.0;
       default: watchdog_ns = 120_000.0;
     endcase

@@ -30,6 +30,17 @@ package atc_tb_pkg;
   int pending_peak[BANKS];
   logic [PENDING_ENTRIES-1:0] pending_used[BANKS];
 
+  // Waits from a tag write to execution, kept by the wait probe while a case watches the bank
+  bit wait_probe_bound = 0;
+  bit wait_watch[BANKS];
+  int wait_tracked[BANKS];
+  int wait_worst[BANKS];
+  int wait_worst_rank[BANKS];
+  int wait_worst_raw[BANKS];
+  int wait_over[BANKS];
+  int wait_again[BANKS];
+  int wait_upgrades[BANKS];
+
   function automatic void fail(string message);
     error_count++;
     if (error_count <= error_limit) $display("ERROR [%0t ps, cycle %0d] %s", $time, core_cycle, message);

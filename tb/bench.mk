@@ -11,9 +11,10 @@ TB_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('des
 TB_MODELS = models/fakeram_32x46.sv models/fakeram_256x128.sv models/fakeregfile_64x64.sv $(wildcard tb/cells/*.sv)
 TB_BINARY = $(TB_BUILD)/obj/atc_tb
 
-# Probes that look inside the banks for coverage. The sign-off bench must not reach inside the design, so they
-# stay out of design.json and each run is told with +probes that they are there.
-TB_PROBES = tb/atc_pending_probe.sv
+# Probes that look inside the banks, at the pending table's occupancy and at the wait after each fill. The sign-off
+# bench must not reach inside the design, so they stay out of design.json and each run is told with +probes that they
+# are there.
+TB_PROBES = tb/atc_pending_probe.sv tb/atc_wait_probe.sv
 
 $(TB_BINARY): $(TB_RTL) $(TB_FILES) $(TB_MODELS) $(TB_PROBES) design.json
 	mkdir -p $(TB_BUILD)
