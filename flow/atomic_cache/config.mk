@@ -79,6 +79,10 @@ export SCAN_BAND = 2.16
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_constraints.tcl
 export ASYNC_INPUTS = core_rst_n fabric_rst_n jtag_trst_n
 
+# Keep repaired slews 5% under their limits; sign-off's extraction read one routed wire 1.5%
+# slower than the flow's (0.3249 ns against 0.32 at SS in run r16)
+export SLEW_MARGIN = 5
+
 # Setup repair after the buffering at placement, LVT ahead of SLVT
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair_place.tcl
 export SLVT_LIMIT = 32

@@ -48,4 +48,4 @@ if {[llength $taken] > 0} {
 # The strip's merge chains and column buffers cross the die in one cycle, and their last tens
 # of picoseconds show only on the routed wires.
 repair_routed_timing -setup_margin 10 -hold_margin 10 \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] -all_gains
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] -design_args [list -slew_margin $::env(SLEW_MARGIN)] -all_gains
