@@ -19,7 +19,7 @@ include scripts/clocks.mk
 include scripts/power.mk
 
 SIGNOFF_OUT := build/signoff
-SIGNOFF_CORES := 12
+SIGNOFF_CORES ?= 12
 
 .PHONY: help deps ci function function-bank function-top early check signoff signoff-bank signoff-top own-checks
 

@@ -78,12 +78,12 @@ $(TOP_BUILD)/routed.png: $(TOP_RESULTS)/6_final.gds flow/picture.tcl
 
 top-routed-picture: $(TOP_BUILD)/routed.png
 
-# Congestion map of the strip after global routing and its repairs
+# Congestion map of the strip from the last global route, the one after its repairs
 TOP_STRIP_HEIGHT := $(shell sed -n 's/^export STRIP_HEIGHT = //p' $(TOP_CONFIG))
 TOP_REPORTS := $(TOP_BUILD)/reports/asap7/atomic_cache/base
 
 $(TOP_BUILD)/congestion.png: $(TOP_RESULTS)/5_1_grt.def scripts/congestion_map.py
-	$(PYTHON) scripts/congestion_map.py --def $(TOP_RESULTS)/5_1_grt.def --report $(TOP_REPORTS)/congestion_post_repair_timing.rpt \
+	$(PYTHON) scripts/congestion_map.py --def $(TOP_RESULTS)/5_1_grt.def --report $(TOP_REPORTS)/congestion_rerouted.rpt \
 	  --bank-lef $(BANK_LEF) --strip $(TOP_STRIP_HEIGHT) --png $@
 
 top-congestion: $(TOP_BUILD)/congestion.png
