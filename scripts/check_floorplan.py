@@ -399,12 +399,12 @@ def check_chains(design, masters, chains, plan, off_chain_clocks):
         return net, parity
 
     for name, component in components.items():
-        match = re.match(r"(BUF|HB|INV)", component["master"])
+        match = re.match(r"(BUF|HB|INV|CKINV)", component["master"])
         if match and (name, "A") in pin_net and (name, "Y") in pin_net:
             source, source_parity = find(pin_net[(name, "A")])
             sink, sink_parity = find(pin_net[(name, "Y")])
             if source != sink:
-                parent[sink] = (source, source_parity ^ sink_parity ^ (match.group(1) == "INV"))
+                parent[sink] = (source, source_parity ^ sink_parity ^ (match.group(1) in ("INV", "CKINV")))
 
     def net_of(inst, pin):
         net = pin_net.get((inst, pin))
