@@ -24,15 +24,17 @@ Levels
      - Macros
    * - top
      - ``atomic_cache``
-     - 17,000 planned, 49,783 synthesized
+     - 17,000 first estimated, 50,000 planned at the RTL freeze; 49,873 synthesized and
+       74,245 in the final netlist (run r16)
      - 8 x ``cache_bank``
    * - partition
      - ``cache_bank``
-     - 24,000 planned, 20,152 synthesized
+     - 24,000 planned; 21,410 synthesized and 26,992 in the final netlist (run r16)
      - 7 SRAMs
    * - block
      -
-     - 209,000 placed
+     - 209,000 placed first estimated; 221,153 synthesized and 290,181 in the final
+       netlists (run r16)
      - 56 SRAMs
 
 The bank is hardened once and placed eight times. The top instantiates it with no
@@ -50,141 +52,175 @@ eight banks of 22,071 and a top of 62,458. The top's own logic is far above its 
 17,000, because its four-entry bank queues hold 6,300 bits and its column buffers, which
 register every bank handshake, about 5,400 more. At two lanes each bank is about 1,850
 cells smaller at synthesis, which would still leave the block near 224,000 and misses the
-full-load rate (run r01). The planned size is therefore corrected to about 239,000 placed
-cells, at four lanes.
+full-load rate (run r01). The planned size was therefore corrected to about 239,000 placed
+cells, at four lanes. Since the RTL freeze the bank has grown by the keep flags and the
+arrival-order list of its pending table, and the top by its wider scan ports. The planned
+size is now about 221,000 synthesized cells and about 290,000 placed cells (run
+r16). The first estimate of 209,000 left out the top's queues and column buffers, and the
+cells that placement, the clock tree and hold repair add come on top, as the next section
+shows.
 
 Where the cells come from
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In run r14 the block synthesizes to 209,242 cells (eight banks of 19,928 and a top of
-49,818), and its final netlists hold 280,595. Each bank gains 5,142 cells between synthesis
-and its final netlist, and the top gains 30,217. ``make cell-growth`` sorts every cell that
-the layout adds by the name that the flow gives it and by the stage file in which it first
+In run r16 the block synthesizes to 221,153 cells (eight banks of 21,410 and a top of
+49,873), and its final netlists hold 290,181. Each bank gains 5,582 cells between synthesis
+and its final netlist, and the top gains 24,372. In run r14, before the clock tree and the
+bank's RTL changed, the figures were 209,242 synthesized and 280,595 final, with 5,142
+gained in each bank and 30,217 in the top. ``make cell-growth`` sorts every cell that the
+layout adds by the name that the flow gives it and by the stage file in which it first
 appears, and checks the counts against the stage logs and the final report. Cells are
 counted as ``make cell-stats`` counts them, without taps, end caps, fillers and decaps.
-*Added* is the number of cells that a cause adds, and *In final* the number of them left
-in the final netlist.
+*Added* is the number of cells that a cause adds, and *in final* the number of them left in
+the final netlist.
 
-.. list-table:: Cells of a bank, ``make cell-growth`` on run r14
+.. list-table:: Cells of a bank, ``make cell-growth`` on runs r14 and r16
    :header-rows: 1
 
    * - Cause
-     - Stage
-     - Added
-     - In final
+     - Stage in r16
+     - r14, in final
+     - r16, added
+     - r16, in final
    * - Synthesis netlist
      - synthesis
-     - 19,928
      - 19,854
+     - 21,410
+     - 21,087
    * - Port buffers
      - global placement
      - 697
-     - 697
+     - 701
+     - 701
    * - Scan-out drivers
      - scan stitch
+     - 4
      - 4
      - 4
    * - Tie cells
      - resized placement
      - 63
      - 63
+     - 63
    * - Repair in placement
-     - global placement
-     - 1,105
+     - floorplan, global placement
      - 1,016
+     - 1,257
+     - 1,080
    * - Clock tree buffers and inverters
      - clock tree
      - 858
-     - 858
+     - 813
+     - 813
    * - SRAM clock pin buffers
      - clock tree
      - 8
      - 8
+     - 8
    * - Repair on the tree
      - clock tree
      - 172
-     - 172
+     - 269
+     - 261
    * - Hold buffers after the tree
      - clock tree
      - 1,892
-     - 1,892
+     - 2,123
+     - 2,123
+   * - Repair at global route
+     - global route
+     - -
+     - 94
+     - 94
    * - Hold buffers at global route
      - global route
      - 506
-     - 506
+     - 758
+     - 758
    * - Hold buffers after routing
      - detailed route
      - 0
      - 0
-   * - Final netlist
-     - final
-     -
-     - 25,070
+     - 0
 
-.. list-table:: Cells of the top, ``make cell-growth`` on run r14
+.. list-table:: Cells of the top, ``make cell-growth`` on runs r14 and r16
    :header-rows: 1
 
    * - Cause
-     - Stage
-     - Added
-     - In final
+     - Stage in r16
+     - r14, in final
+     - r16, added
+     - r16, in final
    * - Synthesis netlist
      - synthesis
-     - 49,818
      - 47,530
+     - 49,873
+     - 48,987
    * - Port buffers
      - global placement
-     - 896
      - 813
+     - 890
+     - 779
    * - Scan-out drivers
      - global placement
      - 8
-     - 8
+     - 17
+     - 17
    * - Tie cells
      - detailed placement
      - 1
      - 1
+     - 1
    * - Repair in placement
      - floorplan, global placement, detailed placement
-     - 14,766
      - 12,619
+     - 12,360
+     - 10,775
    * - Clock tree buffers and inverters
      - clock tree
      - 3,231
-     - 3,231
+     - 3,104
+     - 3,104
+   * - Bank clock pin buffers
+     - clock tree
+     - -
+     - 8
+     - 8
    * - Repair on the tree
      - clock tree
      - 861
-     - 861
+     - 1,142
+     - 1,037
    * - Hold buffers after the tree
      - clock tree
      - 6,300
-     - 6,300
+     - 3,417
+     - 3,414
    * - Repair at global route
      - global route
      - 6,078
-     - 6,078
+     - 4,837
+     - 4,837
    * - Hold buffers at global route
      - global route
      - 2,247
-     - 2,247
+     - 1,155
+     - 1,155
    * - Repair after routing
      - detailed route
      - 77
-     - 77
+     - 116
+     - 116
    * - Hold buffers after routing
      - detailed route
      - 270
-     - 270
-   * - Final netlist
-     - final
-     -
-     - 80,035
+     - 15
+     - 15
 
 The top's flow writes no netlist after resized placement, so its repairs before detailed
 placement are counted at detailed placement. The repairs also take synthesis cells out,
 mostly buffers that they replace and, in the top, the gates of the logic cones that setup
-repair rebuilds. Apart from these counts, the final bank holds 1,973 taps and end caps and
+repair rebuilds. Apart from these counts, run r14's final bank held 1,973 taps and end caps and
 34,739 fillers and decaps, and the final top 3,154 and 137,044.
 
 Port buffers, scan-out drivers and tie cells are inherent to the design. The flow puts a
@@ -200,14 +236,17 @@ leaves. The bank adds one more buffer beside each SRAM clock pin, so that no lea
 the register tree carries the wire to a macro.
 
 Repair and hold cells come from the implementation, and they are where the block can
-shrink. They make up 3,586 of the cells that each bank gains and 28,452 of those that the
-top gains. Repair buffers hold the slew, capacitance and length limits on long wires
+shrink. Repair buffers hold the slew, capacitance and length limits on long wires
 (``rebuffer``, ``load_slew``, ``max_length``), and setup repair also rebuilds logic cones
-(``remap``). Most of them are in the top, whose strip carries nets across the die, and
-shorter wires need fewer. Hold buffers make up for clock skew. The top's ``core_clk`` tree
-spreads its 16,590 sinks over 214 ps of skew, against 25 ps in the bank. Scan inputs also
-take hold buffers, where a chain joins neighbouring flops with no logic between them. The hold repair after the tree adds most of them, and the repairs at global
-route and after routing add those that the routes' own delays call for.
+(``remap``). Most of them are in the top, whose strip carries nets across the die. Hold
+buffers make up for clock skew. From run r14 to run r16 the top's hold buffers fell from
+8,817 to 4,587 and its repair at global route from 6,078 to 4,837 cells, because the tree
+now starts in the middle of the strip and the banks' views give their trees' real latency,
+so that the strip's registers and the banks' lie within 56 ps of each other (123 ps
+before). Each bank's hold buffers rose from 2,398 to 2,881, because its inputs now keep a
+hold budget of 30 ps for strip registers clocked ahead of the bank's. Scan inputs also
+take hold buffers, where a chain joins neighbouring flops with no logic between them, and
+the top's chains now keep the flops of one clock gate together to need fewer.
 
 Pipeline
 --------
@@ -484,10 +523,10 @@ Clocks and resets
 Uncertainty is 35 ps for setup and 8 ps for hold in every mode, with 5% derates early and
 late on cells and nets, and 10% on the typical-only macros.
 
-The core clock has three levels of gating. The block gate near the root stops everything
+The core clock has three levels of gating. The block gate at the root stops everything
 except the port input registers, the control unit (configuration, lease clock, BIST
-sequencer) and the wake logic. A gate for each bank, below the block gate and beside it
-at the west end of the strip, near the ``core_clk`` pin, feeds the bank's clock pin. Its enable is registered one cycle ahead of the bank's first
+sequencer) and the wake logic. A gate for each bank, below the block gate, feeds the
+bank's clock pin. Its enable is registered one cycle ahead of the bank's first
 request and held while the bank reports ``busy``, so the arbiter's enable does not race
 the early clock at the gate. Register-group gates inside both levels are inferred by
 synthesis from the registers' load enables. At least 90% of flops must be behind a gate.
@@ -504,10 +543,11 @@ Test
 ----
 
 Every functional flop is a scan flop, stitched after placement by location. Each bank has
-four chains of 1,103 flops. The top's chains must be no longer than the bank's, so its
-16,577 core-clock flops are cut into 16 chains (16,577 / 1,103 rounded up) of 1,036 or
-1,037 flops, and its 150 fabric-clock flops form one chain, 49 chains in all. A scan load
-then takes 1,103 shift cycles, 11.03 us at the 100 MHz shift clock, set by the banks.
+four chains, of 1,151 or 1,152 flops since the keep flags and the arrival-order list were added
+(1,103 before). The top's chains must be no longer than the bank's. Its 16,577 core-clock
+flops were cut into 16 chains (16,577 / 1,103 rounded up) of 1,036 or 1,037 flops, and
+its 150 fabric-clock flops form one chain, 49 chains in all. A scan load takes 1,152 shift
+cycles, 11.52 us at the 100 MHz shift clock, set by the banks.
 Every chain stays within one clock domain, and no chain ends on a synchronizer's first
 stage. ``scan_en`` drives every clock gate's test enable. The TAP (IEEE 1149.1 with
 IDCODE, BYPASS and the BIST registers, no boundary register) stays out of the chains.
@@ -541,8 +581,8 @@ channels of at most 12 um. Bank *b* for *b* from 0 to 3 is in the south row, wes
 *b* + 4 stands above it, so each column holds two banks. The top's logic is in a strip
 along the south edge, between the pins and the first row. It holds the port registers,
 both crossbars, the L2 interface, and the request queues and column buffers under each
-bank column. The control unit (AHB slave, TAP, BIST sequencer) and the block and bank clock
-gates sit at the west end of the strip beside their pins. Banks in the north row are
+bank column. The control unit (AHB slave, TAP, BIST sequencer) sits at the west end of the strip beside
+its pins. Banks in the north row are
 reached on M7 over the south row, since the partitions route on M1 to M6 only. A bank's
 pins are spread over its south edge, 8 um short of each corner, so that the north bank's
 wires take no more than half of the M7 tracks over the bank below.
@@ -552,6 +592,20 @@ of the site width and the M1 to M7 track pitches. Each bank is moved onto the tr
 pins when it is placed, and with this pitch every bank moves by the same amount, so the
 channels stay 11.968 um wide. At a pitch of 140 um the banks moved by different amounts,
 and two channels came out 16 nm wider than 12 um (run r13).
+
+The clock tree is laid out from this floorplan. ``core_clk`` enters in the middle of the
+south edge, between the request and response pins of port 1, and the block gate stands
+above it, so that no register is more than about 300 um from the root. Each bank gate and
+its enable register stand at the strip's north edge under the bank's clock pin, which is
+in the middle of the bank's south edge, and an LVT BUFx16f beside the gate drives the pin.
+A north-row pin is 120 um up, across the south-row bank, where no cell can stand, and that
+wire is kept to M6 and M7. The tree is built of LVT buffers with its trunk buffers at most
+100 um apart, and its nets of 40 um or more are kept to M6 and M7, whose resistance is
+under two thirds of M4's and M5's. The banks' views give the mean latency of their
+registers as the clock pin's tree path, and the tree gives each bank pin the insertion
+that its own tree needs. In the top of run r16 (r16b) its registers are clocked at 507.8 to 545.8 ps
+(mean 526.5) and the banks' at 492.2 to 539.7 ps, 56.1 ps over every register of the flat
+block at SS (``make clock-report``, ``make flat-timing``).
 
 The crossbar trunks run along the strip, where M2, M4 and M6 run horizontally. Per-bank
 buses would put about 2,500 wires across the cut between the middle columns. With requests

@@ -507,7 +507,9 @@ Own checks
 ----------
 
 ``make own-checks`` runs every check below on the final layouts and names those that fail.
-The results are those of run r14's layouts.
+The results are those of run r16's layouts (the top rebuilt as r16b). The cell growth table
+and the checks after the power runs were run by hand on the same layouts, the floorplan
+check with the chain tracing of commit fd7ec26.
 
 .. list-table::
    :header-rows: 1
@@ -517,10 +519,10 @@ The results are those of run r14's layouts.
      - Result
    * - SRAM enables per run, no enable in idle, BIST SRAM power below full load
      - ``make sram-enables``
-     - idle 0 enables, full load 12.11 mW on average, BIST 8.22 mW
+     - idle 0 enables, full load 12.66 mW on average, BIST 8.20 mW
    * - SLVT share and gated-flop share of a netlist
      - ``make cell-stats``
-     - bank 5.4% SLVT and 90.4% gated, top 12.4% SLVT and 96.5% gated (final netlists)
+     - bank 0.8% SLVT and 90.8% gated, top 9.2% SLVT and 96.5% gated (final netlists)
    * - No unknown control output after reset, from an all-unknown start
      - ``make reset-xcheck``, and ``scripts/reset_xcheck.sh`` on the final netlists
      - passes on the top RTL and on both final netlists
@@ -529,19 +531,24 @@ The results are those of run r14's layouts.
      - proved
    * - Floorplan and scan targets
      - ``make bank-check``, ``make top-check``
-     - pass on both final layouts (bank 51.2% utilized, channels 11.968 to 12.000 um)
+     - pass on both final layouts (bank 53.2% utilized, within 3 points of 52%, channels
+       11.968 to 12.000 um); the chain tracing read a clock inverter on a bank chain as a
+       break until commit fd7ec26
    * - Scan shift through every chain
      - ``make scan-flush``, ``make scan-flush-selftest``
      - all chains pass; see below
    * - Clock trees, flat timing
      - ``make clock-report``, ``make flat-timing``
-     - clock report passes; flat timing misses hold by up to 5.9 ps, see below
+     - clock report passes; flat timing misses setup by 0.3 ps on one path, see below
    * - Power runs at TT
      - ``make power-runs``
      - pass; see *Atomic cache power runs*
+   * - Cells from synthesis to the final netlist, by cause
+     - ``make cell-growth``
+     - passes at both levels; the tables are in *Atomic cache implementation plan*
    * - Congestion map of the strip
      - ``make top-congestion``
-     - 3,101 tracks over the router's adjusted capacity after hold repair, all in the
+     - 34 tracks over the router's adjusted capacity in the last global route, all in the
        64 um strip
 
 Scan shift simulation
@@ -586,7 +593,7 @@ In one, the first flop of chain 2 has its SI cut. In the other, a flop in the mi
 1 has its SE tied low, which only the simulation can see. The target passes only when the
 broken chain fails in simulation and no other chain fails.
 
-The results below were taken on the final layouts of run r14 (``make -f scripts/scan.mk
+The results below were taken on the final layouts of run r16 (``make -f scripts/scan.mk
 scan-flush`` and ``scan-flush-selftest``).
 
 .. list-table::
@@ -595,16 +602,16 @@ scan-flush`` and ``scan-flush-selftest``).
    * - Netlist
      - Result
    * - Bank ``6_final.v``
-     - 4 chains of 1,103 flops pass, each with ``scan_out`` in the polarity of
-       ``scan_in``, in 1 s of simulation
+     - 4 chains of 1,151 and 1,152 flops pass, each with ``scan_out`` in the polarity of
+       ``scan_in``
    * - The same, first SI of chain 2 cut (self-test)
-     - chain 2 fails with X from shift cycle 1,102 on (64 wrong bits), the others pass
+     - chain 2 fails with X from shift cycle 1,150 on (64 wrong bits), the others pass
    * - The same, SE low in a flop of chain 1 (self-test)
      - chain 1 fails with known bits before the pattern could arrive and X from shift cycle
-       1,102 on, the others pass
+       1,150 on, the others pass
    * - Top ``6_final.v`` with the bank's
-     - all 40 chains pass in the polarity of ``scan_in`` (32 bank chains of 1,103 flops,
-       six of 2,368 and one of 2,369 on ``core_clk``, one of 150 on ``fabric_clk``)
+     - all 49 chains pass in the polarity of ``scan_in`` (32 bank chains of 1,151 and 1,152 flops,
+       15 of 1,036 and one of 1,037 on ``core_clk``, one of 150 on ``fabric_clk``)
    * - Top ``5_route.v`` of an earlier layout, first SI of chain 39 cut, and SE low in a
        flop of chain 35
      - only the broken chain fails, each time
@@ -715,11 +722,12 @@ every path starts at a ``scan_in`` port, since those modes cut the scan ports by
 Results
 ~~~~~~~
 
-Both checks were run on the final layouts of run r14 (``make own-checks`` with
-``CLOCKS_CPUS=6-7``, otherwise the targets' defaults). Each check copies the files
-it reads into its build folder first, because the layout flows can rewrite their results
-folders during a run. The clock report passes at both levels. Flat timing misses hold on a few
-paths, as described below, and that miss is listed in ``signoff/pending``.
+Both checks were run on the final layouts of run r16, the bank of its clean clone and the
+top rebuilt there as r16b (``make own-checks`` with ``CLOCKS_CPUS=8-11``, otherwise the
+targets' defaults). Each check copies the files it reads into its build folder first,
+because the layout flows can rewrite their results folders during a run. The clock report
+passes at both levels. Flat timing passes hold in every session and misses setup at SS by
+0.3 ps on one path, and that miss is listed in ``signoff/pending``.
 
 .. list-table:: Clock report on the final layouts (SS, extracted parasitics), in ps
    :header-rows: 1
@@ -730,46 +738,45 @@ paths, as described below, and that miss is listed in ``signoff/pending``.
      - top ``fabric_clk``
      - top ``jtag_tck``
    * - Insertion at the registers, min / mean / max
-     - 240.9 / 255.7 / 268.6
-     - 610.7 / 652.1 / 687.0
-     - 123.0 / 123.7 / 124.2
-     - 138.7 / 144.7 / 151.8
+     - 197.0 / 213.3 / 222.7
+     - 507.8 / 526.5 / 545.8
+     - 90.2 / 90.9 / 91.3
+     - 114.8 / 116.4 / 118.2
    * - Insertion at the SRAM clock pins
-     - 280.6 / 286.1 / 298.9
+     - 226.3 / 231.0 / 237.0
      -
      -
      -
    * - Insertion at the bank clock pins
      -
-     - 418.4 / 442.5 / 473.6
+     - 295.5 / 311.0 / 329.2
      -
      -
    * - Skew over all registers
-     - 27.7
-     - 76.4
-     - 1.3
-     - 13.1
+     - 25.7
+     - 37.9
+     - 1.1
+     - 3.4
    * - Register depth in buffers
-     - 4 to 5
-     - 9 to 13
+     - 4
+     - 11 to 15
      - 3
-     - 3
+     - 2 to 3
    * - Flops behind a clock gate
-     - 3,990 of 4,412 (90.4%)
+     - 4,182 of 4,605 (90.8%)
      - 16,224 of 16,582 (97.8%)
      - 0 of 154
      - 63 of 139
    * - Gated share of the level
-     - 90.4%
+     - 90.8%
      - 96.5%
      -
      -
 
 Every SRAM clock pin of the bank hangs four buffers deep, as deep as the registers around it,
-and is clocked 22 to 44 ps after them. At the top, the block gate lies 50 um from the clock
-port with no buffer ahead of it, and the eight bank gates lie 48 to 53 um from the port,
-behind 0 to 6 buffers that delay each bank's clock so that the bank pins arrive 179 to 234 ps
-ahead of the mean at the top's registers, which is the bank's own insertion.
+and is clocked about 18 ps after their mean. At the top, the block gate stands above the
+clock pin in the middle of the south edge, and each bank gate stands under its bank's
+clock pin, where the tree reaches it 171 to 186 ps after the edge.
 
 .. list-table:: Flat timing on the final layouts in ps, with violating endpoints in brackets
    :header-rows: 1
@@ -777,43 +784,39 @@ ahead of the mean at the top's registers, which is the bank's own insertion.
    * - Session
      - Setup WNS
      - Hold WNS
-     - Hold TNS
+     - Skew over every register
    * - ``func`` SS
-     - +10.0
-     - +25.2
-     - 0
+     - -0.3 (1)
+     - +30.8
+     - 56.1
    * - ``func`` FF
-     - +240.6
-     - -0.5 (1)
-     - -0.5
+     - +262.2
+     - +1.5
+     - 43.0
    * - ``shift`` SS
-     - +4,991.1
-     - -5.9 (9)
-     - -33.6
+     - +5,350.6
+     - +31.9
+     -
    * - ``shift`` FF
-     - +6,441.2
-     - -0.5 (1)
-     - -0.5
+     - +6,611.1
+     - +0.9
+     -
    * - ``mbist`` SS
-     - +10.0
-     - +25.2
-     - 0
+     - -0.3 (1)
+     - +30.8
+     -
    * - ``mbist`` FF
-     - +240.6
-     - -0.5 (1)
-     - -0.5
+     - +262.2
+     - +1.5
+     -
 
-Setup passes in every session. At SS in ``shift``, the five worst of the nine hold misses
-are fed from the input port ``lsu0_rsp_ready`` into the port-0 response FIFO. The input
-delay counts from the register that the constraints pick nearest the mean clock arrival,
-and in the flat block that choice is made among the banks' registers too, whose clocks
-arrive later than the top's. At FF, one register path misses hold by 0.5 ps in every mode.
-It runs from ``g_bank[3].u_queue/out_data[45]`` in the strip to the input register
-``u_input.in_request[46]`` of bank 3. The sign-off command, which times the top through the
-bank's views, passes both groups (worst hold +6.4 ps over the whole top). The views give
-this path at least 6.4 ps more hold than the bank's gates do in the flat read, so the bank
-needs that much more hold margin at its inputs. The 82 drivers without parasitics drive no load. Each
-session took 5 to 6.5 minutes and at most 4.7 GB.
+The one setup miss runs from ``g_fill_column[0].u_fill_stage.data[62]`` in the strip to
+``u_slots.fill_data[62]`` in bank 4, which the top's timing through the bank's views passes
+(worst setup +16.7 ps at SS). In the flat block at SS the top's registers are clocked at 509.3
+to 548.3 ps and the banks' means lie between 508.6 and 530.3 ps, so the reference over
+every register lies 9.9 ps before the top's own mean (3.6 ps in r16a). Each session took about 5 minutes
+and at most 4.6 GB. The first top of run r16 (r16a) passed flat timing in every session
+(setup +17.9 ps at SS, hold +2.0 ps at FF, 62.8 ps of skew at SS).
 
 Port budget reference
 ~~~~~~~~~~~~~~~~~~~~~
@@ -827,8 +830,9 @@ chip. The sign-off command counts the top's budgets from the top's own registers
 because the banks' registers are hidden in their timing views at the top. That reference
 serves the top's flow and the sign-off run, and flat timing holds the block to the contract
 on the same constraints read over the flat netlists. The two references differ by the
-difference of the two means (the table of clock arrivals in ``summary.txt``), which the
-flat clock tree keeps to a few picoseconds, and the top's hold margin of 10 ps covers it.
+difference of the two means (the table of clock arrivals in ``summary.txt``), 3.6 ps and
+9.9 ps in the two tops of run r16, and the top's hold margin of 10 ps covers it: the port
+paths pass hold in the flat read by 30 ps or more at SS.
 
 Each check was seen to fail on a bad input:
 

@@ -150,3 +150,13 @@ standard cells without taps or fill.
      - 0 at both levels (top over 360 windows)
      - 25,070 and 80,035 in the final netlists
      - both levels sign off (SIGNOFF PASS); grid via stacks cut at 0.08 um, bank outputs sized for 45 fF
+   * - r15
+     - bank and top
+     - development builds of the clock tree, the bank's views and global routing
+     - flat +20.9 (r15d, ``make flat-timing``)
+     - 0
+     - flat +10.3 at FF (r15d)
+     - 103 first, 68 before detailed routing (r15d)
+     - top 0 router violations
+     - 26,126 and 72,985 in the final netlists (r15d)
+     - the top's tree starts mid-strip and its registers come at 482 ps with 29 ps of skew; views from the bank's SPEF and register latency; flat timing passes
