@@ -131,8 +131,11 @@ Settings
 Results
 -------
 
-The figures below come from ``make power-runs`` on the final layouts of run r14 (both
-``6_final`` netlists with the flow's SPEF files). The check passed.
+The figures below come from ``make power-runs`` on the final layouts of run r16 (the top
+rebuilt as r16b; both ``6_final`` netlists with the flow's SPEF files). The check passed.
+*Clock tree* is the part of the standard cells that the timer puts in its clock network
+group, the tree's buffers and the clock gates; in run r14 it was 26.04 mW at full load and
+1.26 mW idle.
 
 .. list-table:: Power in mW at TT
    :header-rows: 1
@@ -143,40 +146,45 @@ The figures below come from ``make power-runs`` on the final layouts of run r14 
      - Cells, switching
      - Cells, leakage
      - Cells
+     - Of which clock tree
      - SRAM
      - Total
    * - ``workload``
-     - 13,150 to 17,147
-     - 33.82
-     - 33.32
-     - 0.34
-     - 67.48
-     - 23.97
-     - 91.44
+     - 13,140 to 17,137
+     - 32.59
+     - 33.04
+     - 0.18
+     - 65.82
+     - 25.39
+     - 23.91
+     - 89.72
    * - ``partial``
-     - 12,854 to 16,851
-     - 12.26
-     - 9.94
-     - 0.37
-     - 22.56
+     - 12,844 to 16,841
+     - 12.19
+     - 9.91
+     - 0.20
+     - 22.30
+     - 12.96
      - 5.52
-     - 28.08
+     - 27.82
    * - ``idle``
      - 510 to 6,507
-     - 1.02
-     - 0.69
-     - 0.44
-     - 2.15
+     - 0.99
+     - 0.67
+     - 0.24
+     - 1.90
+     - 1.23
      - 2.80
-     - 4.95
+     - 4.70
    * - ``bist``
      - 1,227 to 29,375
-     - 17.30
-     - 13.97
-     - 0.42
-     - 31.69
+     - 16.42
+     - 14.04
+     - 0.23
+     - 30.69
+     - 22.73
      - 9.03
-     - 40.72
+     - 39.72
 
 .. list-table:: Limits
    :header-rows: 1
@@ -185,23 +193,21 @@ The figures below come from ``make power-runs`` on the final layouts of run r14 
      - Measured
      - Limit
    * - idle standard-cell power against full load's
-     - 3.2%
+     - 2.9%
      - at most 15%
    * - partial-load total power against full load's
-     - 30.7%
+     - 31.0%
      - at most 40%
    * - SRAM enables in the idle window
      - none in the RTL log, none on the netlist
      - none
    * - block SRAM power with a tag way, a data array or the pending table under BIST
-     - 18.0%, 44.7% and 21.3% of full load's 23.96 mW
+     - 18.0%, 44.8% and 21.4% of full load's 23.90 mW
      - at most 100%
 
-Every pin of the netlist was annotated from the simulation in each run. All 6,424
-clock-gate outputs stayed still through the idle window, against 3,173 at full load. In the
-full-load window the netlist answered 1,957 requests in its first 1,000 cycles where the
-RTL answered 1,965: the netlist runs start from random state, and the check only reports
-the difference.
+Every pin of the netlist was annotated from the simulation in each run. All 6,808
+clock-gate outputs stayed still through the idle window, against 3,557 at full load. The netlist runs start from random state, so their progress can differ a little from the
+RTL's, and the check only reports the difference.
 
 What was not run or checked
 ---------------------------
