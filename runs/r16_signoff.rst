@@ -133,5 +133,5 @@ Not run or not closed
 * ``make signoff`` did not run to its end in one go: it stopped at the bank's ``record``
   check, and the rest was run by hand from the same clone, as described above.
 * The top does not sign off (``electrical``, three pins).
-* CI was run on commit 284711a, whose checks the later commits (documents and the record
-  file) do not touch.
+* CI (``bash .ci/run`` with an empty HOME, on three cores with ``SIGNOFF_CORES=3``) passed on
+  commit fd7ec26; the later commits change documents and the record file only.

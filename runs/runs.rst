@@ -160,3 +160,13 @@ standard cells without taps or fill.
      - top 0 router violations
      - 26,126 and 72,985 in the final netlists (r15d)
      - the top's tree starts mid-strip and its registers come at 482 ps with 29 ps of skew; views from the bank's SPEF and register latency; flat timing passes
+   * - r16
+     - bank and top
+     - the closure run from a clean clone, whole sign-off of both levels with ``--record``
+     - bank +24.1, top +16.7 (sign-off); flat -0.3
+     - 0
+     - bank +10.0, top +8.2 (sign-off); flat +0.9
+     - 97 first, 34 before detailed routing
+     - 0 at both levels (top over 360 windows)
+     - 26,992 and 74,245 in the final netlists
+     - the bank signs off; the top fails ``electrical`` on three pins' slew (0.3352 ns against 0.32)
