@@ -10,14 +10,19 @@ HANDOFF_ORFS = $(TOP_ORFS) NUM_CORES=4 LOG_DIR=$(abspath $(HANDOFF_DIR))/logs \
   TYP_LIB_FILES='$(TC_NLDM_LIB_FILES_TOP) $(abspath $(BANK_VIEW_DIR))/cache_bank_typ.lib'
 TC_NLDM_LIB_FILES_TOP = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*)))
 HANDOFF_MODES := func shift mbist
-HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/atomic_cache,.gds .lef _slow.lib _typ.lib _fast.lib .v .spef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) $(HANDOFF_DIR)/cache_bank.v
+
+# Pin limits of the views: the kit's edge limit at every input, and at every output the least
+# load that top.sdc sizes the port drivers for
+HANDOFF_VIEW_LIMITS := VIEW_MAX_TRANSITION=320 VIEW_MAX_CAPACITANCE=10
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/atomic_cache,.gds .lef _slow.lib _typ.lib _fast.lib .v .spef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
+  $(addprefix $(HANDOFF_DIR)/cache_bank,.v .spef _slow.lib _typ.lib _fast.lib)
 
 .PHONY: handoff
 
 # Write one view of the routed top in a session of its own: $(call top_view,CORNER or abstract,STAGE FILE,TOOL SETTINGS)
 define top_view
 	@echo "Writing the $(1) view of atomic_cache"
-	@VIEW_CORNER=$(1) VIEW_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef VIEW_LEF=$(abspath $(HANDOFF_DIR))/atomic_cache.lef VIEW_DB=$(abspath $(2)) VIEW_SDC=$(abspath $(HANDOFF_SDC)) \
+	@VIEW_CORNER=$(1) VIEW_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef VIEW_LEF=$(abspath $(HANDOFF_DIR))/atomic_cache.lef VIEW_DB=$(abspath $(2)) VIEW_SDC=$(abspath $(HANDOFF_SDC)) $(HANDOFF_VIEW_LIMITS) \
 	VIEW_DIR=$(abspath $(HANDOFF_DIR)) $(HANDOFF_ORFS) $(3) run RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=views_$(1) > /dev/null \
 	  || { tail -20 $(HANDOFF_DIR)/logs/views_$(1).log; exit 1; }
 endef
@@ -31,11 +36,13 @@ define mode_sdc
 endef
 
 # Layout, netlist, parasitics and constraints of the routed top, and its abstract and timing views
-$(HANDOFF_FILES) &: $(TOP_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.gds $(HANDOFF_SDC) flow/write_views.tcl flow/write_sdc.tcl
+$(HANDOFF_FILES) &: $(TOP_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.gds $(BANK_VIEW_FILES) $(HANDOFF_SDC) flow/write_views.tcl flow/write_sdc.tcl flow/handoff.mk
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/atomic_cache.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/atomic_cache.v
 	cp $(BANK_RESULTS)/6_final.v $(HANDOFF_DIR)/cache_bank.v
+	cp $(BANK_RESULTS)/6_final.spef $(HANDOFF_DIR)/cache_bank.spef
+	$(foreach corner,slow typ fast,cp $(BANK_VIEW_DIR)/cache_bank_$(corner).lib $(HANDOFF_DIR)/cache_bank_$(corner).lib;)
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/atomic_cache.spef
 	$(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,$(mode)))
 	$(call top_view,abstract,$(TOP_RESULTS)/6_final.odb,)

@@ -13,6 +13,10 @@ BANK_VIEW_DIR := $(BANK_BUILD)/views
 BANK_VIEW_SDC := constraints/cache_bank/views.sdc
 BANK_VIEW_CORNERS := slow typ fast
 
+# Pin limits of the views: the kit's edge limit at every input, and at every output the load
+# that bank.sdc sizes the drivers for
+BANK_VIEW_LIMITS := VIEW_MAX_TRANSITION=320 VIEW_MAX_CAPACITANCE=55
+
 # Views of the routed bank; BANK_VIEW_STAGE=3_place gives early views of the placed bank
 BANK_VIEW_STAGE ?= 6_final
 BANK_VIEW_DB = $(BANK_RESULTS)/$(BANK_VIEW_STAGE).odb
@@ -29,14 +33,14 @@ $(BANK_RESULTS)/3_place.odb $(BANK_RESULTS)/3_5_place_dp.odb: $(BANK_RESULTS)/3_
 
 # Views follow the database, the constraints and this step's settings
 $(BANK_VIEW_DIR)/views.sum: $(BANK_VIEW_DEF) FORCE
-	$(call content_stamp,$(BANK_VIEW_DB) $(BANK_VIEW_DEF) $(BANK_VIEW_SPEF) $(BANK_SDC) $(BANK_VIEW_SDC) $(BANK_CONFIG) flow/write_views.tcl,$(BANK_VIEW_STAGE) $(BANK_VIEW_CORNERS) $(BANK_VIEW_ORFS) $(VIEW_TIMING_TOOL_VARS))
+	$(call content_stamp,$(BANK_VIEW_DB) $(BANK_VIEW_DEF) $(BANK_VIEW_SPEF) $(BANK_SDC) $(BANK_VIEW_SDC) $(BANK_CONFIG) flow/write_views.tcl,$(BANK_VIEW_STAGE) $(BANK_VIEW_CORNERS) $(BANK_VIEW_LIMITS) $(BANK_VIEW_ORFS) $(VIEW_TIMING_TOOL_VARS))
 
 # Write one view in a session of its own: $(call bank_view,CORNER or abstract,STAGE FILE,TOOL SETTINGS)
 define bank_view
 	@echo "Writing the $(1) view of cache_bank from $(notdir $(2))"
 	@start=$$(date +%s); \
 	VIEW_CORNER=$(1) VIEW_LEF=$(abspath $(BANK_VIEW_DIR))/cache_bank.lef VIEW_DB=$(abspath $(2)) VIEW_SDC=$(abspath $(BANK_VIEW_SDC)) \
-	VIEW_SPEF=$(abspath $(BANK_VIEW_SPEF)) VIEW_TREE_CLOCKS=core_clk VIEW_DIR=$(abspath $(BANK_VIEW_DIR)) $(BANK_VIEW_ORFS) $(3) run RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=views_$(1) > /dev/null \
+	VIEW_SPEF=$(abspath $(BANK_VIEW_SPEF)) VIEW_TREE_CLOCKS=core_clk $(BANK_VIEW_LIMITS) VIEW_DIR=$(abspath $(BANK_VIEW_DIR)) $(BANK_VIEW_ORFS) $(3) run RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=views_$(1) > /dev/null \
 	  || { tail -20 $(BANK_VIEW_DIR)/logs/views_$(1).log; exit 1; }; \
 	echo "Wrote the $(1) view in $$(( $$(date +%s) - start )) s"
 endef

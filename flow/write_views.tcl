@@ -47,6 +47,13 @@ if {$stage >= 4} {
 # Clear any source latency, which the model would add to every arc
 set_clock_latency -source 0 [all_clocks]
 
+# Time data inputs at the slowest edge that the pins allow
+# The model's setup and hold values are scalars, taken at the edge that the session gives each
+# input. With ideal edges the bank's view read 114 ps less setup time than the netlist at the
+# end of a wire across a bank (run r16). Hold keeps the ideal edge, the early side.
+set max_slew $::env(VIEW_MAX_TRANSITION)
+set_input_transition -max $max_slew [all_inputs -no_clocks]
+
 # Parasitics of the stage: the routed bank's SPEF from its final report
 # Extraction in a session that reads the DEF left most wire capacitance out, and the views then
 # gave the bank's clock tree 50 ps less latency than sign-off extraction does.
@@ -76,6 +83,15 @@ close $channel
 foreach supply $supplies {
   set text [regsub [format {\n *pin\("%s"\) \{[^\}]*\}} $supply] $text ""]
 }
+
+# Give every input the edge limit it was timed at, and every output the load it was sized for
+set max_load $::env(VIEW_MAX_CAPACITANCE)
+set inputs [regsub -all {(\n *)direction : input;} $text "\\1direction : input;\\1max_transition : $max_slew;" text]
+set outputs [regsub -all {(\n *)direction : output;} $text "\\1direction : output;\\1max_capacitance : $max_load;" text]
+if {$inputs == 0 || $outputs == 0} {
+  error "found $inputs inputs and $outputs outputs in $view"
+}
+puts "Limited $inputs inputs to $max_slew ps edges and $outputs outputs to $max_load fF."
 
 # Give the clock pin the mean latency of the partition's registers as its tree path, early and late
 # The model takes the latest sink, an SRAM clock pin that lags the registers on purpose, and the

@@ -10,3 +10,9 @@ proc set_driving_cell {args} {}
 source [file join [file dirname [info script]] top.sdc]
 rename set_driving_cell {}
 rename top_set_driving_cell set_driving_cell
+
+# Take the derates off, since the integrating level derates the views' arcs as it does every cell
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
