@@ -105,6 +105,8 @@ def read_session(mode, records):
                 result["scan_enable_pins"] = int(fields[1])
             elif kind == "setup_checks":
                 result["setup_checks"] = int(fields[1])
+            elif kind == "limits":
+                result["limits"] = (int(fields[1]), int(fields[2]))
             elif kind == "slack":
                 result["slack"][fields[1]] = (float(fields[2]), float(fields[3]), int(fields[4]))
             elif kind == "path":
@@ -118,7 +120,7 @@ def read_session(mode, records):
                 raise ValueError(kind)
         except (ValueError, IndexError) as error:
             raise views.ViewError(f"{records} line {number}: unparsed record ({error}): {line[:100]}")
-    for key in ("unannotated", "unconstrained", "seconds", "setup_checks"):
+    for key in ("unannotated", "unconstrained", "seconds", "setup_checks", "limits"):
         if key not in result:
             raise views.ViewError(f"{records} has no {key} record: the session did not finish")
     if set(result["slack"]) != {"setup", "hold"}:
@@ -158,6 +160,9 @@ def judge(args, name, result, failures):
         fail(f"{len(result['open'])} unconstrained endpoints, for example {result['open'][0][0]}")
     if result["setup_checks"]:
         fail(f"check_setup gave {result['setup_checks']} warnings (clocks, loops or generated clocks)")
+    slews, loads = result["limits"]
+    if slews or loads:
+        fail(f"{slews} pins over their edge limit and {loads} over their load limit (see the report)")
     for check in ("setup", "hold"):
         worst, total, count = result["slack"][check]
         if worst < 0:
@@ -242,15 +247,15 @@ def main():
     lines = [f"Flat timing of atomic_cache at {args.stage}", ""] + notes + [
         "Liberty: the kit's RVT, LVT and SLVT at SS or FF, the SRAMs' typical views with a 10% derate", "",
         "| Session | setup WNS | setup TNS | setup fails | hold WNS | hold TNS | hold fails "
-        "| unannotated | unconstrained (allowed) | time | peak |",
-        "|---|---|---|---|---|---|---|---|---|---|---|"]
+        "| over edge / load limit | unannotated | unconstrained (allowed) | time | peak |",
+        "|---|---|---|---|---|---|---|---|---|---|---|---|"]
     for name, result, seconds, peak in rows:
         if result is None:
-            lines.append(f"| {name} | session failed | | | | | | | | {seconds:.0f} s | {peak or 0:.1f} GB |")
+            lines.append(f"| {name} | session failed | | | | | | | | | {seconds:.0f} s | {peak or 0:.1f} GB |")
             continue
         setup, hold = result["slack"]["setup"], result["slack"]["hold"]
         lines.append(f"| {name} | {setup[0]:.1f} | {setup[1]:.1f} | {setup[2]} | {hold[0]:.1f} | {hold[1]:.1f} | "
-                     f"{hold[2]} | {result['unannotated']} + {result['partial']} partial, {result['dangling']} unloaded | "
+                     f"{hold[2]} | {result['limits'][0]} / {result['limits'][1]} | {result['unannotated']} + {result['partial']} partial, {result['dangling']} unloaded | "
                      f"{len(result['open'])} ({len(result['allowed'])}) | {seconds:.0f} s | {peak or 0:.1f} GB |")
     lines += ["", "Slacks in ps. Worst paths (slack, whether the data path crosses a bank's edge, start, end):"]
     for name, result, _, _ in rows:

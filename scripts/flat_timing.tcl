@@ -167,6 +167,15 @@ foreach {kind side} {setup max hold min} {
   puts "$kind: worst slack $worst, total negative $total, $count violating endpoints"
 }
 
+# Edge and load limits at every pin, which the bank's views hide at the bank's inputs
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+puts $records "limits $slews $loads"
+puts "limits: $slews pins over their edge limit, $loads over their load limit"
+if {$slews + $loads > 0} {
+  section "Pins over their limits" {report_check_types -max_slew -max_capacitance -violators}
+}
+
 # Worst paths of each kind, and whether each crosses a bank's edge
 proc domain {name} {
   if {[regexp {^(g_bank\\?\[\d\\?\]\.u_bank)/} $name -> bank]} {
