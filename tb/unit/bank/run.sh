@@ -49,6 +49,11 @@ for seed in 1 2 3; do
   run_case "short_lease_seed$seed" +verilator+seed+$seed +gate +lease=1 +tick_rate=4
 done
 
+# Directed cases with a fixed L2 timing
+run_case resource_wait_case +case=resource_wait
+run_case short_lease_case_len1 +case=short_lease +lease=1
+run_case short_lease_case_len0 +case=short_lease +lease=0
+
 if [[ $failed -ne 0 ]]; then
   echo "tb_cache_bank: FAILED"
   exit 1

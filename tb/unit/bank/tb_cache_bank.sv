@@ -122,6 +122,12 @@ module tb_cache_bank;
   int stall_percent = 25;
   initial void'($value$plusargs("stall=%d", stall_percent));
 
+  // Fixed L2 timing for the directed cases. A negative latency keeps the random delays.
+  int l2_latency = -1;
+  int answer_spacing = 0;
+  int answer_ready_at = 0;
+  int next_answer_at = 0;
+
   always @(posedge clk) cycle <= cycle + 1;
 
   task automatic fail(string text);
@@ -212,6 +218,8 @@ module tb_cache_bank;
   int           count_local = 0;
   int           count_forwarded = 0;
   int           count_illegal = 0;
+  int           taken_cycle [int];
+  int           answered_cycle [int];
 
   // Requests wait in a queue; the driver offers the head and records it once it is taken
   typedef struct {
@@ -227,6 +235,20 @@ module tb_cache_bank;
   request_t requests [$];
   bit       request_taken = 0;
   int       last_record_cycle = 0;
+
+  function automatic void offer(logic [38:0] line, logic [1:0] word, logic [4:0] opcode, logic [3:0] mask,
+                                logic [1:0] scope, logic [127:0] operand);
+    request_t r;
+    r.line = line;
+    r.word = word;
+    r.opcode = opcode;
+    r.mask = mask;
+    r.scope = scope;
+    r.operand = operand;
+    r.tag = next_tag;
+    next_tag = (next_tag + 1) % 65536;
+    requests.push_back(r);
+  endfunction
 
   task automatic send(logic [38:0] line, logic [1:0] word, logic [4:0] opcode, logic [3:0] mask,
                       logic [1:0] scope, logic [127:0] operand);
@@ -287,6 +309,7 @@ module tb_cache_bank;
   task automatic take_request();
     if (req_valid && req_ready && gate_open) begin
       last_record_cycle = cycle;
+      taken_cycle[requests[0].tag] = cycle;
       record(requests[0]);
       request_taken = 1;
     end
@@ -323,6 +346,7 @@ module tb_cache_bank;
         endcase
         expect_data.delete(tag);
         expect_status.delete(tag);
+        answered_cycle[tag] = cycle;
         answered++;
       end
     end
@@ -347,6 +371,16 @@ module tb_cache_bank;
   int          count_release = 0;
   int          count_atomic = 0;
   logic [38:0] last_released;
+  int          acquires_of [logic [38:0]];
+
+  // Start each answer a fixed latency after its message, and at least the spacing after the one before
+  task automatic schedule_answer();
+    if (l2_latency >= 0) begin
+      answer_ready_at = cycle + l2_latency;
+      if (answer_ready_at < next_answer_at) answer_ready_at = next_answer_at;
+      next_answer_at = answer_ready_at + answer_spacing;
+    end
+  endtask
 
   task automatic owe(logic [1:0] slot, logic [1:0] kind, logic [127:0] data, bit last);
     beat_t b;
@@ -354,7 +388,8 @@ module tb_cache_bank;
     b.kind = kind;
     b.data = data;
     b.last = last;
-    b.ready_at = cycle + 2 + $urandom_range(0, fill_delay_max);
+    if (l2_latency >= 0) b.ready_at = answer_ready_at;
+    else b.ready_at = cycle + 2 + $urandom_range(0, fill_delay_max);
     beats.push_back(b);
   endtask
 
@@ -379,6 +414,8 @@ module tb_cache_bank;
           slot_busy[l2_req_slot] = 1;
           held[line] = 1;
           writeback_next[line] = 0;
+          acquires_of[line] = acquires_of.exists(line) ? acquires_of[line] + 1 : 1;
+          schedule_answer();
           for (int w = 0; w < 4; w++)
             owe(l2_req_slot, (command == L2_ACQ_LEASE) ? FILL_LEASE : FILL_EXCL, l2_read({line, 2'(w)}), w == 3);
         end
@@ -387,6 +424,7 @@ module tb_cache_bank;
           if (!(held.exists(line) && held[line])) fail($sformatf("upgrade of line %h not held", line));
           if (slot_busy[l2_req_slot]) fail($sformatf("slot %0d reused", l2_req_slot));
           slot_busy[l2_req_slot] = 1;
+          schedule_answer();
           owe(l2_req_slot, FILL_GRANT, '0, 1);
         end
         L2_WRITEBACK: begin
@@ -414,12 +452,66 @@ module tb_cache_bank;
           if (slot_busy[l2_req_slot]) fail($sformatf("slot %0d reused", l2_req_slot));
           slot_busy[l2_req_slot] = 1;
           l2_memory[address] = apply(l2_req_opcode[4:0], l2_req_mask, old, l2_req_data);
+          schedule_answer();
           owe(l2_req_slot, FILL_ATOMIC, old, 1);
         end
         default: fail($sformatf("bad L2 command %0d", command));
       endcase
     end
   endtask
+
+  // Waiter, its span and the stream of misses behind it
+  int          waiter_tag = -1;
+  int          waiter_taken = -1;
+  int          waiter_slot = -1;
+  int          waiter_message = -1;
+  logic [38:0] waiter_line;
+  int          first_completion = -1;
+  int          span_beats = 0;
+  int          span_completions = 0;
+  int          stream_left = 0;
+  int          stream_sent = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && waiter_taken >= 0 && l2_req_valid && l2_req_ready && gate_open && l2_req_line == waiter_line &&
+        l2_req_opcode[7:5] == L2_ACQ_LEASE && waiter_message < 0) begin
+      waiter_slot = int'(l2_req_slot);
+      waiter_message = cycle;
+    end
+  end
+
+  // Count the fill traffic in the waiter's span and send one stream miss after each completion
+  task automatic watch_fill();
+    bit own;
+    if (stream_left > 0 && l2_fill_last) begin
+      offer(line_of(500 + stream_sent, 3 + stream_sent % 28), 2'd0, OP_ADD, 4'hF, SCOPE_BLOCK, {4{32'd1}});
+      stream_sent++;
+      stream_left--;
+    end
+    if (waiter_taken >= 0 && !answered_cycle.exists(waiter_tag)) begin
+      own = waiter_slot >= 0 && int'(l2_fill_slot) == waiter_slot;
+      if (first_completion < 0) begin
+        if (l2_fill_last) first_completion = cycle;
+      end else if (!own) begin
+        span_beats++;
+        if (l2_fill_last) span_completions++;
+      end
+    end
+  endtask
+
+  // Lease clock for the directed cases, one tick every lease_div cycles
+  int lease_div = 0;
+  int lease_count = 0;
+  bit lease_ticking = 0;
+  always @(negedge clk) begin
+    if (rst_n && lease_div > 0) begin
+      lease_count++;
+      if (lease_count >= lease_div) begin
+        lease_count = 0;
+        if (lease_ticking) cfg_lease_now = cfg_lease_now + 1'b1;
+      end
+    end
+  end
 
   // Fill driver: beats of different slots may interleave, beats of one slot stay in order
   int pick;
@@ -454,6 +546,7 @@ module tb_cache_bank;
     if (l2_fill_valid && l2_fill_ready && gate_open) begin
       fill_taken = 1;
       if (l2_fill_last) slot_busy[l2_fill_slot] = 0;
+      watch_fill();
     end
   endtask
 
@@ -508,6 +601,159 @@ module tb_cache_bank;
   function automatic logic [38:0] line_of(int tag_value, int set);
     return {34'(tag_value), 5'(set)};
   endfunction
+
+  // Fail once with the tags still owed a response
+  task automatic check_all_answered(string name);
+    string missing;
+    int listed;
+    if (answered == issued) return;
+    missing = "";
+    listed = 0;
+    foreach (expect_data[tag]) begin
+      if (listed < 8) missing = {missing, $sformatf(" %0d", tag)};
+      if (listed == 8) missing = {missing, " ..."};
+      listed++;
+    end
+    fail($sformatf("%s: %0d of %0d requests taken were never answered (tags%s)", name, issued - answered, issued,
+                   missing));
+  endtask
+
+  // Starvation of a request that waits for an L2 slot
+  task automatic run_resource_wait();
+    // Wait bound from the first completion after the waiter is taken to its response:
+    // 3 + 16 to its compare stage and 2 more to its ACQ_LEASE, then the L2 model's round trip of
+    // 62 + 3 x 20 for answers already queued on the other slots + 6 for the beat gaps, then
+    // 3 + 16 + 4 from its own last beat to the response. Answers start 20 cycles apart, so at
+    // most one other fill (4 beats of 2 and a tag write) falls in each of the two stretches the
+    // bank works on, and the three other misses of set 1 can each replay once ahead (12 each).
+    localparam int WAIT_BOUND = 3 + 16 + 2 + (62 + 3 * 20 + 6) + 3 + 16 + 4 + 2 * (4 * 2 + 1) + 3 * 12;
+    int older;
+    int waited;
+    int drain;
+
+    $display("step: resource wait, L2 latency 62, one answer every 20 cycles");
+    l2_latency = 62;
+    answer_spacing = 20;
+    void'($value$plusargs("stream=%d", stream_left));
+    if (stream_left == 0) stream_left = 300;
+
+    // Fill every slot from set 1
+    for (int t = 300; t < 304; t++) begin
+      send(line_of(t, 1), 2'd0, OP_ADD, 4'hF, SCOPE_BLOCK, {4{32'd1}});
+      while (cycle < last_record_cycle + 4) @(negedge clk);
+    end
+
+    // Take the waiter, then start the stream of other misses
+    waiter_line = line_of(400, 2);
+    waiter_tag = next_tag;
+    send(waiter_line, 2'd0, OP_ADD, 4'hF, SCOPE_BLOCK, {4{32'd1}});
+    waiter_taken = taken_cycle[waiter_tag];
+    $display("  request %0d taken at cycle %0d, stream of %0d misses", waiter_tag, waiter_taken, stream_left);
+
+    drain = 40000;
+    void'($value$plusargs("drain=%d", drain));
+    wait_idle(drain);
+    check_all_answered("resource wait");
+
+    // Check the stimulus made the waiter wait for a slot
+    if (waiter_message >= 0 && first_completion >= 0 && waiter_message < first_completion)
+      fail($sformatf("resource wait: request %0d found a free slot (ACQ_LEASE at cycle %0d), so the case is not reproduced",
+                     waiter_tag, waiter_message));
+
+    // Check the waiter's bound
+    if (first_completion < 0) begin
+      fail("resource wait: no completion seen after the waiter was taken");
+    end else if (!answered_cycle.exists(waiter_tag)) begin
+      fail($sformatf("resource wait: request %0d taken at cycle %0d was never answered", waiter_tag, waiter_taken));
+    end else begin
+      older = 0;
+      foreach (answered_cycle[tag])
+        if (taken_cycle[tag] < waiter_taken && answered_cycle[tag] > first_completion) older++;
+      waited = answered_cycle[waiter_tag] - first_completion;
+      $display("  request %0d: first completion at %0d, ACQ_LEASE at %0d, answered at %0d, %0d cycles after it was taken",
+               waiter_tag, first_completion, waiter_message, answered_cycle[waiter_tag],
+               answered_cycle[waiter_tag] - waiter_taken);
+      $display("  span: %0d cycles, bound %0d, %0d other completions, %0d other beats, %0d older answers", waited,
+               WAIT_BOUND, span_completions, span_beats, older);
+      if (waited > WAIT_BOUND)
+        fail($sformatf("resource wait: request %0d answered %0d cycles after the first completion at cycle %0d, bound %0d (%0d stream misses sent, L2 acquires %0d)",
+                       waiter_tag, waited, first_completion, WAIT_BOUND, stream_sent, count_acquire));
+    end
+  endtask
+
+  // Two ADDs to one absent line under a short lease, at L2 latencies of 2 to 68
+  task automatic run_short_lease();
+    int lease;
+    int phase;
+    int window;
+    int latencies [$];
+    lease = 1;
+    void'($value$plusargs("lease=%d", lease));
+    phase = 0;
+    void'($value$plusargs("tick_phase=%d", phase));
+    window = 6000;
+    void'($value$plusargs("window=%d", window));
+    $display("step: short lease, LEASE_LEN %0d, a tick every 64 cycles", lease);
+    cfg_lease_len = 7'(lease);
+    lease_div = 64;
+    lease_ticking = 1;
+    lease_count = 0;
+
+    // Run the traced latency first, then the rest of the sweep
+    latencies.push_back(44);
+    for (int latency = 2; latency <= 68; latency += 3) if (latency != 44) latencies.push_back(latency);
+    foreach (latencies[k]) begin
+      logic [38:0] line;
+      int first;
+      int bound;
+      int start;
+      string problems;
+      l2_latency = latencies[k];
+      line = line_of(700 + k, (12 + k) % 32);
+
+      // Bound per ADD from its take: 5 to the compare stage, two round trips of 3 to the
+      // ACQ_LEASE, the latency, 6 for the beat gaps and 3 + 16 + 14 + 4 to the second ADD's
+      // response, and one tick for the lease that the first fill may lose.
+      bound = 5 + 2 * (3 + l2_latency + 6 + 3 + 16 + 14 + 4) + 64;
+
+      // Send both ADDs at the same point of the tick every time
+      while (lease_count != phase) @(negedge clk);
+      first = next_tag;
+      send(line, 2'd0, OP_ADD, 4'hF, SCOPE_BLOCK, {4{32'd1}});
+      send(line, 2'd1, OP_ADD, 4'hF, SCOPE_BLOCK, {4{32'd2}});
+      start = cycle;
+      while (!(answered_cycle.exists(first) && answered_cycle.exists(first + 1)) && cycle - start < window)
+        @(negedge clk);
+      $display("  latency %0d: line %h acquired %0d times, ADDs answered after %s and %s cycles, bound %0d",
+               l2_latency, line, acquires_of[line],
+               answered_cycle.exists(first) ? $sformatf("%0d", answered_cycle[first] - taken_cycle[first]) : "no",
+               answered_cycle.exists(first + 1) ? $sformatf("%0d", answered_cycle[first + 1] - taken_cycle[first + 1]) : "no",
+               bound);
+
+      // Collect the broken bounds into one message
+      problems = "";
+      for (int tag = first; tag < first + 2; tag++) begin
+        if (!answered_cycle.exists(tag))
+          problems = {problems, $sformatf(" ADD %0d not answered in %0d cycles,", tag, window)};
+        else if (answered_cycle[tag] - taken_cycle[tag] > bound)
+          problems = {problems, $sformatf(" ADD %0d answered after %0d cycles,", tag, answered_cycle[tag] - taken_cycle[tag])};
+      end
+      if (acquires_of[line] > 2) problems = {problems, $sformatf(" line acquired %0d times (limit 2),", acquires_of[line])};
+      if (problems != "")
+        fail($sformatf("short lease, LEASE_LEN %0d, L2 latency %0d, bound %0d:%s", lease, l2_latency, bound,
+                       problems.substr(0, problems.len() - 2)));
+
+      // Drain a stuck line with the lease clock stopped and a long lease, so the sweep goes on
+      if (answered != issued) begin
+        lease_ticking = 0;
+        cfg_lease_len = 7'd16;
+      end
+      wait_idle(window);
+      check_all_answered("short lease");
+      lease_ticking = 1;
+      cfg_lease_len = 7'(lease);
+    end
+  endtask
 
   // Pipeline trace with +trace
   int trace_from = -1;
@@ -567,6 +813,7 @@ module tb_cache_bank;
   int random_lease;
   int tick_rate = 60;
   int enables_before;
+  string case_name;
 
   initial begin
     if ($test$plusargs("random_ready")) random_ready = 1;
@@ -580,6 +827,16 @@ module tb_cache_bank;
     repeat (50) @(negedge clk);
     if (sram_enables != enables_before) fail("SRAM enabled while idle");
     if (busy || lease_live) fail("idle bank reports busy or lease_live");
+
+    // Directed cases run alone after the idle check
+    if ($value$plusargs("case=%s", case_name)) begin
+      case (case_name)
+        "resource_wait": run_resource_wait();
+        "short_lease": run_short_lease();
+        default: fail($sformatf("unknown case %s", case_name));
+      endcase
+      finish_run();
+    end
 
     // Miss with fill, then hits to one word back to back
     $display("step: miss, fill and back-to-back hits");
@@ -777,6 +1034,9 @@ module tb_cache_bank;
     requests.delete();
     request_taken = 0;
     beats.delete();
+    // Take a beat of the old epoch off the pins as well, since L2 sends only fills of the current one
+    l2_fill_valid = 1'b0;
+    fill_taken = 0;
     expect_data.delete();
     expect_status.delete();
     answered = issued;
@@ -792,6 +1052,10 @@ module tb_cache_bank;
     wait_idle();
     if (count_acquire - acquires_before != 4) fail("expected four acquires after reset");
 
+    finish_run();
+  end
+
+  task automatic finish_run();
     $display("counts: local %0d forwarded %0d illegal %0d; L2 acquire %0d upgrade %0d write-back %0d release %0d atomic %0d",
              count_local, count_forwarded, count_illegal, count_acquire, count_upgrade, count_writeback,
              count_release, count_atomic);
@@ -803,7 +1067,7 @@ module tb_cache_bank;
     end else begin
       $fatal(1, "FAIL tb_cache_bank: %0d errors", errors);
     end
-  end
+  endtask
 
   // Watchdog
   initial begin
