@@ -264,8 +264,11 @@ grant (policy 1).
      - An expired line is first retired. The line is then acquired with ACQ_EXCL, and
        the operation executed (status 0).
 
-A grant sets the expiry to the lease clock's value plus the lease length. An operation
-never extends a lease. A line is live while ``(expiry - now) mod 256`` lies in 1 to 127.
+A grant sets the expiry to the lease clock's value plus the lease length, and a lease
+length of 0 or 1 acts as 2. An operation never extends a lease. A line is live while
+``(expiry - now) mod 256`` lies in 1 to 127. It therefore stays live for at least one
+full tick after it is installed, which leaves time for the first request waiting for it to
+run, and for at most max(LEASE_LEN, 2) ticks.
 Every bank retires each line whose lease or grant has ended within 32 lease-clock ticks of
 its expiry: dirty data is written back and the line is released, whether it was dirty or
 clean.

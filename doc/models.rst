@@ -190,9 +190,10 @@ read in the lookup cycle. The rules below are taken from the RTL.
        pending entry, in a tag write cycle, or when the data stage queue (2 operations)
        would overflow.
    * - Input register
-     - ``req_ready`` is registered and low while a replay is eligible or loading, or while
-       fewer than 2 entries are free (2 of 16 in the RTL). A replay is loaded over 4
-       cycles and starts only with the register empty, ``req_ready`` low and no row write.
+     - ``req_ready`` is registered and low while a replay is eligible or loading, while
+       any entry waits for a resource, or while fewer than 2 entries are free (2 of 16 in
+       the RTL). A replay is loaded over 4 cycles and starts only with the register empty,
+       ``req_ready`` low and no row write.
    * - Pending table
      - The match is made at lookup. A new entry is linked behind the youngest entry of its
        line and waits for an L2 slot, for any completion or release (no slot or no

@@ -340,10 +340,27 @@ for the next miss at once, kept or not, because the keep guards valid ways only.
 
 A miss that finds no free slot, or every way of its set reserved or kept, waits for a
 resource. Every completion wakes all such waits, and a dropped keep wakes them one cycle
-later, since no fill may follow. A wakeup reserves no slot and no way. The woken request
-takes what it finds when it reaches the compare stage, and a new request that gets there
-first can take the freed slot or way. A request that waits for a resource therefore has no
-bound on its wait (``tests/cases/resource_wait_starvation.txt``).
+later, since no fill may follow. A wakeup reserves no slot and no way. Instead, the bank
+takes no new request while any entry of the pending table waits for a resource
+(``req_ready`` is held low), so the woken requests reach the compare stage before any new
+one. They are replayed oldest first, and the oldest request that waits for a resource
+takes the first slot or way freed after it became the oldest waiter. It is therefore
+answered within one L2 round trip of that completion, plus its replay span as given below
+for the wait after a fill. The hold only lowers ``req_ready``, so the count rule above
+still fills all 16 entries. Completions, write-backs and the replays of entries that wait
+on their lines go on while it is held, which frees every reserved and every kept way in
+time.
+
+Two kinds of request can still go ahead of the oldest waiter, and neither goes on without
+bound while ``req_ready`` is low, because no entry joins the table then. The first is at
+most one request, taken while the first waiter is in the compare stage or in the cycle
+after, because ``req_ready`` is loaded from the table of the cycle before. The second is
+an entry already in the table that reaches the compare stage first, either because its
+line is ready and it needs an upgrade or a new fetch, or because its replay was under way
+when the slot or way was freed. Note that hits are held back as well while a miss waits
+for a resource, so the bank then runs at the rate at which L2 completes its requests, and
+once the bank's request queue in the strip is full, a port whose next request goes to that
+bank stalls.
 
 Requests to one line keep their order through a chain in the pending table. A new request
 that matches a waiting entry is linked behind the youngest entry of its line, and it cannot
@@ -400,9 +417,10 @@ The bound holds under four conditions:
   line, and the requests behind it fetch it again.
 * The lease does not end in the span. When it ends, the next request of the line retires
   it and fetches it again, and the bound applies again from that fill. A grant stays live
-  for at least LEASE_LEN - 1 full ticks, and a tick is at least 64 cycles.
-  With LEASE_LEN 1 a grant can end before its first request runs, and with an L2 latency
-  in step with the tick the line is fetched forever (``tests/cases/short_lease_livelock.txt``).
+  for at least one full tick (see Leases and coherence), and a tick is at least 64
+  cycles. The first request of the line reaches the compare stage at most 16 + *W* + 2 *B*
+  cycles after the tag write, which stays below a tick, so every fill is used by at least
+  one request and a line is never fetched again and again without being used.
 * No victim write-back is in the data stage ahead of the line's requests. Its 4 reads hold
   the data stage, and a full data stage holds the lookup.
 * No earlier operation writes its new word into the data array of the last beat in the
@@ -473,11 +491,16 @@ Leases and coherence
 L2 has no probe channel to the cache. L2 grants a line to one SM at a time, as a lease or
 an exclusive grant, and grants it again only after the holder has released it. The holder
 releases every line it retires, clean or dirty, after writing back dirty data. Leases and
-grants are also bounded in time, so that another SM waits at most the lease length and the
-scrub time for a line. Two SMs therefore never write back the same line, and dirty data is
-never written back after another SM has been given the line.
+grants are also bounded in time, so that another SM waits at most max(LEASE_LEN, 2) ticks
+and the scrub time for a line. Two SMs therefore never write back the same line, and dirty
+data is never written back after another SM has been given the line.
 
-Leases expire after the lease length, counted by the lease clock at the top. The lease
+Leases expire after the lease length, counted by the lease clock at the top. A grant sets
+the expiry to the lease clock's value plus the lease length, and a lease length of 0 or 1
+acts as 2. A grant of one tick could end a few cycles after the tag write, before the
+requests waiting for the line reach the compare stage, and the line would be fetched again
+without being used. A line therefore lives for at least one full tick (64 cycles or more)
+after its tag write and for at most max(LEASE_LEN, 2) ticks. The lease
 clock runs in the always-on group, outside the block clock gate. The expiry field is 8
 bits and wraps, so the lease length is limited to 64 ticks, a quarter of the range, and a
 line is live while ``(expiry - now) mod 256`` lies in 1 to 127. Each bank's scrubber visits
@@ -656,14 +679,19 @@ RTL freeze and outline
 The RTL is frozen at commit 2009350, then the last change to ``rtl/``, ``design.json`` and
 ``designs/``. The first full pass (runs r09 to r14) called for no RTL change. The outline is
 fixed from it at 52% partition utilization and the 64 um strip that the global route of
-run r10 confirmed. Three changes followed the freeze, each for a named finding. The bank's
+run r10 confirmed. Five changes followed the freeze, each for a named finding. The bank's
 request stop moved from 13 to 15 entries in use, because a review found that entries 14
 and 15 of the pending table were never used (see Pipeline). The top's scan ports grew from
 40 to 49, because the top's seven core-clock chains of up to 2,369 flops had set the shift
 time at more than twice the bank's (see Test). The bank keeps an installed line for its
 waiting requests and replays the oldest first, because a testbench case showed a request
-starving while other misses of its set went on (see Pipeline). Each change was reviewed
-against the requirements (*Design review*, changes after the freeze).
+starving while other misses of its set went on (see Pipeline). Each of these three was
+reviewed against the requirements (*Design review*, changes after the freeze). The two
+faults that the review of the last one left open were then fixed. The bank takes no new
+request while a miss waits for a slot or a way, because new misses could overtake such a
+miss without bound (see Pipeline). A lease length of 1 acts as 2, because a grant of one
+tick could end before its line was used, and the line could then be fetched forever (see
+Leases and coherence). These two changes add about 120 cells to the bank.
 
 .. list-table:: Frozen outline
    :header-rows: 1

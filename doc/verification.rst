@@ -237,7 +237,8 @@ Unit benches
      - wrappers, models, March C- with nine injected faults, enable duty and bursts
    * - Bank
      - ``tb/unit/bank/run.sh``
-     - 12 configurations of directed and random requests against a word-level model
+     - 12 configurations of directed and random requests against a word-level model, and
+       the resource-wait and short-lease cases with their bounds (three runs)
    * - Control unit
      - ``tb/unit/ctl/run.sh``
      - 113 checks on AHB, configuration crossing, lease clock, BIST handshakes, TAP
@@ -892,9 +893,17 @@ Known weaknesses
   lines competing, a round of ADDs was still unanswered after 20,000 cycles. The bank now
   keeps an installed line for its waiting requests and replays the oldest first (*Atomic
   cache implementation plan*, Pipeline).
-* The specification does not bound the wait for a slot and a way. The case of progress in
-  one set allows each round two such waits of one fetch limit each, so a bank that delays
-  a waiting miss by less than that passes it.
+* A request that waited for a slot or a way could be overtaken by every later miss, and at
+  LEASE_LEN 1 a line could be fetched again and again before its first request ran
+  (``tests/cases/resource_wait_starvation.txt`` and ``short_lease_livelock.txt``). The bank
+  now takes no new request while any entry waits for a resource, and a grant lasts at least
+  two ticks. The bank bench's resource-wait and short-lease runs check the bounds (226 cycles
+  from the first completion, and 249 cycles with at most two fetches); both failed before
+  the change. The resource bound has the two exceptions that the plan names. The fixed bank answers
+  the waiting request 99 cycles after the first completion in the bench's stream, so the
+  226-cycle bound leaves room for about four overtaking misses that it would not catch.
+* The case of progress in one set allows each round two waits for a resource of one fetch
+  limit each, so a bank that delays a waiting miss by less than that passes it.
 * The fetch limit counts from the line's last ACQ_LEASE. An ADD that stays in the request
   queue while the bank's table is full, and that then hits the line, could exceed it on a
   correct bank. This has not been seen.

@@ -188,6 +188,12 @@ begin
   return Eligible(r) & !exists p: Index do Ready(p) endexists;
 end;
 
+-- new requests are held while any entry waits for a slot or a way
+function ResourceWait(): boolean;
+begin
+  return exists p: Index do pending[p].valid & pending[p].waitResource endexists;
+end;
+
 function TakeNow(): boolean;
 begin
   return ReplayValid() & load = 0 & !inValid & !ready & inserting = 0;
@@ -513,6 +519,7 @@ rule "cycle"
   var scrubSkip: boolean;
   var scrubDone: boolean;
   var count: PendingCount;
+  var resourceWait: boolean;
   var releaseLine: boolean;
   var keptDropped: boolean;
   begin
@@ -756,6 +763,7 @@ rule "cycle"
       assert !pending[freeIndex].valid "pending table overflow";
     endif;
     count := pendingCount;
+    resourceWait := ResourceWait();
 
     for p: Index do
       if woken[p] then
@@ -853,7 +861,7 @@ rule "cycle"
       endif;
     endif;
     ready := !replayValid & !inValidNext & !replayTake & !(load != 0 & !loadDone)
-             & count + ROOM_MARGIN <= PENDING;
+             & count + ROOM_MARGIN <= PENDING & !resourceWait;
 
     -- scrubber
     scrubSkip := scrubActive & !scrubInFlight & !AnyValid();

@@ -1516,8 +1516,8 @@ module atc_tb;
     update(0, line_address(shortest, 0));
     wait_idle();
     granted = u_l2.grant_cycle(shortest);
-    wait_released("lease of one tick", shortest, (1 + 34) * tick + 300, released);
-    note($sformatf("expiry: one-tick lease released after %0d cycles", released - granted));
+    wait_released("lease of LEASE_LEN 1", shortest, (1 + 34) * tick + 300, released);
+    note($sformatf("expiry: LEASE_LEN 1 lease, two ticks in effect, released after %0d cycles", released - granted));
 
     cfg_write(REG_LEASE_LEN, 100);
     cfg_read(REG_LEASE_LEN, value);

@@ -40,6 +40,7 @@ module atc_bank_pending
   output logic [PENDING_INDEX_W-1:0] replay_index,
   input  logic                       replay_take,
   output logic [PENDING_ENTRIES-1:0] tail,
+  output logic                       resource_wait,
 
   output logic [PENDING_INDEX_W:0]   count
 );
@@ -110,6 +111,9 @@ module atc_bank_pending
   end
 
   assign tail = is_tail;
+
+  // Hold new requests while a miss waits for a slot or a way, so the woken waiters reach the compare stage first
+  assign resource_wait = |(valid & wait_resource);
 
   // Link a new entry behind the youngest entry of its line
   assign pred_vector = insert_match & valid & is_tail;

@@ -81,6 +81,7 @@ module atc_bank_slots
   logic grant;
   logic atomic_done;
   logic [L2_SLOT_W-1:0] tag_write_slot;
+  logic [LEASE_LEN_W-1:0] grant_ticks;
   logic [EXPIRY_W-1:0] expiry;
   logic [TAG_W-1:0] written_tag;
   logic written_exclusive;
@@ -152,9 +153,12 @@ module atc_bank_slots
     port: slot_port[fill_slot]
   };
 
-  // Tag write one cycle after the decision; the line becomes valid with it
-  assign expiry = now + EXPIRY_W'(lease_len);
+  // Grant at least two ticks. One tick could end before the first waiting request reaches the compare stage, and
+  // the line would then be fetched again without being used.
+  assign grant_ticks = (lease_len < LEASE_LEN_W'(2)) ? LEASE_LEN_W'(2) : lease_len;
+  assign expiry = now + EXPIRY_W'(grant_ticks);
 
+  // Tag write one cycle after the decision; the line becomes valid with it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_write <= 1'b0;

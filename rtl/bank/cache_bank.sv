@@ -104,6 +104,7 @@ module cache_bank
   logic replay_take;
   logic [PENDING_INDEX_W:0] pend_count;
   logic [PENDING_ENTRIES-1:0] pend_tail;
+  logic resource_wait;
   logic retry;
   logic insert_busy;
   logic pend_read;
@@ -246,7 +247,7 @@ module cache_bank
     .req_scope(req_scope),
     .req_tag(req_tag),
     .req_port(req_port),
-    .stop(stop || bist_run_q),
+    .stop(stop || bist_run_q || resource_wait),
     .pending_count(pend_count),
     .replay_valid(replay_valid),
     .replay_index(replay_index),
@@ -290,6 +291,7 @@ module cache_bank
     .replay_index(replay_index),
     .replay_take(replay_take),
     .tail(pend_tail),
+    .resource_wait(resource_wait),
     .count(pend_count)
   );
 
