@@ -187,3 +187,36 @@ and the review's result.
        (``tests/cases/short_lease_livelock.txt``).
      - ``misses`` run (progress in one set), pending-table assertions, as-built pipeline
        model
+   * - C4
+     - The bank takes no new request while any pending-table entry waits for an L2 slot
+       or a way, whether for a miss, an UPGRADE or a forwarded ATOMIC. A wakeup leaves the
+       entry's resource flag set, so the hold lasts until its replay has another outcome
+       or it leaves the table.
+     - A request that waited for a slot was overtaken by every later miss
+       (``tests/cases/resource_wait_starvation.txt``, left open by C3).
+     - Accepted with comments. The bound on the oldest waiter ignored line-waiters,
+       younger waiters and victim write-backs, the waits that raise the hold and its end
+       were not stated, the interface still gave the old ready and ordering, the
+       regression case had been dropped, the stall of both ports was misstated and the
+       cell and scan figures predated the change. The plan now counts the L2 transactions
+       of at most 16 other requests with their write-backs and the replay span, names every
+       wait and when the flag clears, and the interface gives the ready row, an ordering
+       row and the bound. The full-load rate across lease ends stays open, because the
+       full-load run spans no lease end.
+     - bank unit bench ``resource_wait_case`` (bound from the first completion),
+       as-built pipeline model
+   * - C5
+     - A grant sets the expiry to the lease clock plus max(LEASE_LEN, 2) ticks, so a
+       lease length of 1 acts as 2.
+     - At LEASE_LEN 1 a line could be fetched again and again and never used
+       (``tests/cases/short_lease_livelock.txt``, left open by C3).
+     - Accepted with comments. The claim that every fill is used was false, the one-tick
+       margin was asserted, the sampling of the lease clock and the least tick were not
+       stated, the register row, the Scopes sentence and the wording of the least length
+       were misleading, and the regression case had been dropped. The plan now argues
+       progress from the oldest entry, derives its span against the 63 cycles for which a
+       line is live at LEASE_DIV 64, and states the sampling point and the 64-cycle least
+       tick. A span with a victim write-back and two colliding ALU writes is not shown to
+       fit at LEASE_DIV 64 and stays open.
+     - bank unit bench ``short_lease_case_len1`` and ``short_lease_case_len0`` (bound per
+       request, at most two fetches)

@@ -265,10 +265,9 @@ grant (policy 1).
        the operation executed (status 0).
 
 A grant sets the expiry to the lease clock's value plus the lease length, and a lease
-length of 0 or 1 acts as 2. An operation never extends a lease. A line is live while
+length of 1 acts as 2. An operation never extends a lease. A line is live while
 ``(expiry - now) mod 256`` lies in 1 to 127. It therefore stays live for at least one
-full tick after it is installed, which leaves time for the first request waiting for it to
-run, and for at most max(LEASE_LEN, 2) ticks.
+full tick after it is installed, and for at most max(LEASE_LEN, 2) ticks.
 Every bank retires each line whose lease or grant has ended within 32 lease-clock ticks of
 its expiry: dirty data is written back and the line is released, whether it was dirty or
 clean.
@@ -470,7 +469,8 @@ AHB-Lite slave
      - RW
      - 16
      - [6:0] lease length in lease-clock ticks. A write of 0 stores 1, and a write above
-       64 stores 64.
+       64 stores 64. A stored 1 reads back as 1, and a lease length of 1 acts as 2 (see
+       Scopes).
    * - 0x008
      - LEASE_DIV
      - RW
@@ -598,7 +598,13 @@ Ordering and collisions
      - Each executes once and sees the effect of every request that executed before it.
        The order between the two ports is free.
    * - Requests to different lines.
-     - Order free.
+     - Order free, except where they compete for an L2 slot or a way of one set (next
+       row).
+   * - A request waits for an L2 slot or a way of its set in its bank: a miss, an UPGRADE
+       or a forwarded ATOMIC.
+     - The bank takes no new request until the wait ends, so at most one request taken
+       after the wait began can go ahead of it. Of the requests taken before, any can take
+       a freed slot or way first, older or younger. The bound is given under Performance.
    * - Both ports want the last free entry of one bank's queue.
      - They take it in turn, so a port waits for at most one other grant, or two when its
        request was taken in the same cycle as one of the other port's to that bank.
@@ -677,9 +683,23 @@ Performance
      - at least 1.9 operations per cycle
    * - One bank, 128-bit operations
      - one every 2 cycles
+   * - Request that waits for an L2 slot or a way
+     - answered after at most the L2 transactions of 16 other requests, each an acquire,
+       UPGRADE or ATOMIC and one more for each lease end before it runs, with their
+       write-backs, and then its own write-back, L2 round trip and replay after the fill
+       (bounded in *Atomic cache implementation plan*, Pipeline)
 
 Latency counts from the rising edge where the request is taken to the first rising edge
 where its response is offered (valid high).
+
+The 16 other requests are the other entries of the bank's pending table (at most 15) and
+one request taken as the wait begins. A write-back takes 4 WRITEBACK messages and a
+RELEASE ahead of the acquire. L2 sets how long each transaction takes, so the bound is a
+number of cycles only for a given L2 latency. While any request of a bank waits for a slot
+or a way, the bank takes no new request, hits included. Its 4-entry queue then fills, and
+a port whose head request goes to that bank stalls, so one bank's wait can stop both
+ports. The sustained rate above is measured with every line resident and no lease ending
+in the window.
 
 Partition ports
 ---------------
@@ -706,7 +726,10 @@ pins are on its south edge.
      - in, out
      - 1, 1
      - Request handshake. ``req_ready`` is driven from a register and is low in the
-       cycle after a transfer, because the top sees it one cycle late.
+       cycle after a transfer, because the top sees it one cycle late. It is also low
+       while fewer than 2 pending-table entries are free, while a replay is eligible or
+       loading, while any pending entry waits for an L2 slot or a way, and during a BIST
+       run.
    * - ``req_line``
      - in
      - 39

@@ -256,6 +256,12 @@ the line whose request had just been woken. With 3 operations per batch the mode
 show the starvation itself, which takes an endless stream of misses, so it checks the
 rule that prevents it instead.
 
+The model holds new requests while any entry waits for a resource, as the RTL does. A
+wakeup clears only the entry's waiting bit, and its resource flag changes only when its
+replay passes the compare stage or the entry leaves the table. The model has no promotion
+or forwarding, so only misses raise the hold in it. With the hold the model passes
+``make model``.
+
 The model leaves out scopes, promotion and forwarding, the grant's tag write, illegal
 requests, the timing inside the data stage (read slots, ALU latency and write forwarding)
 and the response queue. Lease ends and the scrubber are in the model, but the constant

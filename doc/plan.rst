@@ -338,29 +338,54 @@ the line is retired: a forwarded request finds it resident, a request or the scr
 its lease ended, or a BIST run clears the bank. A retired way is invalid and therefore free
 for the next miss at once, kept or not, because the keep guards valid ways only.
 
-A miss that finds no free slot, or every way of its set reserved or kept, waits for a
-resource. Every completion wakes all such waits, and a dropped keep wakes them one cycle
-later, since no fill may follow. A wakeup reserves no slot and no way. Instead, the bank
-takes no new request while any entry of the pending table waits for a resource
-(``req_ready`` is held low), so the woken requests reach the compare stage before any new
-one. They are replayed oldest first, and the oldest request that waits for a resource
-takes the first slot or way freed after it became the oldest waiter. It is therefore
-answered within one L2 round trip of that completion, plus its replay span as given below
-for the wait after a fill. The hold only lowers ``req_ready``, so the count rule above
-still fills all 16 entries. Completions, write-backs and the replays of entries that wait
-on their lines go on while it is held, which frees every reserved and every kept way in
-time.
+A request waits for a resource whenever its lookup needs an L2 slot or a way and does not
+get one. A miss waits when it finds no free slot, or every way of its set reserved or
+kept, and an UPGRADE (a promotion) or a forwarded ATOMIC waits when it finds no free slot
+while its line is resident. Every completion wakes all such waits, and a dropped keep wakes
+them one cycle later, since no fill may follow. A wakeup reserves no slot and no way.
+Instead, the bank takes no new request while any entry of the pending table waits for a
+resource (``req_ready`` is held low), whichever kind of wait it is. An entry's resource
+flag is set in the compare stage of the lookup that found nothing free. The wakeup clears
+only its waiting bit, so the hold stays through the woken replays, and ``req_ready`` does
+not rise between them. The flag is cleared when the entry's replay passes the compare stage
+with another outcome (it takes its slot or way, executes or is forwarded), or when the
+entry leaves the table. A replay that again finds nothing free keeps it. The hold only
+lowers ``req_ready``, so the count rule above still fills all 16 entries. Completions,
+write-backs and the replays of entries that wait on their lines go on while it is held,
+which frees every reserved and every kept way in time.
 
-Two kinds of request can still go ahead of the oldest waiter, and neither goes on without
-bound while ``req_ready`` is low, because no entry joins the table then. The first is at
-most one request, taken while the first waiter is in the compare stage or in the cycle
-after, because ``req_ready`` is loaded from the table of the cycle before. The second is
-an entry already in the table that reaches the compare stage first, either because its
-line is ready and it needs an upgrade or a new fetch, or because its replay was under way
-when the slot or way was freed. Note that hits are held back as well while a miss waits
-for a resource, so the bank then runs at the rate at which L2 completes its requests, and
-once the bank's request queue in the strip is full, a port whose next request goes to that
-bank stalls.
+The hold bounds the wait of such a request, R, by a count of L2 transactions ahead of it,
+not by a number of cycles. Because ``req_ready`` is loaded from the table of the cycle
+before, one more request can be taken as the hold begins, and after that no request joins
+the table until R has its resource. The requests that can go ahead of R are therefore at
+most the 15 other entries of the table and that one request. Any of them can take a freed
+slot or way first. An entry whose line is ready is replayed ahead of every resource wait
+and may need an upgrade or a new fetch. A younger waiter, replayed after R, can take a
+slot that R could not use because R still lacks a way of its own set, and a way freed in
+another set is of no use to R. Each of these requests sends at most one ACQ_LEASE,
+ACQ_EXCL, UPGRADE or ATOMIC before it leaves the table, and one more each time the lease
+of its line ends before it runs, which the progress argument under the wait after a fill
+bounds. Ahead of such a message the bank may write back a dirty victim or retire the
+request's own line. A write-back takes 4 reads in the data stage and then sends 4
+WRITEBACK messages and a RELEASE, all ahead of the acquire in the bank's L2 order. R's
+own message therefore leaves after at most 16 other slot transactions, their write-backs
+and the fetches repeated after lease ends, and R is then answered within its own
+write-back, its L2 round trip and its replay span (at most 233 + *W* + 2 *B* cycles, as
+given below for the wait after a fill). L2 sets the time that each transaction takes, not
+the bank, so the bound becomes a number of cycles only for a given L2 latency.
+
+The bank unit bench keeps ``tests/cases/resource_wait_starvation.txt`` as a regression
+case. With the case's L2 (first beat 62 cycles after the message, one answer every 20
+cycles), the waiting request must be answered within 226 cycles of the first completion
+after it was taken, which adds the case's L2 times to the rows of the wait after a fill.
+The bank answers it after 99 cycles. Before the hold it was answered only when the stream
+of new misses ended.
+
+Hits are held back as well while a request waits for a resource. The bank's 4-entry
+request queue in the strip then fills, and because each LSU port sends its requests in
+order, a port stalls for every bank once its head request goes to the held bank. Under
+full load both ports stop soon after the queue fills, so a shortage of slots or ways in
+one bank stops the whole block until the wait ends (see Power).
 
 Requests to one line keep their order through a chain in the pending table. A new request
 that matches a waiting entry is linked behind the youngest entry of its line, and it cannot
@@ -416,15 +441,43 @@ The bound holds under four conditions:
   grant, and the bound then applies again from the grant. A forwarded request retires the
   line, and the requests behind it fetch it again.
 * The lease does not end in the span. When it ends, the next request of the line retires
-  it and fetches it again, and the bound applies again from that fill. A grant stays live
-  for at least one full tick (see Leases and coherence), and a tick is at least 64
-  cycles. The first request of the line reaches the compare stage at most 16 + *W* + 2 *B*
-  cycles after the tag write, which stays below a tick, so every fill is used by at least
-  one request and a line is never fetched again and again without being used.
+  it and fetches it again, and the bound applies again from that fill. For the *j*-th
+  request the span up to its compare stage can outlast the lease (at *j* = 1 with 15 older
+  ready entries it is 2 + 14 + 12 x 15 = 196 cycles plus *W* and 2 *B*, about three ticks
+  at LEASE_DIV 64), so a fill is not always used before the line is fetched again.
 * No victim write-back is in the data stage ahead of the line's requests. Its 4 reads hold
   the data stage, and a full data stage holds the lookup.
 * No earlier operation writes its new word into the data array of the last beat in the
   cycle that the beat would take. Each such write delays the tag write by 2 cycles.
+
+Progress under lease ends follows from the oldest entry of the table. When the oldest
+entry's line is installed, no other entry is older, so it is the first to be replayed. It
+reaches the compare stage within the 16 + *W* + 2 *B* cycles of the table above and the
+stalls derived below, which fit in the time for which the line is live (see Leases and
+coherence) except in the case left open below. It then executes, is forwarded, or waits
+for a slot, which the resource hold bounds. New requests are always younger than every
+entry in the table, so the set of entries older than a given request never grows. Each entry therefore runs after a bounded number of fetches of its line,
+also at LEASE_LEN 1.
+
+The figure for the oldest entry is derived from the table above. At its tag write at most
+3 other slots are outstanding, and before it reaches the compare stage at most one other
+lookup (the new request or replay that can go first) can send a message, so *W* is at
+most 4 and *B* at most 16, and the rows give 16 + 4 + 32 = 52 cycles. A victim write-back
+that this lookup starts holds the data stage for its 4 reads, about 8 cycles, since reads
+take even cycles only. Each ALU write that takes the write slot that a beat needs adds 2
+cycles. At LEASE_DIV 64 the line is live in every compare stage up to 63 cycles after its
+tag write. Without a write-back the margin is 11 cycles, which covers five colliding ALU
+writes. With one write-back the sum is 60 cycles, and two colliding ALU writes bring it to
+64, so at LEASE_DIV 64 the one-tick step is not shown for that case and stays open.
+Write-backs that the scrubber starts in the span are not counted either. At LEASE_DIV 128
+or more the line is live for at least 127 cycles, more than twice the 60 cycles above.
+
+The bank unit bench keeps ``tests/cases/short_lease_livelock.txt`` as a regression case
+at LEASE_LEN 1 and LEASE_DIV 64, and runs it again with LEASE_LEN written as 0. Over L2
+latencies of 2 to 68 cycles each request must be answered within 5 + 2 (3 + *L* + 6 + 3 +
+16 + 14 + 4) + 64 cycles of being taken (*L* the L2 latency, 249 cycles at 44), and the
+line may be fetched at most twice. The bank meets both bounds with one fetch. Before the change the line
+was fetched 94 times in 6,000 cycles at a latency of 44 and never used.
 
 Request crossbar
 ~~~~~~~~~~~~~~~~
@@ -496,18 +549,28 @@ and the scrub time for a line. Two SMs therefore never write back the same line,
 data is never written back after another SM has been given the line.
 
 Leases expire after the lease length, counted by the lease clock at the top. A grant sets
-the expiry to the lease clock's value plus the lease length, and a lease length of 0 or 1
-acts as 2. A grant of one tick could end a few cycles after the tag write, before the
-requests waiting for the line reach the compare stage, and the line would be fetched again
-without being used. A line therefore lives for at least one full tick (64 cycles or more)
-after its tag write and for at most max(LEASE_LEN, 2) ticks. The lease
-clock runs in the always-on group, outside the block clock gate. The expiry field is 8
-bits and wraps, so the lease length is limited to 64 ticks, a quarter of the range, and a
-line is live while ``(expiry - now) mod 256`` lies in 1 to 127. Each bank's scrubber visits
-one set per tick, so it retires every ended line within 32 ticks, well inside the 128
-ticks after which an expired entry would look live again. The scrubber runs while any line
-in the bank is valid, and the top opens the bank's clock at each tick for it. A bank with
-no valid line is not woken.
+the expiry to the lease clock's value plus the lease length, and a lease length of 1 acts
+as 2. The value is taken from the bank's register of ``cfg_lease_now`` in the cycle in
+which the last beat is written or the grant is taken, and it is written with the tag in
+the next cycle. That register is loaded in every cycle in which the bank is clocked, and
+the bank is clocked while it has an L2 slot outstanding, so the value is current. The
+last-seen value by which the bank detects ticks for its scrubber is not used. A tick ends
+only when its cycle count reaches LEASE_DIV - 1, and LEASE_DIV is never below 64, so every
+tick lasts at least 64 cycles. This holds for the tick in which LEASE_DIV is written as
+well, since a smaller divisor ends that tick at once only if it has already lasted as
+long. A line is therefore live in every compare stage up to 63 cycles after its tag write,
+one full tick, and for at most max(LEASE_LEN, 2) ticks. A grant of one tick could end a
+few cycles after the tag write, before the requests waiting for the line reach the
+compare stage, and at LEASE_LEN 1 the line could be fetched again and again without being
+used (``tests/cases/short_lease_livelock.txt``).
+
+The lease clock runs in the always-on group, outside the block clock gate. The expiry
+field is 8 bits and wraps, so the lease length is limited to 64 ticks, a quarter of the
+range, and a line is live while ``(expiry - now) mod 256`` lies in 1 to 127. Each bank's
+scrubber visits one set per tick, so it retires every ended line within 32 ticks, well
+inside the 128 ticks after which an expired entry would look live again. The scrubber runs
+while any line in the bank is valid, and the top opens the bank's clock at each tick for
+it. A bank with no valid line is not woken.
 
 After a core reset alone, L2 may still answer requests made before the reset. The id of
 every L2 request carries an epoch bit that flips at the end of each core reset. Because two
@@ -688,10 +751,12 @@ waiting requests and replays the oldest first, because a testbench case showed a
 starving while other misses of its set went on (see Pipeline). Each of these three was
 reviewed against the requirements (*Design review*, changes after the freeze). The two
 faults that the review of the last one left open were then fixed. The bank takes no new
-request while a miss waits for a slot or a way, because new misses could overtake such a
-miss without bound (see Pipeline). A lease length of 1 acts as 2, because a grant of one
-tick could end before its line was used, and the line could then be fetched forever (see
-Leases and coherence). These two changes add about 120 cells to the bank.
+request while any request waits for a slot or a way, because new misses could overtake
+such a request without bound (see Pipeline). A lease length of 1 acts as 2, because a
+grant of one tick could end before its line was used, and the line could then be fetched
+forever (see Leases and coherence). These two changes add about 120 cells to the bank.
+The cell counts, scan-chain lengths and shift time given in this plan come from run r16
+and predate both changes.
 
 .. list-table:: Frozen outline
    :header-rows: 1
@@ -765,6 +830,19 @@ cycle (256x128 4.0 mW, 32x46 0.8 mW, 64x64 1.2 mW) and 0.05 mW for each disabled
 weighted by each macro's enable count in the run. Idle standard-cell power must be at most
 15% of full load's, and partial-load total power at most 40% of full load's. The full-load
 run is the sign-off workload, and must complete at least 1.9 operations per cycle.
+
+Leases are never extended, so every line is fetched again once per LEASE_LEN x LEASE_DIV
+cycles, 16,384 at the reset values. A run under full load that lasts longer meets these
+misses, and whenever a bank then has more than 4 of them outstanding, or a set with every
+way reserved or kept, that bank holds its requests and stops both ports (see Pipeline).
+The full-load run writes LEASE_LEN 64 and LEASE_DIV 65,535 before its warm-up, so no lease
+ends in it. Its warm-up takes about 12,300 cycles and its window ends about 17,100 cycles
+into the run (run ``workload``), so at the reset values the lines fetched in the warm-up's first tick would
+expire inside the window. The testbench has no plusarg that shortens the lease in that
+run. The rate across lease ends is therefore not measured, and 1.9 operations per cycle is
+shown only for resident lines. This is an open weakness of the resource hold, and a
+reservation of the freed slot or way for the oldest waiter is the alternative if a run
+with lease ends falls short.
 
 Layers and threshold voltages
 -----------------------------

@@ -899,9 +899,13 @@ Known weaknesses
   now takes no new request while any entry waits for a resource, and a grant lasts at least
   two ticks. The bank bench's resource-wait and short-lease runs check the bounds (226 cycles
   from the first completion, and 249 cycles with at most two fetches); both failed before
-  the change. The resource bound has the two exceptions that the plan names. The fixed bank answers
+  the change. The plan's bound counts the L2 transactions of at most 16 other requests ahead of the
+  waiter, with their write-backs. The fixed bank answers
   the waiting request 99 cycles after the first completion in the bench's stream, so the
   226-cycle bound leaves room for about four overtaking misses that it would not catch.
+* The full-load run writes LEASE_LEN 64 and LEASE_DIV 65,535, so no lease ends in its
+  window, and the rate with lease ends and the hold on a waiting miss is not measured
+  (*Atomic cache implementation plan*, Power).
 * The case of progress in one set allows each round two waits for a resource of one fetch
   limit each, so a bank that delays a waiting miss by less than that passes it.
 * The fetch limit counts from the line's last ACQ_LEASE. An ADD that stays in the request
