@@ -15,8 +15,10 @@ operation, including FP32 add with the specification's flush and NaN rules. The 
 keeps the memory image, executes forwarded operations with the reference model, and checks
 the protocol: one holder per line, a RELEASE after every retirement, no ACQ for a line the
 block holds, ids and epochs. Every response is checked for its old word, tag, status and
-port, and every request must be answered exactly once. You run it with ``make tb``, and the
-sign-off command runs the same twelve runs.
+port, and every request must be answered exactly once. You run it with ``make tb``, which
+runs the thirteen lines of ``tb/runs.txt``. The sign-off command takes at most twelve runs,
+so ``design.json`` lists all of them except the ``bist_fault`` run with one fault, which the
+run with three faults covers (its data-array fault is in another bank and macro).
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +76,11 @@ sign-off command runs the same twelve runs.
        BIST_STATUS in the cycle in which it is captured.
      - L3
    * - ``bist_fault``
-     - A stuck-at fault in bank 2's data array found from the TAP, and only that flag set.
+     - A run started from the TAP with stuck-at faults placed by ``+sram_fault``, one in
+       bank 2's first data array, and in the second run one in tag way 3 of bank 1, the
+       second data array of bank 5 and the pending table of bank 6. The TAP must read done
+       and fail with the flags of exactly those macros, and the AHB side, which did not
+       start the run, must read no run.
      - L3
    * - ``random``
      - Mixed traffic with collisions, illegal requests, random ready and L2 latency, policy
@@ -121,6 +127,42 @@ to them.
   must be answered within limits derived from the plan's bound on the wait after a fill,
   and with ``+probes`` every waiting request is checked against the bound itself. The case
   is described under Progress in one set.
+
+Memory faults
+~~~~~~~~~~~~~
+
+The memory models in ``models/`` place stuck-at faults given by the plusarg
+``+sram_fault=PATH,ADDR,BIT,VALUE``. Several faults are given as one list separated by
+colons, because a simulator returns only the first of several plusargs of one name:
+
+.. code-block:: text
+
+   +sram_fault=g_bank[1].u_bank.u_tag_ram3,9,30,0:g_bank[5].u_bank.u_data_ram1,200,100,1
+
+A fault is placed in every macro whose instance name holds the words of ``PATH`` in the same
+order, after brackets, dots and slashes have been read as underscores. The same path
+therefore selects the macro in the RTL (``g_bank[1]``), in the synthesized netlist
+(``\g_bank[1].u_bank``) and in the flattened netlist of the sign-off command
+(``u_u_tag_ram3``), and you can also write it as ``g_bank_1_.u_bank.u_tag_ram3``. The
+``bist_fault`` run reads the same list and takes the flag of each faulty macro from the
+layout of the fail flags in *Atomic cache interface* (AHB-Lite slave), so a path
+must name one bank and one of ``u_tag_ram0`` to ``u_tag_ram3``, ``u_data_ram0``,
+``u_data_ram1`` or ``u_pending_ram``. A path that names no single macro fails the run.
+
+The check was seen to fail twice on a bad input, on the three-fault run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - What it printed
+   * - a copy of the bench that gives the second data array the first one's index (4)
+     - ``TAP fail flags 01010000000400, expected 01008000000400: flag 40 (bank 5 macro 5)
+       set, flag 39 (bank 5 macro 4) clear``
+   * - the tag fault's path misspelled as ``g_bank[1].u_bnk.u_tag_ram3``, which no model
+       takes
+     - ``TAP fail flags 01010000000000, expected 01010000000400: none set, flag 10 (bank 1
+       macro 3) clear``
 
 Progress in one set
 ~~~~~~~~~~~~~~~~~~~
@@ -631,6 +673,34 @@ The check has these limits:
   on a scan path ends the trace and fails the chain.
 * The top's bank chains are found through the instance names ``g_bank[b].u_bank``.
 
+Scan and BIST on the final netlists
+-----------------------------------
+
+Two kinds of check show the test structures working on the final netlists of both
+levels. BIST is shown by the sign-off command's gate-level runs of ``bist`` and of the
+``bist_fault`` run with three faults, on the synthesized and the final netlists from three
+random starts and from all ones (``final/test=bist`` and ``final/test=bist_fault,...`` in
+its report). The run starts BIST of all 56 macros from the TAP with a stuck-at fault in a
+tag array of bank 1, a data array of bank 5 and the pending-table register file of bank 6,
+and reads exactly flags 10, 40 and 48 back through the TAP. Run r16 ran the one-fault run
+in its place, which passed at both levels.
+Scan is shown by ``make scan-flush``, which flushes every chain of the ``6_final`` netlists
+of the bank and of the top with its eight banks. In the RTL, a BIST run started from the
+TAP on an idle block holds both LSU ports not ready for 28,207 core cycles (33.2 us at
+1.176 ns), which is the 28,161 cycles of March C- on the seven macros and 46 cycles for
+the start and the end to be handed over. The TAP reads done about 31,000 cycles after its
+start scan, because the bench polls every 500 cycles until the end is near and each status
+read is an IR scan and a 59-bit DR scan.
+
+Before it replaced the one-fault run among the sign-off command's runs, the run with three
+faults was run on the synthesized netlists of both levels (``synth.v`` of the top with the bank's
+for its eight copies, in the four-state simulator with the kit's cell models) and passed from three
+random starts and from all ones, with the fault paths in the netlist's spelling
+(``g_bank_1_.u_bank.u_tag_ram3``), and from one random start with the RTL's. Started from X
+instead, both ``bist_fault`` runs
+fail on that netlist right after reset with ``port 0: req_ready or rsp_valid unknown after
+reset``. The sign-off's starts do not meet this, and the cause has not been traced.
+
 Power runs
 ----------
 
@@ -868,6 +938,121 @@ The checks have these limits:
 * The SRAM check compares buffer depths only. An SRAM clock pin has no gate by design, while
   most registers beside it have one.
 * Flat timing reads no slew, capacitance or fanout limits, and times SS and FF only.
+
+Hand-off timing model
+---------------------
+
+The integrating level times the block through its Liberty views (``atomic_cache_slow.lib``,
+``_typ.lib`` and ``_fast.lib``, written by ``make handoff``), each with a hold twin
+(``_slow_hold.lib`` and so on) that gives every output's earliest clock-to-output path. ``make timing-model-check`` compares
+each view with the netlist it stands for. For each corner (SS, TT, FF) it runs two ``sta``
+sessions of one thread each, pinned to ``TIMING_MODEL_CPUS`` (10 and 11):
+
+* The model session reads a wrapper, ``atomic_cache_model``, with one ``atomic_cache`` cell and
+  every port wired to a wrapper port of the same name, with the corner's view for setup and
+  its hold twin for hold (``read_liberty -max`` and ``-min``), and the kit's cells for the
+  constraints' driving cell.
+* The netlist session reads ``atomic_cache.v`` with the bank's view and its hold twin in the
+  same way, the kit's RVT, LVT and SLVT Liberty of the same corner, and ``atomic_cache.spef``.
+
+Both read the same hand-off constraints (``atomic_cache_func.sdc``, other modes with
+``TIMING_MODEL_ARGS='--modes func shift mbist'``). The port budgets of those constraints count
+from a register clock pin inside the block (``-reference_pin``), which the wrapper lacks, so
+the check removes the reference pin in both sessions. Every budget then moves by the same
+latency in both, and the difference is unchanged. The inputs come from ``build/handoff`` and
+``build/cache_bank/views`` unless ``TIMING_MODEL_HANDOFF`` or ``TIMING_MODEL_BANK_VIEWS`` name
+other folders. The results go to ``build/checks/timing_model/summary.txt``.
+
+For every data port the check takes the worst setup and hold slack of the paths that start or
+end there (inputs to registers and outputs from registers), and the worst path from each input
+to each output. It subtracts the netlist's slack from the model's, so a positive difference is
+optimism of the model. It fails on a difference beyond the bounds below, on a port, clock or
+path that one session times and the other does not, on more than five drivers without
+parasitics, on a missing file or record, and on any record it cannot read.
+
+Bounds
+~~~~~~
+
+The views time the data inputs at a 320 ps edge for setup and at ideal edges for hold, and
+carry no derate, because the integrating level derates their arcs as it does every cell. A
+setup slack at an input may therefore fall short of the netlist's by the extra delay of the
+port's input buffer at a 320 ps edge, against the edge that the constraints' driving cell
+(``BUFx4_ASAP7_75t_R``) gives it. The netlist session measures that share at every port: it
+assigns 320 ps to the input pins on the port's net and reads the setup slack again. Nothing
+else should make the model pessimistic or optimistic. What remains is covered by a tolerance
+of 5 ps at SS, 4 ps at TT and 3 ps at FF, for the driving cell's delay into the view's pin
+capacitance instead of the port's wire, the wire's slew degradation and the rounding of the
+arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Model pessimistic by at most
+     - Model optimistic by at most
+   * - Input to register, setup
+     - the port's edge share plus the tolerance
+     - the tolerance
+   * - Input to register, hold
+     - the tolerance
+     - the tolerance
+   * - Register to output, setup and hold
+     - the tolerance
+     - the tolerance
+   * - Input to output
+     - the tolerance
+     - the tolerance
+
+The reset ports (``core_rst_n``, ``fabric_rst_n``, ``jtag_trst_n``) are listed but not judged
+for setup. Their paths are bounded by ``set_max_delay -ignore_clock_latency``, which drops the
+capture clock's latency in the netlist, while the view's setup arc holds it.
+
+At SS on run r16 the edge share ranges from 17.7 ps (``lsu1_req_valid``) to 78.1 ps
+(``lsu0_req_tag[10]``), 60 ps on average, mostly the 60 ps of a ``BUFx2`` port buffer at a
+320 ps edge.
+
+Results on run r16
+~~~~~~~~~~~~~~~~~~
+
+The views of run r16 were written before the 320 ps edge and with the derates of
+``top.sdc``, so the check fails on them. Worst differences in ps, model minus netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - SS
+     - +44.9 (``lsu0_rsp_ready``)
+     - +53.3 (``lsu1_rsp_ready``)
+     - -23.0 (``l2_fill_ready``) to +5.1
+     - +285.2 (``ahb_hrdata[1]``)
+   * - TT
+     - +31.9 (``lsu0_rsp_ready``)
+     - +39.8 (``lsu1_rsp_ready``)
+     - -16.3 (``l2_fill_ready``) to +5.7
+     - +187.2 (``ahb_hrdata[1]``)
+   * - FF
+     - +22.5 (``l2_req_ready``)
+     - +31.5 (``lsu1_rsp_ready``)
+     - -12.3 (``l2_fill_ready``) to +5.3
+     - +134.8 (``ahb_hrdata[1]``)
+
+The inputs are optimistic on setup, as the ideal edge leads one to expect, and on hold by up
+to 53 ps. The outputs are optimistic on hold by far more, because a Liberty arc holds one
+table for the earliest and the latest path, and the view gives the clock-to-output delay of
+the latest. For ``ahb_hrdata[1]`` at SS the view gives 604.5 ps, while the netlist's earliest
+path arrives 326.8 ps after the edge. No path runs from an input to an output. The views are
+therefore written with a hold twin, whose output arcs are shifted by the spread between the
+latest and the earliest arrival at each output's driver (the earliest path shares the
+latest one's output stage), and the check reads it for hold.
+
+``make timing-model-check-selftest`` must see the check fail twice: on a view with the
+clock-to-output arcs of ``l2_req_addr[29]`` moved 30 ps earlier, and on the slow view given as
+the fast one.
 
 Known weaknesses
 ----------------

@@ -14,8 +14,8 @@ HANDOFF_MODES := func shift mbist
 # Pin limits of the views: the kit's edge limit at every input, and at every output the least
 # load that top.sdc sizes the port drivers for
 HANDOFF_VIEW_LIMITS := VIEW_MAX_TRANSITION=320 VIEW_MAX_CAPACITANCE=10
-HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/atomic_cache,.gds .lef _slow.lib _typ.lib _fast.lib .v .spef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
-  $(addprefix $(HANDOFF_DIR)/cache_bank,.v .spef _slow.lib _typ.lib _fast.lib)
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/atomic_cache,.gds .lef _slow.lib _typ.lib _fast.lib _slow_hold.lib _typ_hold.lib _fast_hold.lib .v .spef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
+  $(addprefix $(HANDOFF_DIR)/cache_bank,.v .spef _slow.lib _typ.lib _fast.lib _slow_hold.lib _typ_hold.lib _fast_hold.lib)
 
 .PHONY: handoff
 
@@ -42,7 +42,7 @@ $(HANDOFF_FILES) &: $(TOP_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.gds $(BAN
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/atomic_cache.v
 	cp $(BANK_RESULTS)/6_final.v $(HANDOFF_DIR)/cache_bank.v
 	cp $(BANK_RESULTS)/6_final.spef $(HANDOFF_DIR)/cache_bank.spef
-	$(foreach corner,slow typ fast,cp $(BANK_VIEW_DIR)/cache_bank_$(corner).lib $(HANDOFF_DIR)/cache_bank_$(corner).lib;)
+	$(foreach corner,slow typ fast,cp $(BANK_VIEW_DIR)/cache_bank_$(corner).lib $(BANK_VIEW_DIR)/cache_bank_$(corner)_hold.lib $(HANDOFF_DIR);)
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/atomic_cache.spef
 	$(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,$(mode)))
 	$(call top_view,abstract,$(TOP_RESULTS)/6_final.odb,)

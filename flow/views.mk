@@ -15,14 +15,14 @@ BANK_VIEW_CORNERS := slow typ fast
 
 # Pin limits of the views: the kit's edge limit at every input, and at every output the load
 # that bank.sdc sizes the drivers for
-BANK_VIEW_LIMITS := VIEW_MAX_TRANSITION=320 VIEW_MAX_CAPACITANCE=55
+BANK_VIEW_LIMITS := VIEW_MAX_TRANSITION=320 VIEW_MAX_CAPACITANCE=110
 
 # Views of the routed bank; BANK_VIEW_STAGE=3_place gives early views of the placed bank
 BANK_VIEW_STAGE ?= 6_final
 BANK_VIEW_DB = $(BANK_RESULTS)/$(BANK_VIEW_STAGE).odb
 BANK_VIEW_DEF = $(BANK_RESULTS)/$(if $(filter 3_place,$(BANK_VIEW_STAGE)),3_5_place_dp,$(BANK_VIEW_STAGE)).def
 BANK_VIEW_SPEF = $(if $(filter 6_final,$(BANK_VIEW_STAGE)),$(BANK_RESULTS)/6_final.spef)
-BANK_VIEW_FILES = $(BANK_VIEW_DIR)/cache_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEW_DIR)/cache_bank_$(corner).lib)
+BANK_VIEW_FILES = $(BANK_VIEW_DIR)/cache_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEW_DIR)/cache_bank_$(corner).lib $(BANK_VIEW_DIR)/cache_bank_$(corner)_hold.lib)
 
 BANK_VIEW_ORFS = $(BANK_ORFS) NUM_CORES=$(BANK_VIEW_THREADS) LOG_DIR=$(abspath $(BANK_VIEW_DIR))/logs
 

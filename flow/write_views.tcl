@@ -126,3 +126,61 @@ set channel [open $view w]
 puts -nonewline $channel $text
 close $channel
 puts "Wrote the $corner timing view of [file tail $::env(VIEW_DB)]."
+
+# Hold view: the same model with each output's earliest clock-to-output
+# An arc holds one delay, and the model gives the latest path, up to 285 ps after the earliest
+# at SS in run r16, which would let the integrating level pass hold that the netlist misses.
+# The earliest path shares the latest one's output stage, so the tables are shifted whole by the
+# spread of arrivals at the port's driver. An
+# output with arcs from two clocks gets the spread over both on each, which can only be earlier.
+set shifted 0
+foreach port [get_ports -filter "direction == output"] {
+  set name [get_full_name $port]
+  set shifts [dict create]
+  set net_name [[[[ord::get_db_block] findBTerm $name] getNet] getName]
+  set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "found [llength $driver] drivers of $name"
+  }
+  foreach rf {rise fall} {
+    set late [get_property $driver arrival_max_$rf]
+    set early [get_property $driver arrival_min_$rf]
+    if {$late ne "INF" && $early ne "-INF" && $late ne "" && $early ne ""} {
+      dict set shifts cell_$rf [expr {$late - $early}]
+    }
+  }
+
+  # Shift the delay tables of each clock's arcs, line by line within the pin
+  set start [string first "pin(\"$name\") \{" $text]
+  set end [string first "\n    \}" $text $start]
+  if {$start < 0 || $end < 0} {
+    error "found no pin $name in $view"
+  }
+  set lines {}
+  set clock_name {}
+  set table {}
+  foreach line [split [string range $text $start $end] "\n"] {
+    if {[regexp {related_pin : "([^"]+)";} $line -> pin_name]} {
+      set clock_name $pin_name
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type] && ![string match *_edge $type]} {
+      set clock_name {}
+    } elseif {[regexp {^\s*(\w+)\(\w+\) \{} $line -> table]} {
+    } elseif {[regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]
+              && $clock_name ne {} && [dict exists $shifts $table]} {
+      set shift [dict get $shifts $table]
+      set line $head[join [lmap value [split $values ,] {format %.5f [expr {$value - $shift}]}] ,]$tail
+      incr shifted
+    }
+    lappend lines $line
+  }
+  set text [string replace $text $start $end [join $lines "\n"]]
+}
+if {$shifted == 0} {
+  error "found no output arc to shift in $view"
+}
+set hold_view [file rootname $view]_hold.lib
+set text [regsub {library \((\w+)\)} $text {library (\1_hold)}]
+set channel [open $hold_view w]
+puts -nonewline $channel $text
+close $channel
+puts "Wrote the $corner hold view with $shifted output arcs at their earliest paths."

@@ -24,7 +24,7 @@ cell_growth_synth = $(if $(CELL_GROWTH_RUN),$(CELL_GROWTH_RUN)/$(1)/synth,build/
 cell_growth_results = $(if $(CELL_GROWTH_RUN),$(CELL_GROWTH_RUN)/$(1)/results,build/$(1)/results/asap7/$(1)/base)
 cell_growth_logs = $(if $(CELL_GROWTH_RUN),$(CELL_GROWTH_RUN)/$(1)/logs,build/$(1)/logs/asap7/$(1)/base)
 
-.PHONY: sram-enables cell-stats cell-growth reset-xcheck checks
+.PHONY: sram-enables cell-stats cell-growth reset-xcheck checks timing-model-check timing-model-check-selftest
 
 # SRAM enables of the idle, partial, workload and bist runs
 sram-enables:
@@ -55,5 +55,24 @@ cell-growth:
 reset-xcheck:
 	SIM_FOUR_STATE='$(SIM_FOUR_STATE)' CELL_MODELS=$(FLOW_HOME)/platforms/asap7/verilog/stdcell \
 	  XCHECK_BUILD=$(CHECKS_BUILD)/reset_xcheck scripts/reset_xcheck.sh
+
+# Hand-off timing views against the netlist, SPEF and constraints that they stand for
+TIMING_MODEL_HANDOFF ?= $(or $(HANDOFF_DIR),build/handoff)
+TIMING_MODEL_BANK_VIEWS ?= $(or $(BANK_VIEW_DIR),build/cache_bank/views)
+TIMING_MODEL_CPUS ?= 10,11
+TIMING_MODEL_ARGS ?=
+TIMING_MODEL_RUN = $(PYTHON) scripts/timing_model_check.py --handoff $(TIMING_MODEL_HANDOFF) \
+  --bank-views $(TIMING_MODEL_BANK_VIEWS) --cpus $(TIMING_MODEL_CPUS)
+
+timing-model-check:
+	$(TIMING_MODEL_RUN) --out $(CHECKS_BUILD)/timing_model $(TIMING_MODEL_ARGS)
+
+# The check must fail on a view with one output's clock-to-output arcs 30 ps fast, and on the
+# slow view given as the fast one
+timing-model-check-selftest:
+	$(TIMING_MODEL_RUN) --corners ss --edit-arc 'l2_req_addr[29]' -30 --out $(CHECKS_BUILD)/timing_model_selftest_arc \
+	  --expect-fail 'output l2_req_addr[29] setup: the model is optimistic'
+	$(TIMING_MODEL_RUN) --corners ff --view ff $(TIMING_MODEL_HANDOFF)/atomic_cache_slow.lib \
+	  --out $(CHECKS_BUILD)/timing_model_selftest_corner --expect-fail 'ff: the view'
 
 checks: sram-enables cell-stats reset-xcheck

@@ -27,10 +27,11 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Drivers and loads at the top's strip
 # A north-row bank's outputs cross the bank below on M7 to the strip, which the top cannot
-# buffer. The longest of these wires carried 49 fF at the top in run r16, and three of them
-# broke the slew limit there with outputs sized for 45 fF, so every output is sized for 55 fF.
+# buffer. The straight wires carry up to 49 fF (run r16), but the router takes some round the
+# M7 tracks of other nets, and five of up to 275 um broke the slew limit in a trial of run r17
+# with outputs sized for 55 fF, so every output is sized for 110 fF.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 55 [all_outputs]
+set_load 110 [all_outputs]
 
 # Port budgets count from the mean arrival at the bank's registers
 source /opt/signoff/sdc.tcl
