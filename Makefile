@@ -20,8 +20,11 @@ include scripts/power.mk
 
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 12
+# Extra options of both levels' sign-off runs, such as --record or --release
+SIGNOFF_FLAGS ?=
 
-.PHONY: help deps ci function function-bank function-top early check signoff signoff-bank signoff-top own-checks
+.PHONY: help deps ci function function-bank function-top early check signoff signoff-bank signoff-top own-checks \
+  signoff-bank-run signoff-top-run
 
 help:
 	@echo "make deps       install the Debian packages the project uses"
@@ -30,7 +33,7 @@ help:
 	@echo "make model      the protocol and pipeline models"
 	@echo "make bank-place the bank through detailed placement"
 	@echo "make top-place  the top through detailed placement"
-	@echo "make signoff    both levels to GDS, their sign-off, hand-off views and own checks"
+	@echo "make -k signoff both levels to GDS, their sign-off, hand-off views and own checks"
 
 deps:
 	scripts/install_deps.sh
@@ -52,20 +55,31 @@ check: bank-check
 
 ci: function bank-gpl bank-equivalence early check
 
-# Sign-off of the routed bank, then of the top, which needs the bank's whole run
-signoff-bank: bank-final bank-views
-	signoff run signoff/cache_bank.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cache_bank
+# Sign-off of the routed bank, then of the top, which reads the bank's verdict
+# Each run keeps its exit status, so that the top is judged even when the bank's run fails;
+# signoff-bank and signoff-top then fail on it.
+signoff-bank-run: bank-final bank-views
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/cache_bank.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cache_bank; \
+	  echo $$? > $(SIGNOFF_OUT)/cache_bank.status
 
-signoff-top: top-final signoff-bank
-	signoff run signoff/atomic_cache.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/atomic_cache
+signoff-top-run: top-final signoff-bank-run
+	signoff run signoff/atomic_cache.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/atomic_cache; \
+	  echo $$? > $(SIGNOFF_OUT)/atomic_cache.status
+
+signoff-bank: signoff-bank-run
+	@exit $$(cat $(SIGNOFF_OUT)/cache_bank.status)
+
+signoff-top: signoff-top-run
+	@exit $$(cat $(SIGNOFF_OUT)/atomic_cache.status)
 
 # The project's own checks on the final layouts; each runs even when another fails
 FINAL_BANK_NETLIST := $(BANK_RESULTS)/6_final.v
 FINAL_TOP_NETLIST := $(TOP_RESULTS)/6_final.v
 OWN_CHECKS := scan-flush scan-flush-selftest clock-report flat-timing power-runs sram-enables cell-stats cell-growth bank-views-check
-OWN_CHECKS += top-congestion
+OWN_CHECKS += top-congestion timing-model-check
 
-own-checks: bank-final top-final
+own-checks: bank-final top-final handoff
 	@failed=""; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	$(MAKE) --no-print-directory bank-check BANK_CHECK_DEF=$(BANK_RESULTS)/6_final.def || failed="$$failed bank-check"; \
@@ -75,4 +89,5 @@ own-checks: bank-final top-final
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; echo "Own checks passed"
 
 # Everything from a clean checkout: layouts, sign-off of both levels, hand-off views, own checks
-signoff: signoff-top handoff own-checks
+# Run it with -k, so that every part runs when one fails.
+signoff: signoff-bank signoff-top handoff own-checks
