@@ -902,8 +902,10 @@ because the banks' registers are hidden in their timing views at the top. That r
 serves the top's flow and the sign-off run, and flat timing holds the block to the contract
 on the same constraints read over the flat netlists. The two references differ by the
 difference of the two means (the table of clock arrivals in ``summary.txt``), 3.6 ps and
-9.9 ps in the two tops of run r16, and the top's hold margin of 10 ps covers it: the port
-paths pass hold in the flat read by 30 ps or more at SS.
+9.9 ps in the two tops of run r16 and 10.3 ps in a trial of run r17. The top's hold margin
+of 10 ps covered it in r16, where the port paths passed hold in the flat read by 30 ps or
+more at SS, but not in the trial, where ``l2_fill_valid`` missed by 3.1 ps. The flow's
+constraints therefore take the hold side of the core inputs 15 ps early.
 
 Each check was seen to fail on a bad input:
 
@@ -937,7 +939,9 @@ The checks have these limits:
   four bank gates 148 deep, which the report showed but did not fail.
 * The SRAM check compares buffer depths only. An SRAM clock pin has no gate by design, while
   most registers beside it have one.
-* Flat timing reads no slew, capacitance or fanout limits, and times SS and FF only.
+* Flat timing fails on pins over their slew or capacitance limit, which the bank's views hid
+  at the bank's input buffers (156 pins of up to 427 ps on run r16). It reads no fanout limit,
+  and times SS and FF only.
 
 Hand-off timing model
 ---------------------

@@ -124,6 +124,13 @@ if {$top_mode eq "shift"} {
   set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
 
   if {$top_mode eq "flow"} {
+    # Repair hold at the core inputs against a clock 15 ps before the top's own mean.
+    # The budgets are a contract against the mean over every register of the flat block,
+    # which lay 9.9 and 10.3 ps before the top's own in run r16 and a trial of run r17,
+    # and the trial's flat timing missed hold by 3.1 ps at l2_fill_valid with the flow's
+    # 10 ps margin alone.
+    set_input_delay {*}$core_outside -min -15 [concat $lsu_in $l2_in]
+
     # The flow has the functional clocks only, so it bounds the test pins
     # and chain ends by eight core cycles, as the 10 ns shift period allows.
     # Naming the pins puts these ahead of the bounds between clocks below.
