@@ -110,7 +110,7 @@
       "+test=resets",
       "+test=ahb_tap",
       "+test=bist",
-      "+test=bist_fault +sram_fault=g_bank[2].u_bank.u_data_ram0,17,5,1",
+      "+test=bist_fault +sram_fault=g_bank[1].u_bank.u_tag_ram3,9,30,0:g_bank[5].u_bank.u_data_ram1,200,100,1:g_bank[6].u_bank.u_pending_ram,40,12,1",
       "+test=random +seed=1"
     ]
   },

@@ -1,7 +1,9 @@
 // Model of the fakeregfile_64x64 macro
 //
 // Fault injection: +sram_fault=PATH,ADDR,BIT,VALUE with ADDR and BIT in decimal and VALUE 0 or
-// 1 forces that bit of that row on every write and read. PATH selects every macro whose
+// 1 forces that bit of that row on every write and read. Several faults are given as one list
+// separated by colons (PATH,ADDR,BIT,VALUE:PATH,ADDR,BIT,VALUE), because a simulator returns only
+// the first of several plusargs with the same name. PATH selects every macro whose
 // instance name (%m) contains it. Before the match, backslashes and spaces are dropped,
 // brackets, dots and slashes become underscores, and runs of underscores count as one, in both
 // names, and the path's segments must then appear in the instance name in the same order.
@@ -26,13 +28,14 @@ module fakeregfile_64x64 (
 
   logic [BITS-1:0] memory [WORDS];
 
-  logic            fault_on;
-  logic [5:0]      fault_addr;
-  logic [BITS-1:0] fault_mask;
-  logic [BITS-1:0] fault_value;
+  logic [BITS-1:0] fault_mask [WORDS];
+  logic [BITS-1:0] fault_value [WORDS];
 
+  string fault_macro;
+  string fault_list;
   string fault_arg;
   string fault_path;
+  int    fault_start;
   int    fault_comma;
   int    fault_word;
   int    fault_bit;
@@ -93,39 +96,51 @@ module fakeregfile_64x64 (
   endfunction
 
   function automatic logic [BITS-1:0] faulty(logic [5:0] row, logic [BITS-1:0] word);
-    if (fault_on && row == fault_addr)
-      return (word & ~fault_mask) | fault_value;
-    return word;
+    return (word & ~fault_mask[row]) | fault_value[row];
   endfunction
+
+  // Place one fault of the list if its path selects this macro
+  task automatic place_fault(string entry);
+    fault_comma = 0;
+    while (fault_comma < entry.len() && entry.getc(fault_comma) != ",")
+      fault_comma++;
+    if (fault_comma == 0 || fault_comma >= entry.len() - 1
+        || $sscanf(entry.substr(fault_comma + 1, entry.len() - 1), "%d,%d,%d",
+                   fault_word, fault_bit, fault_level) != 3)
+      $fatal(1, "%s: bad +sram_fault entry '%s', expected PATH,ADDR,BIT,VALUE", fault_macro, entry);
+    fault_path = entry.substr(0, fault_comma - 1);
+    if (contains(canonical(fault_macro), canonical(fault_path))) begin
+      if (fault_word < 0 || fault_word >= WORDS || fault_bit < 0 || fault_bit >= BITS
+          || fault_level < 0 || fault_level > 1)
+        $fatal(1, "%s: +sram_fault entry %s is outside this %0dx%0d macro", fault_macro, entry, WORDS,
+               BITS);
+      fault_mask[fault_word][fault_bit] = 1'b1;
+      fault_value[fault_word][fault_bit] = fault_level[0];
+      $display("%s: bit %0d of row %0d stuck at %0d", fault_macro, fault_bit, fault_word,
+               fault_level);
+    end
+  endtask
 
   // Contents and rdata_out start at zero, and rdata_out keeps its last value between reads
   // instead of going to X, so that gate-level runs from a random start stay deterministic.
   initial begin
-    for (int i = 0; i < WORDS; i++)
+    for (int i = 0; i < WORDS; i++) begin
       memory[i] = '0;
+      fault_mask[i] = '0;
+      fault_value[i] = '0;
+    end
     rdata_out = '0;
-    fault_on = 1'b0;
-    fault_addr = '0;
-    fault_mask = '0;
-    fault_value = '0;
-    if ($value$plusargs("sram_fault=%s", fault_arg)) begin
-      fault_comma = 0;
-      while (fault_comma < fault_arg.len() && fault_arg.getc(fault_comma) != ",")
-        fault_comma++;
-      if (fault_comma == 0 || fault_comma >= fault_arg.len() - 1
-          || $sscanf(fault_arg.substr(fault_comma + 1, fault_arg.len() - 1), "%d,%d,%d",
-                     fault_word, fault_bit, fault_level) != 3)
-        $fatal(1, "%m: bad +sram_fault=%s, expected PATH,ADDR,BIT,VALUE", fault_arg);
-      fault_path = fault_arg.substr(0, fault_comma - 1);
-      if (contains(canonical($sformatf("%m")), canonical(fault_path))) begin
-        if (fault_word < 0 || fault_word >= WORDS || fault_bit < 0 || fault_bit >= BITS
-            || fault_level < 0 || fault_level > 1)
-          $fatal(1, "%m: +sram_fault=%s is outside this %0dx%0d macro", fault_arg, WORDS, BITS);
-        fault_on = 1'b1;
-        fault_addr = fault_word[5:0];
-        fault_mask[fault_bit] = 1'b1;
-        fault_value[fault_bit] = fault_level[0];
-        $display("%m: bit %0d of word %0d stuck at %0d", fault_bit, fault_word, fault_level);
+    fault_macro = $sformatf("%m");
+
+    // Split the list at colons
+    if ($value$plusargs("sram_fault=%s", fault_list)) begin
+      fault_start = 0;
+      for (int i = 0; i <= fault_list.len(); i++) begin
+        if (i == fault_list.len() || fault_list.getc(i) == ":") begin
+          fault_arg = (i > fault_start) ? fault_list.substr(fault_start, i - 1) : "";
+          place_fault(fault_arg);
+          fault_start = i + 1;
+        end
       end
     end
   end

@@ -2630,25 +2630,117 @@ module atc_tb;
     compare_image();
   endtask
 
-  // TAP start with a stuck-at fault in one data macro
+  // Index of a macro among its bank's flags: tag ways 0 to 3, data arrays 4 and 5, pending table 6
+  function automatic int macro_index(string kind, string name);
+    if (kind == "tag" && name.len() == 4 && name.substr(0, 2) == "ram" && name.getc(3) >= "0"
+        && name.getc(3) < "0" + WAYS)
+      return name.getc(3) - "0";
+    if (kind == "data" && name == "ram0") return 4;
+    if (kind == "data" && name == "ram1") return 5;
+    if (kind == "pending" && name == "ram") return 6;
+    return -1;
+  endfunction
+
+  // Give the fail flag of the one macro that a +sram_fault path names, or -1. Flag 7b+m belongs to macro m of bank b.
+  // The path is cut into words at brackets, dots, slashes and underscores, as the memory models match it, so RTL
+  // and netlist spellings give the same flag.
+  function automatic int fault_flag(string path);
+    string words[$];
+    string word = "";
+    byte letter;
+    int bank = -1;
+    int macro = -1;
+    int found = 0;
+
+    for (int i = 0; i <= path.len(); i++) begin
+      if (i < path.len()) letter = path.getc(i);
+      else letter = "_";
+      if (letter == "[" || letter == "]" || letter == "." || letter == "/" || letter == "_") begin
+        if (word.len() > 0) words.push_back(word);
+        word = "";
+      end else if (letter != "\\" && letter != " ") begin
+        word = $sformatf("%s%c", word, letter);
+      end
+    end
+
+    for (int w = 0; w + 1 < words.size(); w++) begin
+      if (words[w] == "bank" && bank < 0 && words[w + 1].len() == 1 && words[w + 1].getc(0) >= "0"
+          && words[w + 1].getc(0) < "0" + BANKS)
+        bank = words[w + 1].getc(0) - "0";
+      if (macro_index(words[w], words[w + 1]) >= 0) begin
+        macro = macro_index(words[w], words[w + 1]);
+        found++;
+      end
+    end
+    if (bank < 0 || found != 1) return -1;
+    return BANK_MACROS * bank + macro;
+  endfunction
+
+  // Name a set of fail flags as bank and macro
+  function automatic string flag_names(logic [BIST_FLAGS-1:0] flags);
+    string names = "";
+    for (int flag = 0; flag < BIST_FLAGS; flag++) begin
+      if (!flags[flag]) continue;
+      if (names.len() > 0) names = {names, ", "};
+      names = {names, $sformatf("flag %0d (bank %0d macro %0d)", flag, flag / BANK_MACROS, flag % BANK_MACROS)};
+    end
+    if (names.len() == 0) names = "none";
+    return names;
+  endfunction
+
+  // TAP start with stuck-at faults placed by +sram_fault, a list of PATH,ADDR,BIT,VALUE separated by colons
   task automatic test_bist_fault();
     logic [2:0] status;
     logic [55:0] flags;
+    logic [BIST_FLAGS-1:0] expected = '0;
     longint cycles;
-    string fault;
-    int expected_flag = 7 * 2 + 4;
+    string fault_list;
+    string entry;
+    int first = 0;
+    int flag;
 
-    if (!$value$plusargs("sram_fault=%s", fault)) fault = "(none)";
-    note($sformatf("bist_fault: TAP start with fault %s", fault));
+    // Take the expected flags from the fault paths
+    if (!$value$plusargs("sram_fault=%s", fault_list)) begin
+      fail("bist_fault needs +sram_fault=PATH,ADDR,BIT,VALUE");
+      return;
+    end
+    for (int i = 0; i <= fault_list.len(); i++) begin
+      if (i == fault_list.len() || fault_list.getc(i) == ":") begin
+        entry = (i > first) ? fault_list.substr(first, i - 1) : "";
+        first = i + 1;
+        for (int c = 0; c < entry.len(); c++) begin
+          if (entry.getc(c) == ",") begin
+            entry = entry.substr(0, c - 1);
+            break;
+          end
+        end
+        flag = fault_flag(entry);
+        if (flag < 0) begin
+          fail($sformatf("fault path %s names no single macro of one bank", entry));
+          return;
+        end
+        expected[flag] = 1'b1;
+        note($sformatf("bist_fault: fault in %s, expecting flag %0d", entry, flag));
+      end
+    end
+
+    // Run from the TAP and read both sides
+    note($sformatf("bist_fault: TAP start with faults %s", fault_list));
     tap_bist_start();
     wait_bist_done("TAP start", 1, cycles);
     tap_bist_status(status, flags);
     note($sformatf("bist_fault: TAP status %b flags %h", status, flags));
     if (status != 3'b110) fail($sformatf("TAP status %b after a faulty run, expected done and fail", status));
-    if (flags != 56'd1 << expected_flag)
-      fail($sformatf("fail flags %h, expected only flag %0d (%h)", flags, expected_flag, 56'd1 << expected_flag));
+    if (flags != expected)
+      fail($sformatf("TAP fail flags %h, expected %h: %s set, %s clear", flags, expected,
+                     flag_names(flags & ~expected), flag_names(expected & ~flags)));
+    else note($sformatf("bist_fault: TAP flags as expected, %s", flag_names(flags)));
+
+    // The AHB side neither started nor joined the run, so it must show none
     bist_status(status, flags);
     note($sformatf("bist_fault: AHB side reads status %b flags %h", status, flags));
+    if (status != 3'b000 || flags != 0)
+      fail($sformatf("AHB side reads status %b flags %h after a run that only the TAP started", status, flags));
   endtask
 
   //--------------------------------------------------------------------------
