@@ -17,9 +17,12 @@ TOP_MODE_SDC := $(foreach mode,func shift mbist,constraints/atomic_cache/$(mode)
 TOP_RTL = rtl/atc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/ctl/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
 # Bank views from the bank flow's abstract, one Liberty file per corner
+# The fast corner, where the top repairs hold, takes the hold twin, whose outputs give their
+# earliest clock-to-output. With the latest, flat timing of a trial of run r17 missed hold by
+# 0.8 ps at FF from bank 1's response queue into the strip.
 BANK_LEF = $(BANK_VIEW_DIR)/cache_bank.lef
 BANK_LIB_SLOW = $(BANK_VIEW_DIR)/cache_bank_slow.lib
-BANK_LIB_FAST = $(BANK_VIEW_DIR)/cache_bank_fast.lib
+BANK_LIB_FAST = $(BANK_VIEW_DIR)/cache_bank_fast_hold.lib
 
 # Kit views: slow corner for synthesis, RVT ahead of LVT, the bank last
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7

@@ -16,7 +16,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/atomic_cache/top.sdc
 # Bank views, written by the bank flow
 export BANK_LEF ?= $(PROJECT_DIR)/build/cache_bank/views/cache_bank.lef
 export BANK_LIB_SLOW ?= $(PROJECT_DIR)/build/cache_bank/views/cache_bank_slow.lib
-export BANK_LIB_FAST ?= $(PROJECT_DIR)/build/cache_bank/views/cache_bank_fast.lib
+export BANK_LIB_FAST ?= $(PROJECT_DIR)/build/cache_bank/views/cache_bank_fast_hold.lib
 export ADDITIONAL_LEFS = $(BANK_LEF)
 export ADDITIONAL_LIBS = $(BANK_LIB_SLOW)
 
