@@ -30,7 +30,7 @@ BANK_SYNTH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(A
 BANK_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFF*_ASAP7_75t_L ICG*_ASAP7_75t_L DHL*_ASAP7_75t_L DLL*_ASAP7_75t_L
 BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(BANK_CONFIG)) \
+BANK_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(BANK_CONFIG)) \
   WORK_HOME=$(abspath $(BANK_BUILD)) NUM_CORES=$(BANK_THREADS) DONT_USE_CELLS='$(BANK_DONT_USE)' \
   SYNTH_NETLIST_FILES=$(abspath $(BANK_SYNTH)/synth.v) $(ORFS_TOOL_VARS)
 

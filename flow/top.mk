@@ -34,7 +34,7 @@ TOP_SYNTH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(AS
 TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFF*_ASAP7_75t_L ICG*_ASAP7_75t_L DHL*_ASAP7_75t_L DLL*_ASAP7_75t_L
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
+TOP_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
   WORK_HOME=$(abspath $(TOP_BUILD)) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_SYNTH)/synth.v) BANK_LEF=$(abspath $(BANK_LEF)) \
   BANK_LIB_SLOW=$(abspath $(BANK_LIB_SLOW)) BANK_LIB_FAST=$(abspath $(BANK_LIB_FAST)) $(ORFS_TOOL_VARS)
