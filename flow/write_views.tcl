@@ -54,6 +54,12 @@ set_clock_latency -source 0 [all_clocks]
 set max_slew $::env(VIEW_MAX_TRANSITION)
 set_input_transition -max $max_slew [all_inputs -no_clocks]
 
+# Leave the output loads to the integrating level
+# The model's delay tables count their load on top of the session's own. With the top's 20 fF
+# kept, the entry for 2.88 fF read 880 ps where the session read 875 ps at 20 fF (run r17
+# trial), and the bank's 110 fF would have delayed every output arc by as much again.
+set_load 0 [all_outputs]
+
 # Parasitics of the stage: the routed bank's SPEF from its final report
 # Extraction in a session that reads the DEF left most wire capacitance out, and the views then
 # gave the bank's clock tree 50 ps less latency than sign-off extraction does.
