@@ -24,7 +24,7 @@ SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 
 .PHONY: help deps ci function function-bank function-top early check signoff signoff-bank signoff-top own-checks \
-  signoff-bank-run signoff-top-run
+  signoff-bank-run signoff-top-run release
 
 help:
 	@echo "make deps       install the Debian packages the project uses"
@@ -34,6 +34,7 @@ help:
 	@echo "make bank-place the bank through detailed placement"
 	@echo "make top-place  the top through detailed placement"
 	@echo "make -k signoff both levels to GDS, their sign-off, hand-off views and own checks"
+	@echo "make release    the release runs of both levels, after make signoff SIGNOFF_FLAGS=--record"
 
 deps:
 	scripts/install_deps.sh
@@ -87,6 +88,15 @@ own-checks: bank-final top-final handoff
 	SIM_FOUR_STATE='$(SIM_FOUR_STATE)' CELL_MODELS=$(FLOW_HOME)/platforms/asap7/verilog/stdcell XCHECK_BUILD=$(CHECKS_BUILD)/reset_xcheck_final \
 	  BANK_NETLIST=$(FINAL_BANK_NETLIST) TOP_NETLIST=$(FINAL_TOP_NETLIST) scripts/reset_xcheck.sh || failed="$$failed reset-xcheck"; \
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; echo "Own checks passed"
+
+# Release runs of both levels, which compare their figures with the record that signoff wrote
+# with SIGNOFF_FLAGS=--record, so they follow it in a run of their own
+release:
+	signoff run signoff/cache_bank.toml -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release-cache_bank; \
+	  echo $$? > $(SIGNOFF_OUT)/release-cache_bank.status
+	signoff run signoff/atomic_cache.toml -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release-atomic_cache; \
+	  echo $$? > $(SIGNOFF_OUT)/release-atomic_cache.status
+	@exit $$(( $$(cat $(SIGNOFF_OUT)/release-cache_bank.status) | $$(cat $(SIGNOFF_OUT)/release-atomic_cache.status) ))
 
 # Everything from a clean checkout: layouts, sign-off of both levels, hand-off views, own checks
 # Run it with -k, so that every part runs when one fails.
