@@ -4,6 +4,7 @@
 # chain's polarity, so no repair would buffer the wire it drives or resize it for the
 # port's load. Beside the port, the long wire moves to the flop's output, which repair
 # does buffer, and a stronger driver takes the port's load.
+set drivers $::env(SCAN_OUT_DRIVERS)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set inset [expr {2 * [$block getDbUnitsPerMicron]}]
@@ -22,7 +23,8 @@ foreach inst [$block getInsts] {
       set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
       $inst setLocation $x $y
       $inst setDoNotTouch 0
-      $inst swapMaster [[ord::get_db] findMaster [string map {x2_ x4_} [[$inst getMaster] getName]]]
+      set master [expr {[string match INV* [[$inst getMaster] getName]] ? [lindex $drivers 0] : [lindex $drivers 1]}]
+      $inst swapMaster [[ord::get_db] findMaster $master]
       $inst setDoNotTouch 1
       incr moved
     }
