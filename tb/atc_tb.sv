@@ -941,6 +941,9 @@ module atc_tb;
   //--------------------------------------------------------------------------
   // Misses, fills and victims
 
+  int progress_misses = 1000;
+  int sweep_misses = 60;
+
   task automatic test_misses();
     line_t set_lines[$];
     line_t resident[$];
@@ -1051,14 +1054,63 @@ module atc_tb;
     // Cases from the model checker
     case_fill_before_victim();
     case_pending_table_full();
-    case_pending_table_filled();
+    for (int bank = 0; bank < BANKS; bank++) case_pending_table_filled(bank);
     case_replay_age_order();
     case_write_buffer_full();
-    case_set_progress();
+    case_set_progress(6, 18, progress_misses);
+
+    // Repeat the case briefly in each other set, spread over the banks
+    for (int set = 0; set < SETS && !stop_requested; set++)
+      if (set != 18) case_set_progress(set % BANKS, set, sweep_misses);
     u_l2.set_timing(4, 16, 100, 0);
 
     sweep_lines();
+    case_victim_turn();
+    sweep_lines();
     compare_image();
+  endtask
+
+  // Fill every set of every bank with four lines, then make four more misses into it. Each miss must retire the next
+  // way in the bank's turn at once, since no request waits on the resident lines and their leases are long.
+  task automatic case_victim_turn();
+    string label = "victim in turn";
+    line_t lines[BANKS][2 * WAYS];
+    int first[BANKS];
+    int victim, expected;
+    longint since;
+
+    cfg_write(REG_LEASE_DIV, 4096);
+    cfg_write(REG_LEASE_LEN, 64);
+    u_l2.set_timing(4, 16, 100, 0);
+    note($sformatf("%s: four fills and four misses in each of the %0d sets of every bank", label, SETS));
+    for (int set = 0; set < SETS && !stop_requested; set++) begin
+      foreach (lines[bank, k]) lines[bank][k] = line(bank, set, 16'hC00 + k);
+
+      // Fill the empty set, which takes the ways in order
+      for (int k = 0; k < WAYS; k++) begin
+        for (int bank = 0; bank < BANKS; bank++) load(0, line_address(lines[bank][k]));
+        wait_idle();
+      end
+
+      // Miss four times, each retiring the way after the last one
+      for (int k = 0; k < WAYS; k++) begin
+        since = core_cycle;
+        for (int bank = 0; bank < BANKS; bank++) load(0, line_address(lines[bank][WAYS + k]));
+        wait_idle(1000);
+        for (int bank = 0; bank < BANKS; bank++) begin
+          victim = -1;
+          for (int j = 0; j < WAYS; j++) if (u_l2.count(L2_RELEASE, lines[bank][j], since) != 0) victim = j;
+          if (k == 0) first[bank] = victim;
+          expected = (first[bank] < 0) ? 0 : (first[bank] + k) % WAYS;
+          if (victim < 0)
+            fail($sformatf("%s: bank %0d set %0d, miss %0d retired none of the four resident lines", label, bank, set,
+                           k + 1));
+          else if (victim != expected)
+            fail($sformatf("%s: bank %0d set %0d, miss %0d retired line %0d, expected line %0d", label, bank, set,
+                           k + 1, victim, expected));
+        end
+      end
+    end
   endtask
 
   task automatic wait_acquire(string label, line_t target, longint since);
@@ -1137,11 +1189,10 @@ module atc_tb;
     check_counter(label, word, 19);
   endtask
 
-  // Requests to three absent lines of bank 3 while L2 holds their fills, enough to fill the pending table and stall
+  // Requests to three absent lines of one bank while L2 holds their fills, enough to fill the pending table and stall
   // both ports. Every ADD must still execute once and in the order its port took it.
-  task automatic case_pending_table_filled();
-    string label = "pending table filled";
-    int bank = 3;
+  task automatic case_pending_table_filled(int bank);
+    string label = $sformatf("pending table filled, bank %0d", bank);
     int total = 48;
     line_t lines[3];
     word_addr_t words[6];
@@ -1196,13 +1247,13 @@ module atc_tb;
 
     // Check the table's occupancy where the probe is bound, and fail a build that should have it but does not
     if (pending_probe_bound) begin
-      note($sformatf("%s: bank %0d pending table held at most %0d of %0d entries, entries used %b", label, bank,
+      note($sformatf("%s: pending table held at most %0d of %0d entries, entries used %b", label,
                      pending_peak[bank], PENDING_ENTRIES, pending_used[bank]));
       if (pending_peak[bank] > PENDING_ENTRIES)
-        fail($sformatf("%s: bank %0d counted %0d pending entries", label, bank, pending_peak[bank]));
+        fail($sformatf("%s: %0d pending entries counted", label, pending_peak[bank]));
       else if (pending_peak[bank] != PENDING_ENTRIES || pending_used[bank] != '1)
-        fail($sformatf("%s: 16 entries not reached, the pending table of bank %0d held at most %0d (entries used %b)",
-                       label, bank, pending_peak[bank], pending_used[bank]));
+        fail($sformatf("%s: 16 entries not reached, the pending table held at most %0d (entries used %b)", label,
+                       pending_peak[bank], pending_used[bank]));
     end else if ($test$plusargs("probes")) begin
       fail($sformatf("%s: +probes given, but no pending-table probe is bound", label));
     end else begin
@@ -1229,21 +1280,19 @@ module atc_tb;
 
   // Port 0 makes requests wait on a line of bank 6 set 18 that is being filled, while port 1 keeps missing on other
   // lines of the same set, so that every fill in the set could pick the newly installed line as its victim.
-  task automatic case_set_progress();
-    string label = "progress in one set";
-    int bank = 6;
-    int set = 18;
+  task automatic case_set_progress(int bank, int set, int wanted);
+    string label = $sformatf("progress in bank %0d set %0d", bank, set);
     int competing = 24;
     int gap = 0;
     int latency_min = 4;
     int latency_max = 40;
-    int wanted = 1000;
     int fetch_limit, round_limit;
     line_t others[$];
     line_t target;
     word_addr_t words[2];
     int totals[2];
     int misses, rounds, refetched, worst_round, worst_after_fetch;
+    bit fresh;
     longint since = core_cycle;
     longint round_start, last_fetch;
     bit late = 0;
@@ -1253,7 +1302,6 @@ module atc_tb;
     void'($value$plusargs("progress_gap=%d", gap));
     void'($value$plusargs("progress_latency_min=%d", latency_min));
     void'($value$plusargs("progress_latency_max=%d", latency_max));
-    void'($value$plusargs("progress_misses=%d", wanted));
 
     // Derive the limits from the L2 latency. After its ACQ_LEASE, a line's last fill beat arrives within the latency
     // and 16 beats (its own 4 behind the 12 of the bank's other slots), which the bank takes in odd cycles only and not
@@ -1335,6 +1383,20 @@ module atc_tb;
                          rounds, {target, 6'h0}, core_cycle - last_fetch, fetch_limit));
       end
       if (u_l2.count(L2_ACQ_LEASE, target, round_start) > 1) refetched++;
+
+      // Check that each fill was kept until an ADD had run on it. Every fetch has an ADD waiting, and an ADD leaves the
+      // line dirty, so a RELEASE with no write-back since the last ACQ_LEASE means that a miss took the way first.
+      fresh = 0;
+      foreach (u_l2.log[k]) begin
+        if (u_l2.log[k].cycle < round_start || line_of(u_l2.log[k].addr) != target) continue;
+        if (u_l2.log[k].command == L2_ACQ_LEASE) fresh = 1;
+        else if (u_l2.log[k].command == L2_WRITEBACK) fresh = 0;
+        else if (u_l2.log[k].command == L2_RELEASE && fresh) begin
+          fail($sformatf("%s: round %0d, line %h released before any ADD ran on its fill, \"%s\" at L2", label, rounds,
+                         {target, 6'h0}, history(target, round_start)));
+          fresh = 0;
+        end
+      end
       if (core_cycle - round_start > worst_round) worst_round = int'(core_cycle - round_start);
       rounds++;
     end
@@ -2950,11 +3012,11 @@ module atc_tb;
 
     case (test_name)
       "bist", "bist_fault": watchdog_ns = 400_000.0;
-      // Give the case of progress in one set 50 ns for each miss of port 1, where its slowest settings take 41 ns
+      // Give the progress cases 50 ns for each miss of port 1, where their slowest settings take 41 ns
       "misses": begin
-        int progress_misses = 1000;
         void'($value$plusargs("progress_misses=%d", progress_misses));
-        watchdog_ns = 60_000.0 + 50.0 * progress_misses;
+        void'($value$plusargs("sweep_misses=%d", sweep_misses));
+        watchdog_ns = 120_000.0 + 50.0 * (progress_misses + SETS * sweep_misses);
       end
       "expiry": watchdog_ns = 150_000.0;
       default: watchdog_ns = 120_000.0;
