@@ -16,3 +16,8 @@ set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late 1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late 1.0 -net_delay
+
+# Give the clock pins the edge that the hand-off constraints' BUFx4 gives them at SS
+# With ideal edges the views' clock-to-output read up to 25 ps early and their input hold
+# up to 42 ps kind against the netlist with SPEF (make timing-model-check, run r17 trial).
+set_input_transition 36 [get_ports {core_clk fabric_clk jtag_tck}]
