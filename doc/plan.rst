@@ -24,17 +24,17 @@ Levels
      - Macros
    * - top
      - ``atomic_cache``
-     - 17,000 first estimated, 50,000 planned at the RTL freeze; 49,873 synthesized and
-       74,245 in the final netlist (run r16)
+     - 17,000 first estimated, 50,000 planned at the RTL freeze; 49,852 synthesized and
+       80,098 in the final netlist (run r17)
      - 8 x ``cache_bank``
    * - partition
      - ``cache_bank``
-     - 24,000 planned; 21,410 synthesized and 26,992 in the final netlist (run r16)
+     - 24,000 planned; 21,383 synthesized and 27,176 in the final netlist (run r17)
      - 7 SRAMs
    * - block
      -
-     - 209,000 placed first estimated; 221,153 synthesized and 290,181 in the final
-       netlists (run r16)
+     - 209,000 placed first estimated; 220,916 synthesized and 297,506 in the final
+       netlists (run r17)
      - 56 SRAMs
 
 The bank is hardened once and placed eight times. The top instantiates it with no
@@ -55,8 +55,10 @@ cells smaller at synthesis, which would still leave the block near 224,000 and m
 full-load rate (run r01). The planned size was therefore corrected to about 239,000 placed
 cells, at four lanes. Since the RTL freeze the bank has grown by the keep flags and the
 arrival-order list of its pending table, and the top by its wider scan ports. The planned
-size is now about 221,000 synthesized cells and about 290,000 placed cells (run
-r16). The first estimate of 209,000 left out the top's queues and column buffers, and the
+size is now about 221,000 synthesized cells and about 298,000 placed cells (run r17,
+about 290,000 in run r16, before the bank's outputs were sized for 110 fF and the top's
+inputs and the paths from the banks were repaired for hold against the flat block's
+clock). The first estimate of 209,000 left out the top's queues and column buffers, and the
 cells that placement, the clock tree and hold repair add come on top, as the next section
 shows.
 
@@ -594,7 +596,7 @@ Clocks and resets
      - Period in ``func`` and ``mbist``
      - Period in ``shift``
    * - ``core_clk``
-     - west pin
+     - south pin, mid-edge
      - 1.176 ns
      - 10 ns
    * - ``fabric_clk``

@@ -131,83 +131,151 @@ Settings
 Results
 -------
 
-The figures below come from ``make power-runs`` on the final layouts of run r16 (the top
-rebuilt as r16b; both ``6_final`` netlists with the flow's SPEF files). The check passed.
-*Clock tree* is the part of the standard cells that the timer puts in its clock network
-group, the tree's buffers and the clock gates; in run r14 it was 26.04 mW at full load and
-1.26 mW idle.
+The figures below come from ``make power-runs`` on the final layouts of run r17, the
+release run (both ``6_final`` netlists with the flow's SPEF files), and the check passed.
+Every figure in this section is from run r17. The report gives the standard cells
+with their clock tree and, apart, the clock tree alone, which is the timer's clock network
+group (the tree's buffers and the clock gates). The standard cells outside the tree are
+the difference of the two. The SRAM figures are estimates, because they are the
+specification's figures for each cycle and the SRAM views are typical only.
 
-.. list-table:: Power in mW at TT
+.. list-table:: Power in mW at TT, with each part's share of its full-load figure
    :header-rows: 1
 
    * - Run
      - Window (cycles)
-     - Cells, internal
-     - Cells, switching
-     - Cells, leakage
-     - Cells
-     - Of which clock tree
-     - SRAM
+     - Standard cells outside the tree
+     - Clock tree
+     - SRAMs (estimate)
      - Total
-   * - ``workload``
-     - 13,140 to 17,137
-     - 32.59
-     - 33.04
-     - 0.18
-     - 65.82
-     - 25.39
-     - 23.91
-     - 89.72
+   * - ``workload`` (full load)
+     - 13,145 to 17,142
+     - 41.557
+     - 25.611
+     - 23.964
+     - 91.132
    * - ``partial``
-     - 12,844 to 16,841
-     - 12.19
-     - 9.91
-     - 0.20
-     - 22.30
-     - 12.96
-     - 5.52
-     - 27.82
+     - 12,849 to 16,846
+     - 9.579 (23.1%)
+     - 13.565 (53.0%)
+     - 5.518 (23.0%)
+     - 28.663 (31.5%)
    * - ``idle``
      - 510 to 6,507
-     - 0.99
-     - 0.67
-     - 0.24
-     - 1.90
-     - 1.23
-     - 2.80
-     - 4.70
+     - 0.780 (1.9%)
+     - 1.772 (6.9%)
+     - 2.800 (11.7%)
+     - 5.352 (5.9%)
    * - ``bist``
      - 1,227 to 29,375
-     - 16.42
-     - 14.04
-     - 0.23
-     - 30.69
-     - 22.73
-     - 9.03
-     - 39.72
+     - 8.072 (19.4%)
+     - 22.957 (89.6%)
+     - 9.030 (37.7%)
+     - 40.059 (44.0%)
 
-.. list-table:: Limits
+.. list-table:: Standard cells in mW at TT, clock tree included
+   :header-rows: 1
+
+   * - Run
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+     - Against full load
+   * - ``workload``
+     - 33.220
+     - 33.677
+     - 0.272
+     - 67.168
+     - 100%
+   * - ``partial``
+     - 12.684
+     - 10.164
+     - 0.296
+     - 23.144
+     - 34.5%
+   * - ``idle``
+     - 1.489
+     - 0.717
+     - 0.346
+     - 2.552
+     - 3.8%
+   * - ``bist``
+     - 16.530
+     - 14.171
+     - 0.329
+     - 31.029
+     - 46.2%
+
+In the idle run every clock-gate output stays still. What remains is the tree above the
+gates, the registers that no gate stops, leakage, and the disabled cycles of the SRAMs.
+
+.. list-table:: Against the limits
    :header-rows: 1
 
    * - Figure
+     - Target
      - Measured
-     - Limit
-   * - idle standard-cell power against full load's
-     - 2.9%
+   * - idle standard-cell power, clock tree included, against full load's
      - at most 15%
+     - 3.8% (2.552 mW against 67.168 mW)
    * - partial-load total power against full load's
-     - 31.0%
      - at most 40%
-   * - SRAM enables in the idle window
-     - none in the RTL log, none on the netlist
+     - 31.5% (28.663 mW against 91.132 mW)
+   * - SRAM enables in the idle run
      - none
-   * - block SRAM power with a tag way, a data array or the pending table under BIST
-     - 18.0%, 44.8% and 21.4% of full load's 23.90 mW
-     - at most 100%
+     - none, in the RTL log and on the netlist's SRAM enable pins
+   * - block SRAM power while each bank macro is under BIST, against full load's
+     - at most 100% for each macro
+     - see below
+
+.. list-table:: Block SRAM power by the macro under BIST, against full load's 23.964 mW (estimates)
+   :header-rows: 1
+
+   * - Macro under test
+     - Cycles
+     - SRAM power (mW)
+     - Against full load
+   * - ``u_tag_ram0``
+     - 1,227 to 2,495
+     - 4.31
+     - 18.0%
+   * - ``u_tag_ram1``
+     - 2,507 to 3,775
+     - 4.31
+     - 18.0%
+   * - ``u_tag_ram2``
+     - 3,787 to 5,055
+     - 4.31
+     - 18.0%
+   * - ``u_tag_ram3``
+     - 5,067 to 6,335
+     - 4.31
+     - 18.0%
+   * - ``u_data_ram0``
+     - 6,347 to 16,575
+     - 10.71
+     - 44.7%
+   * - ``u_data_ram1``
+     - 16,587 to 26,815
+     - 10.71
+     - 44.7%
+   * - ``u_pending_ram``
+     - 26,827 to 29,375
+     - 5.11
+     - 21.3%
 
 Every pin of the netlist was annotated from the simulation in each run. All 6,808
-clock-gate outputs stayed still through the idle window, against 3,557 at full load. The netlist runs start from random state, so their progress can differ a little from the
-RTL's, and the check only reports the difference.
+clock-gate outputs stayed still through the idle window, against 3,557 at full load and
+4,777 at partial load. The netlist runs start from random state, so their progress can
+differ a little from the RTL's, and the check only reports the difference. In run r17 the
+full-load run gave 1,948 responses in a thousand cycles on the netlist where the RTL gave
+1,963.
+
+The sign-off command reports its own power figure for the full-load run, 192.05 mW for the
+block and 21.61 mW for each bank in run r17. It counts the SRAMs at the power of their
+Liberty views (18.66 mW in each bank) instead of the specification's figures that these
+runs use. Take the block's power from this page.
 
 What was not run or checked
 ---------------------------
@@ -219,3 +287,7 @@ What was not run or checked
 * A net that is high when the dump opens and later toggles keeps one transition too many.
 * The lower full-load count on the netlist was not traced to its cause. It lies outside the
   checks that fail a run.
+* The clock tree draws 89.6% of its full-load power during BIST, although 6,735 of the 6,808
+  clock-gate outputs stay still through the BIST window. Which part of the tree draws it was
+  not traced.
+* The power is not split by bank or by rail.

@@ -546,13 +546,58 @@ catches the same mutants, and the new ``resets`` case catches the AHB side's don
 at 0 (mutant 12) before the ``bist`` run does. The survivors of this draw are 17, 23, 90,
 100 and 107, not those listed under Mutants.
 
+Mutants of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+After the two bank changes of review C4 and C5 the check drew new mutants. On commit
+d342148 it left three survivors in the top's draw (0, 22 and 101) and six in the bank's
+(5, 19, 20 and 28 over all modules, 98 and 108 in control logic), all in the bank. Each was
+rebuilt in a copy of the RTL from the netlist cell that the check changes, and run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Verdict
+   * - top 0
+     - bit 1 of ``order[p + 1]`` inverted in bank 6's pending table, position 12
+     - test gap: with 14 or more entries in use, a removal at position 12 or earlier loses
+       one entry from the replay order, and its request is never answered. Only bank 3's
+       table was ever filled.
+   * - top 22
+     - ``!flushing`` stuck at 1 in bank 2's scrubber
+     - equivalent within the specification: it moves the start of the march after a BIST
+       flush by up to three cycles, and every set is still visited once in 32 ticks (the
+       earlier survivor 23)
+   * - top 101, bank 28
+     - the condition of the keep-flag update of one set inverted
+     - test gap: the set's keep flags never change, so another miss can evict a new line
+       before its waiting requests replay
+   * - bank 5, 19, 98
+     - the keep flag of way 0 not dropped, a drop of way 2 lost, and the set compare of
+       set 23 inverted
+     - test gap: a kept line is evicted, or a way stays kept and is skipped, or a set
+       fills with kept ways and a fifth miss waits for a lease to end
+   * - bank 20, 108
+     - as before
+     - unreachable, traced under Mutants
+
+The ``misses`` run now fills the pending table in every bank, repeats the progress case
+briefly on every set, fails a round whose fetched line is released before any waiting ADD
+ran on it, and fills every set with four lines and checks that four more misses each evict
+the next line in turn within 1,000 cycles. Each of the five test-gap mutants then fails
+``misses`` (survivor 5 on testbench seeds 1 to 3 of 5, by one round), and the unmutated RTL
+passes every run. In run r17 the bank's check caught 29 of 30 and 19 of 20 (survivors 20
+and 108), and the top's caught 29 of 30 and 20 of 20 (survivor 22).
+
 Own checks
 ----------
 
 ``make own-checks`` runs every check below on the final layouts and names those that fail.
-The results are those of run r16's layouts (the top rebuilt as r16b). The cell growth table
-and the checks after the power runs were run by hand on the same layouts, the floorplan
-check with the chain tracing of commit fd7ec26.
+The results are those of run r17, the release run, where ``make -k -j3 signoff`` ran them
+on its own layouts beside the top's sign-off run. Two failed there: the clock report and
+the timing model check.
 
 .. list-table::
    :header-rows: 1
@@ -562,10 +607,10 @@ check with the chain tracing of commit fd7ec26.
      - Result
    * - SRAM enables per run, no enable in idle, BIST SRAM power below full load
      - ``make sram-enables``
-     - idle 0 enables, full load 12.66 mW on average, BIST 8.20 mW
+     - idle 0 enables, full load 10.69 mW on average over the run, BIST 8.20 mW
    * - SLVT share and gated-flop share of a netlist
      - ``make cell-stats``
-     - bank 0.8% SLVT and 90.8% gated, top 9.2% SLVT and 96.5% gated (final netlists)
+     - bank 2.3% SLVT and 90.8% gated, top 10.0% SLVT and 96.5% gated (final netlists)
    * - No unknown control output after reset, from an all-unknown start
      - ``make reset-xcheck``, and ``scripts/reset_xcheck.sh`` on the final netlists
      - passes on the top RTL and on both final netlists
@@ -574,15 +619,16 @@ check with the chain tracing of commit fd7ec26.
      - proved
    * - Floorplan and scan targets
      - ``make bank-check``, ``make top-check``
-     - pass on both final layouts (bank 53.2% utilized, within 3 points of 52%, channels
-       11.968 to 12.000 um); the chain tracing read a clock inverter on a bank chain as a
-       break until commit fd7ec26
+     - pass on both final layouts (bank 53.4% utilized, within 3 points of 52%, channels
+       11.968 to 12.000 um)
    * - Scan shift through every chain
      - ``make scan-flush``, ``make scan-flush-selftest``
      - all chains pass; see below
    * - Clock trees, flat timing
      - ``make clock-report``, ``make flat-timing``
-     - clock report passes; flat timing misses setup by 0.3 ps on one path, see below
+     - the clock report fails on two of the bank's SRAM clock pins (tag arrays 0 and 1, 5
+       buffers deep beside registers at 4, 45.3 and 51.7 ps late); flat timing passes in
+       every mode (setup +19.7 ps, hold +11.0 ps, no pin over a limit), see below
    * - Power runs at TT
      - ``make power-runs``
      - pass; see *Atomic cache power runs*
@@ -591,8 +637,11 @@ check with the chain tracing of commit fd7ec26.
      - passes at both levels; the tables are in *Atomic cache implementation plan*
    * - Congestion map of the strip
      - ``make top-congestion``
-     - 34 tracks over the router's adjusted capacity in the last global route, all in the
+     - 42 tracks over the router's adjusted capacity in the last global route, all in the
        64 um strip
+   * - Hand-off views against their netlist
+     - ``make timing-model-check``, ``make timing-model-check-selftest``
+     - fails, see Hand-off timing model
 
 Scan shift simulation
 ---------------------
@@ -1053,6 +1102,46 @@ path arrives 326.8 ps after the edge. No path runs from an input to an output. T
 therefore written with a hold twin, whose output arcs are shifted by the spread between the
 latest and the earliest arrival at each output's driver (the earliest path shares the
 latest one's output stage), and the check reads it for hold.
+
+Results on run r17
+~~~~~~~~~~~~~~~~~~
+
+The views of run r17 are written with the 320 ps input edge, no derate, unloaded outputs,
+the clock edge of the hand-off constraints and hold twins. The check still fails, with
+2,756 differences beyond the bounds, almost all of them about 10 ps of optimism on input
+hold. Worst differences in ps, model minus netlist (the hand-off rebuilt at commit e5d62b2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - SS
+     - -60.6 (``ahb_haddr[6]``, edge share 79.7) to within bound
+     - +36.0 (``lsu1_rsp_ready``)
+     - -3.8 to +19.0 (``lsu1_rsp_valid``)
+     - -13.0 (``lsu1_rsp_valid``) to +4.4
+   * - TT
+     - -55.6 (edge share 71.9) to within bound
+     - +27.8 (``lsu1_rsp_ready``)
+     - -5.1 to +12.9
+     - -9.1 to +5.2
+   * - FF
+     - -43.6 (edge share 57.0) to within bound
+     - +24.0 (``lsu1_rsp_ready``)
+     - -4.9 to +12.3
+     - -8.5 to +5.1
+
+The views' load on the outputs (the constraints' 20 fF counted twice, up to 37 ps) and the
+ideal clock edge (up to 25 ps on the outputs) were found by this check on a trial of r17
+and removed. What remains is not traced. Two causes are suspected and neither is shown: the
+netlist derates its own clock and data paths by 5%, which a view's scalar setup and hold
+values cannot carry, and the views take one clock edge (36 ps, the SS figure) at every
+corner. *Atomic cache integration* tells the integrator to time hold at the inputs on the
+netlists with SPEF or to add the measured optimism as margin.
 
 ``make timing-model-check-selftest`` must see the check fail twice: on a view with the
 clock-to-output arcs of ``l2_req_addr[29]`` moved 30 ps earlier, and on the slow view given as

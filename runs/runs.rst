@@ -170,3 +170,15 @@ standard cells without taps or fill.
      - 0 at both levels (top over 360 windows)
      - 26,992 and 74,245 in the final netlists
      - the bank signs off; the top fails ``electrical`` on three pins' slew (0.3352 ns against 0.32)
+   * - r17
+     - bank and top
+     - the release run from a clean clone, whole sign-off of both levels with ``--record``,
+       then ``--release``
+     - bank +27.4, top +15.4 (sign-off); flat +19.7
+     - 0
+     - bank +10.2, top +10.9 (sign-off); flat +11.0
+     - 112 first, 42 before detailed routing
+     - 0 at both levels (top over 360 windows)
+     - 27,176 and 80,098 in the final netlists
+     - both levels sign off (SIGNOFF PASS); views with 320 ps input edges, pin limits and hold
+       twins; bank outputs sized for 110 fF; release 1.0
