@@ -163,7 +163,24 @@ What failed or went unchecked
 * The two own checks above, listed in ``signoff/pending``.
 * The aims of the closure for the top's clock tree and hold buffers, and the last global
   route's 42 tracks of overflow, listed in ``signoff/pending``.
-* The release runs' verdicts are given below; they compare their figures with the record
-  that this run wrote.
+* The release runs compare their figures with the record that this run wrote; their
+  verdicts are given below.
 * The top's DRC covered 360 of the die's 1,800 windows, as in r16.
 * The make run ends in an error, since ``own-checks`` fails; ``-k`` ran every other step.
+
+Release runs
+------------
+
+Both levels were run again with ``signoff run --release`` from the clone at e5d62b2, the top
+on 6 threads from 25 minutes after its recording run had started, and the bank on 4 threads
+after its own. A release run applies the release bars and compares every recorded figure
+with ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   top   PASS  every check of the recording run, and record (20 of 20 figures within
+               their tolerance of the record)
+         SIGNOFF PASS atomic_cache: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   bank  PASS  every check of the recording run, and record (18 of 18 figures within
+               their tolerance of the record)
+         SIGNOFF PASS cache_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
