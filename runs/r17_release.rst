@@ -54,10 +54,11 @@ What happened
 
 * The first start of the run stopped at once: under ``make -j3`` the flow's own make took
   job slots and ran the bank's placement stages together (fixed in commit 94f2601, each
-  flow call now runs serially). Two more starts were stopped by hand for the views' output
-  loads and for the bank's scan-out drivers (trial r17c), and one because ``signoff``
-  refuses ``--record`` and ``--release`` in one run (``make release`` now follows
-  ``make signoff``). The start that counts is the one at commit d3081c2.
+  flow call now runs serially). Three more starts were stopped by hand, for the views' output
+  loads, for the bank's scan-out drivers (trial r17c) and to take in the tests for the
+  surviving mutants, and one ended because ``signoff`` refuses ``--record`` and
+  ``--release`` in one run (``make release`` now follows ``make signoff``). The start that
+  counts is the one at commit d3081c2.
 * Both levels were built to GDS, the bank in about 6 minutes and the top in about 12 on
   the pinned cores. The bank's sign-off run with ``--record`` passed every check.
 * The top's sign-off run with ``--record`` passed every check, DRC over 360 windows of the
