@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/top.mk
 include flow/top_route.mk
+include flow/eco.mk
 include flow/handoff.mk
 include tb/bench.mk
 include model/model.mk
