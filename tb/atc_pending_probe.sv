@@ -5,7 +5,8 @@ module atc_pending_probe
 (
   input logic rst_n,
   input logic [PENDING_ENTRIES-1:0] valid,
-  input logic [$clog2(PENDING_ENTRIES):0] count
+  input logic [$clog2(PENDING_ENTRIES):0] count,
+  input logic resource_wait
 );
 
   int bank = -1;
@@ -28,6 +29,12 @@ module atc_pending_probe
     end
   end
 
+  // Follow the hold of new requests while a miss waits for a slot or a way
+  always @(resource_wait, rst_n) begin
+    if (bank >= 0) resource_waiting[bank] = rst_n === 1'b1 && resource_wait === 1'b1;
+  end
+
 endmodule
 
-bind atc_bank_pending atc_pending_probe u_probe (.rst_n(rst_n), .valid(valid), .count(count));
+bind atc_bank_pending atc_pending_probe u_probe (.rst_n(rst_n), .valid(valid), .count(count),
+  .resource_wait(resource_wait));

@@ -29,6 +29,7 @@ package atc_tb_pkg;
   bit pending_probe_bound = 0;
   int pending_peak[BANKS];
   logic [PENDING_ENTRIES-1:0] pending_used[BANKS];
+  bit resource_waiting[BANKS];
 
   // Waits from a tag write to execution, kept by the wait probe while a case watches the bank
   bit wait_probe_bound = 0;
