@@ -686,6 +686,222 @@ module atc_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Full load across lease ends
+
+  // Cycles in which a port waits to be taken, a bank holds new requests, or an L2 channel is busy
+  bit load_watch = 0;
+  longint port_stalled[2];
+  longint hold_any;
+  longint hold_bank[BANKS];
+  longint request_busy;
+  longint fill_beats;
+  longint fill_waiting;
+
+  always @(core_sample) begin
+    bit holding;
+    if (load_watch && core_rst_n) begin
+      if (lsu0_req_valid && !lsu0_req_ready) port_stalled[0]++;
+      if (lsu1_req_valid && !lsu1_req_ready) port_stalled[1]++;
+      holding = 0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (resource_waiting[bank]) begin
+          hold_bank[bank]++;
+          holding = 1;
+        end
+      end
+      if (holding) hold_any++;
+      if (l2_req_valid) request_busy++;
+      if (l2_fill_valid && l2_fill_ready) fill_beats++;
+      if (l2_fill_valid && !l2_fill_ready) fill_waiting++;
+    end
+  end
+
+  function automatic void clear_load_counts();
+    port_stalled = '{0, 0};
+    hold_any = 0;
+    foreach (hold_bank[bank]) hold_bank[bank] = 0;
+    request_busy = 0;
+    fill_beats = 0;
+    fill_waiting = 0;
+  endfunction
+
+  task automatic test_full_load_leases();
+    line_t lines[$];
+    int window;
+    int answered;
+    int chunk_answered[$];
+    int chunk_ends[$];
+    longint chunk_cycles[$];
+    longint chunk_hold[$];
+    longint since;
+    longint window_end;
+    longint hold_before;
+    longint granted[line_t];
+    bit ended[line_t];
+    int ends[line_t];
+    int kinds[8];
+    int renewals = 0;
+    int early = 0;
+    int total_ends = 0;
+    int unended = 0;
+    int fewest = 1 << 30;
+    int most = 0;
+    longint first_end = -1;
+    longint last_end = -1;
+    longint shortest_lease;
+    int quiet_answered = 0;
+    longint quiet_cycles = 0;
+    int busy_answered = 0;
+    longint busy_cycles = 0;
+    real rate;
+
+    // Leave the lease at its reset value, 16 ticks of 1024 cycles
+    u_l2.set_timing(4, 12, 100, 0);
+    all_lines(lines, 16'h100);
+    note($sformatf("full_load_leases: lease %0d ticks of %0d cycles, warming up %0d lines", shadow_len, shadow_div,
+                   lines.size()));
+    warm_up(lines);
+
+    // Open the window before the first lease can end, since the warm-up is shorter than a lease, and keep it open
+    // for a lease, the 32-tick retire bound and two ticks more. Every line granted in the warm-up is then released
+    // inside it even if no request reaches the line after its expiry.
+    window = (int'(shadow_len) + 34) * int'(shadow_div);
+    shortest_lease = longint'(shadow_len - 1) * shadow_div;
+    note($sformatf("full_load_leases: measured window of %0d cycles", window));
+    start_streams(lines, 0);
+    wait_core(400);
+    answered = scoreboard.total_answered();
+    since = core_cycle;
+    clear_load_counts();
+    foreach (pending_peak[bank]) pending_peak[bank] = 0;
+    load_watch = 1;
+    $display("FIGURE lease_window_start_ns %0.0f", $realtime);
+
+    // Report every 1000 cycles
+    while (core_cycle - since < window) begin
+      int step = (window - int'(core_cycle - since) < 1000) ? window - int'(core_cycle - since) : 1000;
+      longint chunk_start = core_cycle;
+      int chunk_base = scoreboard.total_answered();
+      int ends_base = u_l2.count(L2_RELEASE, '1, since);
+      hold_before = hold_any;
+      wait_core(step);
+      chunk_cycles.push_back(core_cycle - chunk_start);
+      chunk_answered.push_back(scoreboard.total_answered() - chunk_base);
+      chunk_ends.push_back(u_l2.count(L2_RELEASE, '1, since) - ends_base);
+      chunk_hold.push_back(hold_any - hold_before);
+      note($sformatf("full_load_leases: %0d responses in %0d cycles, %0d in the last %0d, %0d RELEASE so far, %s",
+                     scoreboard.total_answered() - answered, core_cycle - since, chunk_answered[$], chunk_cycles[$],
+                     u_l2.count(L2_RELEASE, '1, since), $sformatf("a bank holding in %0d", chunk_hold[$])));
+    end
+    window_end = core_cycle;
+    load_watch = 0;
+    $display("FIGURE lease_window_end_ns %0.0f", $realtime);
+    answered = scoreboard.total_answered() - answered;
+    rate = real'(answered) / real'(window_end - since);
+    stop_streams();
+
+    // Count the L2 messages of the window by kind, and the lease ends and renewals of every line
+    foreach (u_l2.log[k]) begin
+      line_t line_number = line_of(u_l2.log[k].addr);
+      longint cycle = u_l2.log[k].cycle;
+      bit in_window = cycle >= since && cycle < window_end;
+
+      if (in_window) kinds[u_l2.log[k].command]++;
+      case (u_l2.log[k].command)
+        L2_ACQ_LEASE: begin
+          if (in_window && ended.exists(line_number)) renewals++;
+          granted[line_number] = cycle;
+        end
+        L2_RELEASE: begin
+          if (granted.exists(line_number) && cycle - granted[line_number] >= shortest_lease) begin
+            ended[line_number] = 1;
+            if (in_window) begin
+              if (!ends.exists(line_number)) ends[line_number] = 0;
+              ends[line_number]++;
+              total_ends++;
+              if (first_end < 0) first_end = cycle;
+              last_end = cycle;
+            end
+          end else if (in_window) begin
+            early++;
+          end
+        end
+        default: ;
+      endcase
+    end
+
+    // Every line used must end a lease inside the window
+    foreach (lines[k]) begin
+      int count = ends.exists(lines[k]) ? ends[lines[k]] : 0;
+      if (count < fewest) fewest = count;
+      if (count > most) most = count;
+      if (count == 0) begin
+        unended++;
+        if (unended <= 8)
+          note($sformatf("full_load_leases: line %h granted at cycle %0d has no lease end in the window",
+                         {lines[k], 6'h0}, granted.exists(lines[k]) ? granted[lines[k]] : -1));
+      end
+    end
+    note($sformatf("full_load_leases: window cycles %0d to %0d, %0d lease ends on %0d of %0d lines, %0d to %0d a line",
+                   since, window_end, total_ends, lines.size() - unended, lines.size(), fewest, most));
+    note($sformatf("full_load_leases: first lease end %0d cycles into the window, last %0d",
+                   (first_end < 0) ? -1 : first_end - since, (last_end < 0) ? -1 : last_end - since));
+    if (unended > 0)
+      fail($sformatf("full_load_leases: %0d of %0d lines have no lease end in the window of %0d cycles", unended,
+                     lines.size(), window_end - since));
+    if (early > 0)
+      note($sformatf("full_load_leases: %0d RELEASE in the window came before the lease ended", early));
+
+    $display("FIGURE lease_window_cycles %0d", window_end - since);
+    $display("FIGURE lease_ops_per_cycle %0.3f", rate);
+    $display("FIGURE lease_ends %0d", total_ends);
+    $display("FIGURE lease_lines_ended %0d", lines.size() - unended);
+    $display("FIGURE lease_renewals %0d", renewals);
+    for (int command = 1; command < 8; command++) begin
+      string kind = u_l2.command_name(3'(command));
+      $display("FIGURE lease_l2_%s %0d", kind.tolower(), kinds[command]);
+    end
+
+    // Rate with and without lease ends in the same 1000 cycles, and the hold that separates them
+    foreach (chunk_cycles[k]) begin
+      if (chunk_ends[k] == 0) begin
+        quiet_answered += chunk_answered[k];
+        quiet_cycles += chunk_cycles[k];
+      end else begin
+        busy_answered += chunk_answered[k];
+        busy_cycles += chunk_cycles[k];
+      end
+    end
+    if (quiet_cycles > 0)
+      note($sformatf("full_load_leases: %0.3f operations per cycle over %0d cycles without a lease end",
+                     real'(quiet_answered) / real'(quiet_cycles), quiet_cycles));
+    if (busy_cycles > 0)
+      note($sformatf("full_load_leases: %0.3f operations per cycle over %0d cycles with lease ends",
+                     real'(busy_answered) / real'(busy_cycles), busy_cycles));
+    note($sformatf("full_load_leases: ports waiting %0d and %0d cycles, L2 messages in %0d cycles, %s",
+                   port_stalled[0], port_stalled[1], request_busy,
+                   $sformatf("%0d fill beats taken and %0d cycles with a beat offered and not taken", fill_beats,
+                             fill_waiting)));
+    if (pending_probe_bound) begin
+      string banks = "";
+      for (int bank = 0; bank < BANKS; bank++)
+        banks = {banks, $sformatf(" %0d/%0d", hold_bank[bank], pending_peak[bank])};
+      note($sformatf("full_load_leases: a bank held new requests in %0d cycles, hold cycles/pending peak by bank:%s",
+                     hold_any, banks));
+      $display("FIGURE lease_hold_cycles %0d", hold_any);
+    end else if ($test$plusargs("probes")) begin
+      fail("full_load_leases: +probes given, but no pending-table probe is bound");
+    end else begin
+      note("full_load_leases: bank holds not observed, because the probe is bound only by make tb");
+    end
+
+    if (rate < 1.9) fail($sformatf("rate across lease ends %0.3f operations per cycle, goal at least 1.9", rate));
+    wait_idle();
+    sweep_lines(64);
+    compare_image();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Partial load
 
   task automatic test_partial();
@@ -3027,6 +3243,7 @@ module atc_tb;
     // Each run is a process of its own, which keeps the simulator's generated code small
     case (test_name)
       "workload": fork test_workload(); join
+      "full_load_leases": fork test_full_load_leases(); join
       "partial": fork test_partial(); join
       "idle": fork test_idle(); join
       "latency": fork test_latency(); join
