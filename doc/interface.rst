@@ -698,8 +698,12 @@ RELEASE ahead of the acquire. L2 sets how long each transaction takes, so the bo
 number of cycles only for a given L2 latency. While any request of a bank waits for a slot
 or a way, the bank takes no new request, hits included. Its 4-entry queue then fills, and
 a port whose head request goes to that bank stalls, so one bank's wait can stop both
-ports. The sustained rate above is measured with every line resident and no lease ending
-in the window.
+ports. The sustained rate above holds while every line is resident and no lease ends.
+Because a lease is never extended, every line is fetched again once per LEASE_LEN x
+LEASE_DIV cycles, and a dirty line is written back and released first. At the reset
+values (16,384 cycles) the rate across lease ends is 1.445 operations per cycle, measured
+over 51,200 cycles in which every line of the full set ended its lease two or three times
+(testbench run ``full_load_leases``, ``make tb``).
 
 Partition ports
 ---------------

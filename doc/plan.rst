@@ -843,13 +843,49 @@ cycles, 16,384 at the reset values. A run under full load that lasts longer meet
 misses, and whenever a bank then has more than 4 of them outstanding, or a set with every
 way reserved or kept, that bank holds its requests and stops both ports (see Pipeline).
 The full-load run writes LEASE_LEN 64 and LEASE_DIV 65,535 before its warm-up, so no lease
-ends in it. Its warm-up takes about 12,300 cycles and its window ends about 17,100 cycles
-into the run (run ``workload``), so at the reset values the lines fetched in the warm-up's first tick would
-expire inside the window. The testbench has no plusarg that shortens the lease in that
-run. The rate across lease ends is therefore not measured, and 1.9 operations per cycle is
-shown only for resident lines. This is an open weakness of the resource hold, and a
-reservation of the freed slot or way for the oldest waiter is the alternative if a run
-with lease ends falls short.
+ends in it, and its 1.945 operations per cycle hold for resident lines only.
+
+The rate across lease ends is measured by a second run, ``full_load_leases``, which keeps
+the reset lease and otherwise offers the same load over the same 1,024 lines, with an L2
+latency of 4 to 12 cycles. Its warm-up
+takes about 12,300 cycles, shorter than a lease, so the window opens 400 cycles after it,
+before the first lease can end. The window lasts a lease, the 32-tick retire bound and two
+ticks more, so every line is released inside it even if no request reaches it after its
+expiry. The run counts a RELEASE as a lease end when it comes at least 15 ticks after the
+line's ACQ_LEASE, and it fails unless every line ends a lease in the window.
+
+.. list-table:: Run ``full_load_leases`` (testbench, ``make tb``, reset lease)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Window
+     - 51,200 cycles, cycles 12,956 to 64,156 of the run
+   * - Operations per cycle
+     - 1.445
+   * - Lease ends
+     - 3,061, on all 1,024 lines (2 or 3 each), the first 3,480 cycles into the window
+   * - Renewals (ACQ_LEASE of a line after its lease ended)
+     - 3,061
+   * - L2 messages
+     - 3,061 ACQ_LEASE, 12,244 WRITEBACK and 3,061 RELEASE, and no other kind
+   * - Operations per cycle in the 1,000-cycle stretches without a lease end
+     - 1.941, over 4,000 cycles
+   * - Operations per cycle in the stretches with lease ends
+     - 1.403, over 47,200 cycles
+
+The full-load rate at the reset lease is therefore below the 1.9 goal. The warm-up
+fetches every line within about 12 ticks, so the renewals come in waves of about that
+length, one per lease. Each renewal of a dirty line takes 4 WRITEBACK messages, a RELEASE
+and an ACQ_LEASE whose 4 fill beats pass the block's fill port one at a time. In the
+window the block took 12,244 fill beats and left a beat offered and not taken in another
+23,610 cycles, about one beat every 2.9 cycles. Misses then wait for a slot or a way, and
+some bank held its requests in 7,193 cycles of the window, while the two ports waited to
+be taken in 13,913 and 14,479 cycles. The rate also falls in stretches in which no bank
+holds (1.484 in one such 1,000 cycles), so the hold is not the whole cause, and the rest
+has not been traced. A reservation of the freed slot or way for the oldest waiter has not
+been tried. The shortfall is listed in ``signoff/pending`` as
+``full_load_lease_rate``.
 
 Layers and threshold voltages
 -----------------------------
