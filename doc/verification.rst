@@ -16,9 +16,10 @@ keeps the memory image, executes forwarded operations with the reference model, 
 the protocol: one holder per line, a RELEASE after every retirement, no ACQ for a line the
 block holds, ids and epochs. Every response is checked for its old word, tag, status and
 port, and every request must be answered exactly once. You run it with ``make tb``, which
-runs the thirteen lines of ``tb/runs.txt``. The sign-off command takes at most twelve runs,
+runs the fourteen lines of ``tb/runs.txt``. The sign-off command takes at most twelve runs,
 so ``design.json`` lists all of them except the ``bist_fault`` run with one fault, which the
-run with three faults covers (its data-array fault is in another bank and macro).
+run with three faults covers (its data-array fault is in another bank and macro), and the
+``full_load_leases`` run, which is kept to ``make tb``.
 
 .. list-table::
    :header-rows: 1
@@ -29,6 +30,11 @@ run with three faults covers (its data-array fault is in another bank and macro)
    * - ``workload``
      - Full load over all 1,024 lines, a quarter FP32 add. Prints ``FIGURE ops_per_cycle``
        and fails below 1.9.
+     - O2
+   * - ``full_load_leases``
+     - The same load at the reset lease, over a window of 51,200 cycles in which every
+       line must end its lease at least once. Prints ``FIGURE lease_ops_per_cycle``, the
+       lease ends, the renewals and the L2 messages of each kind, and fails below 1.9.
      - O2
    * - ``partial``
      - One request every four cycles.
@@ -93,6 +99,12 @@ with two threads on two cores of a loaded build machine they take about 10 s tog
 of which ``bist`` takes 3.6 s, ``resets`` 1.8 s and ``expiry`` 0.7 s. The four-state
 simulator, also on two threads, takes 14 s. ``bench_ops_per_cycle`` is 1.942 and
 ``bench_hit_latency_cycles`` is 11.
+
+The ``full_load_leases`` run fails its rate check in Verilator at 1.445 operations per
+cycle, and the other thirteen lines of ``make tb`` pass. With four threads on four pinned
+cores the fourteen lines take 10.9 s, of which ``full_load_leases`` takes 1.9 s. In the
+four-state simulator, on four threads, the run also fails, at 1.421 operations per cycle
+with 3,060 lease ends, and takes 3.0 s. ``workload`` gives 1.945 in both.
 
 Each counterexample of the models (``tests/cases/model_*.txt``) is a directed case inside a
 run: an expired held line retired before it is acquired again (``expiry``), a fill before
@@ -1268,8 +1280,10 @@ Known weaknesses
   the waiting request 99 cycles after the first completion in the bench's stream, so the
   226-cycle bound leaves room for about four overtaking misses that it would not catch.
 * The full-load run writes LEASE_LEN 64 and LEASE_DIV 65,535, so no lease ends in its
-  window, and the rate with lease ends and the hold on a waiting miss is not measured
-  (*Atomic cache implementation plan*, Power).
+  window. The ``full_load_leases`` run keeps the reset lease and measures 1.445 operations
+  per cycle over 51,200 cycles with 3,061 lease ends and as many renewals, so it fails
+  its 1.9 check. The cause is traced in part to the fill port and the banks' hold on a
+  waiting miss (*Atomic cache implementation plan*, Power).
 * The case of progress in one set allows each round two waits for a resource of one fetch
   limit each, so a bank that delays a waiting miss by less than that passes it.
 * The fetch limit counts from the line's last ACQ_LEASE. An ADD that stays in the request
