@@ -57,16 +57,26 @@ passed=0
 failed=0
 results=()
 
-# Run one stimulus and judge it by its own verdict line
+# Run one stimulus and judge it by its own verdict line.
+# A reset order given as the fourth argument must be echoed in the log, so that a plusarg the
+# simulator dropped cannot pass as the default order.
 check() {
-  local name=$1 top=$2 list=$3
+  local name=$1 top=$2 list=$3 order=${4:-}
   local log="$build/$name.log"
+  local plusargs=()
+  [ -n "$order" ] && plusargs=("+order=$order")
   echo "Checking $name"
   local status=0
-  timeout "$timeout_s" "${simulator[@]}" -f "$list" --top "$top" > "$log" 2>&1 || status=$?
-  grep -E '^(start:|XCHECK .* unknown)' "$log" | sed 's/^/  /' || true
+  local started=$SECONDS
+  timeout "$timeout_s" "${simulator[@]}" -f "$list" --top "$top" "${plusargs[@]}" > "$log" 2>&1 || status=$?
+  grep -E '^(start:|reset:|XCHECK .* unknown)' "$log" | sed 's/^/  /' || true
+  echo "  $((SECONDS - started)) s"
+  if [ -n "$order" ] && ! grep -q "^order: $order\$" "$log"; then
+    echo "  the log does not show the reset order $order"
+    if [ "$status" -eq 0 ]; then status=1; fi
+  fi
   if [ "$status" -eq 0 ] && grep -q '^XCHECK PASS' "$log" && ! grep -q '^XCHECK FAIL' "$log"; then
-    results+=("$(printf '  %-16s pass' "$name")")
+    results+=("$(printf '  %-22s pass' "$name")")
     passed=$((passed + 1))
   else
     if [ "$status" -eq 124 ]; then
@@ -78,14 +88,15 @@ check() {
         tail -10 "$log" | sed 's/^/  /'
       fi
     fi
-    results+=("$(printf '  %-16s FAIL (exit code %s, see %s)' "$name" "$status" "$log")")
+    results+=("$(printf '  %-22s FAIL (exit code %s, see %s)' "$name" "$status" "$log")")
     failed=$((failed + 1))
   fi
 }
 
 # RTL of the top
 { design_files; common_files; echo tests/cases/reset_xcheck_top.sv; } > "$build/rtl_top.f"
-check rtl_top atc_reset_xcheck_top "$build/rtl_top.f"
+check rtl_top atc_reset_xcheck_top "$build/rtl_top.f" joint
+check rtl_top_power_on atc_reset_xcheck_top "$build/rtl_top.f" power_on
 
 # Netlist of the bank
 if [ -f "$bank_netlist" ]; then
@@ -104,7 +115,8 @@ if [ -f "$top_netlist" ]; then
   fi
   { echo rtl/atc_pkg.sv; echo "$top_netlist"; bank_files; common_files; echo tests/cases/reset_xcheck_top.sv; } \
     > "$build/netlist_top.f"
-  check netlist_top atc_reset_xcheck_top "$build/netlist_top.f"
+  check netlist_top atc_reset_xcheck_top "$build/netlist_top.f" joint
+  check netlist_top_power_on atc_reset_xcheck_top "$build/netlist_top.f" power_on
 else
   echo "No top netlist at $top_netlist, skipping its run"
 fi

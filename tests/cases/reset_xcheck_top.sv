@@ -7,7 +7,10 @@ module atc_reset_xcheck_top;
   import atc_pkg::*;
 
   localparam int CONTROLS = 9;
+  localparam int TDO = CONTROLS - 1;
   localparam int HOLD_TCK_CYCLES = 10;
+  localparam int POWER_ON_CORE_CYCLES = 20;
+  localparam int POWER_ON_TCK_CYCLES = 6;
   localparam int IDLE_CORE_CYCLES = 400;
 
   // Clocks and resets
@@ -91,17 +94,20 @@ module atc_reset_xcheck_top;
   string names [CONTROLS] = '{"lsu0_req_ready", "lsu1_req_ready", "lsu0_rsp_valid", "lsu1_rsp_valid",
                               "l2_req_valid", "l2_fill_ready", "ahb_hreadyout", "ahb_hresp", "jtag_tdo"};
 
-  bit checking = 0;
-  int sampled = 0;
+  bit core_checking = 0;
+  bit test_checking = 0;
   int unknown_at_start = 0;
+  int sampled [CONTROLS];
   int unknown_cycles [CONTROLS];
   realtime first_unknown [CONTROLS];
 
-  // Sample every control output between core clock edges once the resets are released
+  // Sample every control output between core clock edges once its own domain has left reset.
+  // jtag_tdo waits for jtag_trst_n, because the TAP's reset is synchronous and lands only on
+  // the fourth TCK edge with the pin low.
   always @(negedge core_clk) begin
-    if (checking) begin
-      sampled++;
-      for (int k = 0; k < CONTROLS; k++) begin
+    for (int k = 0; k < CONTROLS; k++) begin
+      if (k == TDO ? test_checking : core_checking) begin
+        sampled[k]++;
         if ($isunknown(controls[CONTROLS-1-k])) begin
           if (unknown_cycles[k] == 0) first_unknown[k] = $realtime;
           unknown_cycles[k]++;
@@ -112,30 +118,72 @@ module atc_reset_xcheck_top;
 
   initial begin
     automatic int failed = 0;
+    automatic string order;
 
     // See that the run starts from X before any clock edge
     #0.3;
     for (int k = 0; k < CONTROLS; k++) if ($isunknown(controls[k])) unknown_at_start++;
     $display("start: %0d of %0d control outputs unknown", unknown_at_start, CONTROLS);
 
-    // Hold every reset with all clocks running, then release each away from its clock edge
-    $display("reset: holding core, fabric and test resets for %0d test clock cycles", HOLD_TCK_CYCLES);
-    repeat (HOLD_TCK_CYCLES) @(posedge jtag_tck);
-    fork
-      @(negedge core_clk) core_rst_n = 1;
-      @(negedge fabric_clk) fabric_rst_n = 1;
-      @(negedge jtag_tck) jtag_trst_n = 1;
-    join
-    $display("reset: released at %0.3f ns, checking %0d idle core cycles", $realtime, IDLE_CORE_CYCLES);
-    checking = 1;
+    if (!$value$plusargs("order=%s", order)) order = "joint";
+    $display("order: %s", order);
+    case (order)
+
+      // Hold every reset with all clocks running, then release each away from its clock edge
+      "joint": begin
+        $display("reset: holding core, fabric and test resets for %0d test clock cycles", HOLD_TCK_CYCLES);
+        repeat (HOLD_TCK_CYCLES) @(posedge jtag_tck);
+        fork
+          @(negedge core_clk) core_rst_n = 1;
+          @(negedge fabric_clk) fabric_rst_n = 1;
+          @(negedge jtag_tck) jtag_trst_n = 1;
+        join
+        $display("reset: released at %0.3f ns, checking %0d idle core cycles", $realtime, IDLE_CORE_CYCLES);
+        core_checking = 1;
+        test_checking = 1;
+      end
+
+      // Release the core and fabric long before the test reset, as the testbench's power-on does
+      "power_on": begin
+        $display("reset: holding core and fabric resets for %0d core cycles, test reset for %0d test clock cycles",
+                 POWER_ON_CORE_CYCLES, POWER_ON_TCK_CYCLES);
+        fork
+          begin
+            repeat (POWER_ON_CORE_CYCLES) @(posedge core_clk);
+            fork
+              begin
+                @(negedge core_clk) core_rst_n = 1;
+                core_checking = 1;
+                $display("reset: core released at %0.3f ns", $realtime);
+              end
+              begin
+                @(negedge fabric_clk) fabric_rst_n = 1;
+                $display("reset: fabric released at %0.3f ns", $realtime);
+              end
+            join
+          end
+          begin
+            repeat (POWER_ON_TCK_CYCLES) @(posedge jtag_tck);
+            @(negedge jtag_tck) jtag_trst_n = 1;
+          end
+        join
+        $display("reset: test reset released at %0.3f ns, checking %0d more idle core cycles", $realtime,
+                 IDLE_CORE_CYCLES);
+        test_checking = 1;
+      end
+
+      default: $fatal(1, "unknown reset order %s", order);
+    endcase
+
     repeat (IDLE_CORE_CYCLES) @(posedge core_clk);
-    checking = 0;
+    core_checking = 0;
+    test_checking = 0;
 
     // Report each control output
     for (int k = 0; k < CONTROLS; k++) begin
       if (unknown_cycles[k] != 0) begin
-        $display("XCHECK %s unknown in %0d of %0d cycles, first at %0.3f ns", names[k], unknown_cycles[k], sampled,
-                 first_unknown[k]);
+        $display("XCHECK %s unknown in %0d of %0d cycles, first at %0.3f ns", names[k], unknown_cycles[k],
+                 sampled[k], first_unknown[k]);
         failed++;
       end else begin
         $display("XCHECK %s defined", names[k]);
