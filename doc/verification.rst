@@ -608,7 +608,9 @@ Own checks
 
 ``make own-checks`` runs every check below on the final layouts and names those that fail.
 The results are those of run r19, where ``make -k -j3 signoff`` ran them on its own layouts
-beside the top's sign-off run, and every one passed. In run r18 three had failed: flat timing
+beside the top's sign-off run, and every one passed. The reset check's power-on order was
+added after run r19, and it fails on r19's final top netlist (see *Four-state reset check*).
+In run r18 three had failed: flat timing
 (one pin over its edge limit, mended by the greatest length of the north-row banks' outputs,
 see *Run r19*), the cell growth check (its pattern for the bank's SRAM clock buffers, mended
 in commit feedbdb) and the timing model check at TT and FF (views at the SS clock edge,
@@ -628,7 +630,8 @@ mended in commit f8d399a).
      - bank 1.3% SLVT and 90.8% gated, top 9.1% SLVT and 96.5% gated (final netlists)
    * - No unknown control output after reset, from an all-unknown start
      - ``make reset-xcheck``, and ``scripts/reset_xcheck.sh`` on the final netlists
-     - passes on the top RTL and on both final netlists
+     - the joint order passes on the top RTL and on both final netlists; the power-on order
+       passes on the RTL and fails on the final top netlist (both ``req_ready`` pins unknown)
    * - Equivalence of the bank's placed netlist to the RTL
      - ``make bank-equivalence``
      - proved
@@ -657,6 +660,99 @@ mended in commit f8d399a).
    * - Hand-off views against their netlist
      - ``make timing-model-check``, ``make timing-model-check-selftest``
      - passes at SS, TT and FF on the run's views, see Hand-off timing model
+
+Four-state reset check
+----------------------
+
+The reset check starts the four-state simulator from X, with the kit's cell models and
+timing off, and fails when a control output is unknown in any core cycle after reset. You
+run it with ``make reset-xcheck`` on the RTL and the synthesized netlists, and ``make
+own-checks`` runs it on the final netlists. You can also call ``scripts/reset_xcheck.sh``
+with ``TOP_NETLIST`` and ``BANK_NETLIST`` pointing at the netlists of your choice. The
+stimuli are ``tests/cases/reset_xcheck_top.sv`` and ``tests/cases/reset_xcheck_bank.sv``.
+
+The top is checked in two reset orders, each in a simulation of its own, so that each
+starts from X at time 0. The stimulus takes the order from ``+order=`` and prints it, and
+the script fails a run whose log does not name the order it was given. Every clock runs
+from time 0 (core 1.176 ns, fabric 2.5 ns, TCK 20 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Resets
+   * - ``rtl_top``, ``netlist_top``
+     - top RTL, top netlist with the bank's
+     - all three held for 10 TCK cycles and released together (200 ns)
+   * - ``rtl_top_power_on``, ``netlist_top_power_on``
+     - top RTL, top netlist with the bank's
+     - all three low from time 0, ``core_rst_n`` and ``fabric_rst_n`` released after 20
+       core cycles (23.5 and 25.0 ns) and ``jtag_trst_n`` after 6 TCK cycles (120 ns), as in
+       the testbench's power-on
+   * - ``netlist_bank``
+     - bank netlist
+     - ``core_rst_n`` held for 8 cycles
+
+The bank has only ``core_rst_n``, so one order covers it. The control outputs are sampled
+at every falling core clock edge, from the release of their own domain's reset until 400
+core cycles after the last release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Control outputs
+   * - Top
+     - ``lsu0_req_ready``, ``lsu1_req_ready``, ``lsu0_rsp_valid``, ``lsu1_rsp_valid``,
+       ``l2_req_valid``, ``l2_fill_ready``, ``ahb_hreadyout``, ``ahb_hresp``, ``jtag_tdo``
+   * - Bank
+     - ``req_ready``, ``rsp_valid``, ``l2_req_valid``, ``l2_fill_ready``, ``bist_done``,
+       ``busy``, ``lease_live``
+
+Note that ``jtag_tdo`` is sampled only from the release of ``jtag_trst_n``. The TAP's reset
+is synchronous and lands on the fourth rising TCK edge with the pin low, so TDO is still
+unknown when the core leaves reset in the power-on order.
+
+Every run must see control outputs unknown before the first clock edge, which shows that it
+started from X. A run fails when the simulator cannot be found, when it exits with an error,
+when it times out (900 s, ``XCHECK_TIMEOUT``) or when its log has no verdict line. A missing
+netlist skips its runs with a message, so that ``make reset-xcheck`` can run before
+synthesis. The script prints the reset steps, every unknown output and the time of each
+run, and ends with a verdict for each run.
+
+Note that the RTL runs can miss an unknown that reaches a register through an ``if``.
+In RTL simulation an ``if`` on an unknown condition takes its else branch, so a register
+keeps its known value where the gates of the netlist would turn it unknown. Only the
+netlist runs show the power-on fault below.
+
+The results below were taken on the final netlists of run r19 (``6_final.v`` of the top
+with the bank's), with the simulator on 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``rtl_top``
+     - pass
+     - 0 s
+   * - ``rtl_top_power_on``
+     - pass, the RTL hides the fault
+     - 0 s
+   * - ``netlist_bank``
+     - pass
+     - 0 s
+   * - ``netlist_top``
+     - pass
+     - 2 s
+   * - ``netlist_top_power_on``
+     - fails, ``lsu0_req_ready`` and ``lsu1_req_ready`` unknown from 38.808 ns (core cycle
+       33) to the end of the run
+     - 6 s
+
+The lines of the failing run are given under *Scan and BIST on the final netlists*.
 
 Scan shift simulation
 ---------------------
@@ -761,9 +857,47 @@ faults was run on the synthesized netlists of both levels (``synth.v`` of the to
 for its eight copies, in the four-state simulator with the kit's cell models) and passed from three
 random starts and from all ones, with the fault paths in the netlist's spelling
 (``g_bank_1_.u_bank.u_tag_ram3``), and from one random start with the RTL's. Started from X
-instead, both ``bist_fault`` runs
-fail on that netlist right after reset with ``port 0: req_ready or rsp_valid unknown after
-reset``. The sign-off's starts do not meet this, and the cause has not been traced.
+instead, both ``bist_fault`` runs fail on that netlist right after reset with ``port 0:
+req_ready or rsp_valid unknown after reset``. The sign-off's starts do not show this.
+
+The cause is the testbench's power-on order against the TAP's synchronous reset.
+``jtag_trst_n`` passes the three-stage synchronizer ``u_reset`` on TCK in ``atc_tap``, so
+the TAP's BIST requester ``u_control.u_tap.u_requester.request_q`` stays unknown until the
+fourth rising TCK edge with the pin low (63.4 ns in the testbench). The power-on holds
+``jtag_trst_n`` low for 6 TCK cycles but releases ``core_rst_n`` and ``fabric_rst_n`` after
+about 20 core cycles (24.1 ns), and the core's synchronizer lets the core out of reset at
+26.2 ns. The BIST sequencer (``atc_bist_seq``) takes the TAP's request through a two-stage
+synchronizer and starts a run on its rise. With the request unknown, the start is unknown, and ``hold_q``, ``run_q`` and
+``ending_q`` hold X through their own loop even after the TAP's reset has landed. Both LSU
+ports' ``req_ready`` follow ``bist_hold``, so they stay unknown from core cycle 33 on.
+
+This is a fault of the design, not pessimism of the simulator. The requester powers up in a
+random state and can raise its request on a TCK edge before its reset lands. A core that is
+already out of reset then starts a BIST run that nobody asked for, and both LSU ports stay
+not ready for about 28,207 core cycles. With the input of the sequencer's TAP request
+synchronizer forced to 0 while ``jtag_trst_n`` is low, the same start passes, in the
+``bist_fault`` run and in the reset check on r19's final top netlist.
+
+The reset check now runs this order (``netlist_top_power_on``, see *Four-state reset
+check*), and it fails on run r19's final top netlist:
+
+.. code-block:: text
+
+   Checking netlist_top_power_on
+     start: 9 of 9 control outputs unknown
+     reset: holding core and fabric resets for 20 core cycles, test reset for 6 test clock cycles
+     reset: core released at 23.520 ns
+     reset: fabric released at 25.000 ns
+     reset: test reset released at 120.000 ns, checking 400 more idle core cycles
+     XCHECK lsu0_req_ready unknown in 469 of 482 cycles, first at 38.808 ns
+     XCHECK lsu1_req_ready unknown in 469 of 482 cycles, first at 38.808 ns
+     6 s
+
+The synthesized top netlist of run r19 (``synth.v``, with the bank's final netlist) gives the
+same two unknown outputs. The RTL run of this order passes.
+
+The case is written up in ``tests/cases/power_on_tap_reset_late.txt``. The fix is the
+functional ECO of the top.
 
 Power runs
 ----------
