@@ -24,8 +24,8 @@ SIGNOFF_CORES ?= 12
 # Extra options of both levels' sign-off runs, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-.PHONY: help deps ci function function-bank function-top early check signoff signoff-bank signoff-top own-checks \
-  signoff-bank-run signoff-top-run release
+.PHONY: help deps ci function function-bank function-top early check signoff signoff-bank signoff-top signoff-eco \
+  own-checks signoff-bank-run signoff-top-run signoff-eco-run release release-bank release-top release-eco
 
 help:
 	@echo "make deps       install the Debian packages the project uses"
@@ -34,8 +34,9 @@ help:
 	@echo "make model      the protocol and pipeline models"
 	@echo "make bank-place the bank through detailed placement"
 	@echo "make top-place  the top through detailed placement"
-	@echo "make -k signoff both levels to GDS, their sign-off, hand-off views and own checks"
-	@echo "make release    the release runs of both levels, after make signoff SIGNOFF_FLAGS=--record"
+	@echo "make eco        the top's functional ECO on its routed database"
+	@echo "make -k signoff both levels and the ECO to GDS, their sign-off, hand-off views and own checks"
+	@echo "make release    the release runs of both levels and the ECO, after make signoff SIGNOFF_FLAGS=--record"
 
 deps:
 	scripts/install_deps.sh
@@ -69,36 +70,58 @@ signoff-top-run: top-final signoff-bank-run
 	signoff run signoff/atomic_cache.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/atomic_cache; \
 	  echo $$? > $(SIGNOFF_OUT)/atomic_cache.status
 
+# The ECO's run also reads the bank's verdict, and can go beside the top's
+signoff-eco-run: eco signoff-bank-run
+	signoff run signoff/atomic_cache_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/atomic_cache-eco; \
+	  echo $$? > $(SIGNOFF_OUT)/atomic_cache-eco.status
+
 signoff-bank: signoff-bank-run
 	@exit $$(cat $(SIGNOFF_OUT)/cache_bank.status)
 
 signoff-top: signoff-top-run
 	@exit $$(cat $(SIGNOFF_OUT)/atomic_cache.status)
 
-# The project's own checks on the final layouts; each runs even when another fails
+signoff-eco: signoff-eco-run
+	@exit $$(cat $(SIGNOFF_OUT)/atomic_cache-eco.status)
+
+# The project's own checks on the final layouts, the top's after its ECO; each runs even when another fails.
+# The checks of the flow's stages (cell counts and growth, global-route congestion) read the frozen top.
 FINAL_BANK_NETLIST := $(BANK_RESULTS)/6_final.v
-FINAL_TOP_NETLIST := $(TOP_RESULTS)/6_final.v
+FINAL_TOP_RESULTS := $(ECO_RESULTS)
+FINAL_TOP_NETLIST := $(FINAL_TOP_RESULTS)/6_final.v
 OWN_CHECKS := scan-flush scan-flush-selftest clock-report flat-timing power-runs sram-enables cell-stats cell-growth bank-views-check
 OWN_CHECKS += top-congestion timing-model-check
+OWN_CHECK_TOP_VARS = CLOCK_TOP_DEF=$(FINAL_TOP_RESULTS)/6_final.def FLAT_TOP_NETLIST=$(FINAL_TOP_NETLIST) \
+  POWER_TOP_RESULTS=$(FINAL_TOP_RESULTS) SCAN_TOP_RESULTS=$(FINAL_TOP_RESULTS)
 
-own-checks: bank-final top-final handoff
+own-checks: bank-final top-final eco handoff
 	@failed=""; \
-	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target $(OWN_CHECK_TOP_VARS) || failed="$$failed $$target"; done; \
 	$(MAKE) --no-print-directory bank-check BANK_CHECK_DEF=$(BANK_RESULTS)/6_final.def || failed="$$failed bank-check"; \
-	$(MAKE) --no-print-directory top-check TOP_CHECK_DEF=$(TOP_RESULTS)/6_final.def || failed="$$failed top-check"; \
+	$(MAKE) --no-print-directory top-check TOP_CHECK_DEF=$(FINAL_TOP_RESULTS)/6_final.def || failed="$$failed top-check"; \
 	SIM_FOUR_STATE='$(SIM_FOUR_STATE)' CELL_MODELS=$(FLOW_HOME)/platforms/asap7/verilog/stdcell XCHECK_BUILD=$(CHECKS_BUILD)/reset_xcheck_final \
-	  BANK_NETLIST=$(FINAL_BANK_NETLIST) TOP_NETLIST=$(FINAL_TOP_NETLIST) scripts/reset_xcheck.sh || failed="$$failed reset-xcheck"; \
+	  XCHECK_DESIGN=$(ECO_BUILD)/design.json BANK_NETLIST=$(FINAL_BANK_NETLIST) TOP_NETLIST=$(FINAL_TOP_NETLIST) \
+	  scripts/reset_xcheck.sh || failed="$$failed reset-xcheck"; \
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; echo "Own checks passed"
 
-# Release runs of both levels, which compare their figures with the record that signoff wrote
-# with SIGNOFF_FLAGS=--record, so they follow it in a run of their own
-release:
+# Release runs of both levels and the ECO, which compare their figures with the record that signoff
+# wrote with SIGNOFF_FLAGS=--record, so they follow it in a run of their own. With -j3 they go side by side.
+release-bank:
 	signoff run signoff/cache_bank.toml -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release-cache_bank; \
 	  echo $$? > $(SIGNOFF_OUT)/release-cache_bank.status
+
+release-top:
 	signoff run signoff/atomic_cache.toml -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release-atomic_cache; \
 	  echo $$? > $(SIGNOFF_OUT)/release-atomic_cache.status
-	@exit $$(( $$(cat $(SIGNOFF_OUT)/release-cache_bank.status) | $$(cat $(SIGNOFF_OUT)/release-atomic_cache.status) ))
+
+release-eco:
+	signoff run signoff/atomic_cache_eco.toml -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release-atomic_cache-eco; \
+	  echo $$? > $(SIGNOFF_OUT)/release-atomic_cache-eco.status
+
+release: release-bank release-top release-eco
+	@exit $$(( $$(cat $(SIGNOFF_OUT)/release-cache_bank.status) | $$(cat $(SIGNOFF_OUT)/release-atomic_cache.status) \
+	  | $$(cat $(SIGNOFF_OUT)/release-atomic_cache-eco.status) ))
 
 # Everything from a clean checkout: layouts, sign-off of both levels, hand-off views, own checks
 # Run it with -k, so that every part runs when one fails.
-signoff: signoff-bank signoff-top handoff own-checks
+signoff: signoff-bank signoff-top signoff-eco handoff own-checks

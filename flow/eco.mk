@@ -65,6 +65,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/eco.sum
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(call top_route_steps,ECO final report,FLOW_VARIANT=eco do-6_final.sdc do-6_report)
 	$(call top_route_steps,ECO GDS,FLOW_VARIANT=eco do-gds)
+	cp $(TOP_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.gds ;
 

@@ -1,8 +1,11 @@
 # Hand-off views of the atomic cache
 
-ifndef TOP_RESULTS
-include flow/top.mk
+ifndef ECO_RESULTS
+include flow/eco.mk
 endif
+
+# The views are those of the top after its ECO
+HANDOFF_TOP_RESULTS := $(ECO_RESULTS)
 
 HANDOFF_DIR := build/handoff
 HANDOFF_SDC := constraints/atomic_cache/views.sdc
@@ -25,7 +28,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/atomic_cache,.gds .lef _slow.lib _typ
 .PHONY: handoff
 
 # Write one view of the routed top in a session of its own: $(call top_view,CORNER or abstract,STAGE FILE,TOOL SETTINGS)
-top_view_command = VIEW_CORNER=$(1) VIEW_CLOCK_EDGE=$(HANDOFF_CLOCK_EDGE_$(1)) VIEW_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef VIEW_LEF=$(abspath $(HANDOFF_DIR))/atomic_cache.lef VIEW_DB=$(abspath $(2)) VIEW_SDC=$(abspath $(HANDOFF_SDC)) $(HANDOFF_VIEW_LIMITS) VIEW_DIR=$(abspath $(HANDOFF_DIR)) $(HANDOFF_ORFS) $(3) run RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=views_$(1) > /dev/null || { tail -20 $(HANDOFF_DIR)/logs/views_$(1).log; exit 1; }
+top_view_command = VIEW_CORNER=$(1) VIEW_CLOCK_EDGE=$(HANDOFF_CLOCK_EDGE_$(1)) VIEW_SPEF=$(abspath $(HANDOFF_TOP_RESULTS))/6_final.spef VIEW_LEF=$(abspath $(HANDOFF_DIR))/atomic_cache.lef VIEW_DB=$(abspath $(2)) VIEW_SDC=$(abspath $(HANDOFF_SDC)) $(HANDOFF_VIEW_LIMITS) VIEW_DIR=$(abspath $(HANDOFF_DIR)) $(HANDOFF_ORFS) $(3) run RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=views_$(1) > /dev/null || { tail -20 $(HANDOFF_DIR)/logs/views_$(1).log; exit 1; }
 define top_view
 	@echo "Writing the $(1) view of atomic_cache"
 	@$(call top_view_command,$(1),$(2),$(3))
@@ -43,22 +46,22 @@ endef
 # Write one mode's constraints with every value resolved: $(call mode_sdc,MODE)
 define mode_sdc
 	@MODE_SDC=$(abspath constraints/atomic_cache/$(1).sdc) OUT_SDC=$(abspath $(HANDOFF_DIR))/atomic_cache_$(1).sdc \
-	VIEW_DB=$(abspath $(TOP_RESULTS))/6_final.def $(HANDOFF_ORFS) $(LAYOUT_TIMING_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/write_sdc.tcl) \
+	VIEW_DB=$(abspath $(HANDOFF_TOP_RESULTS))/6_final.def $(HANDOFF_ORFS) $(LAYOUT_TIMING_TOOL_VARS) run RUN_SCRIPT=$(abspath flow/write_sdc.tcl) \
 	  RUN_LOG_NAME_STEM=sdc_$(1) > /dev/null || { tail -20 $(HANDOFF_DIR)/logs/sdc_$(1).log; exit 1; }
 
 endef
 
 # Layout, netlist, parasitics and constraints of the routed top, and its abstract and timing views
-$(HANDOFF_FILES) &: $(TOP_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.gds $(BANK_VIEW_FILES) $(HANDOFF_SDC) flow/write_views.tcl flow/write_sdc.tcl flow/handoff.mk
+$(HANDOFF_FILES) &: $(HANDOFF_TOP_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.gds $(BANK_VIEW_FILES) $(HANDOFF_SDC) flow/write_views.tcl flow/write_sdc.tcl flow/handoff.mk
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/atomic_cache.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/atomic_cache.v
+	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/atomic_cache.gds
+	cp $(HANDOFF_TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/atomic_cache.v
 	cp $(BANK_RESULTS)/6_final.v $(HANDOFF_DIR)/cache_bank.v
 	cp $(BANK_RESULTS)/6_final.spef $(HANDOFF_DIR)/cache_bank.spef
 	$(foreach corner,slow typ fast,cp $(BANK_VIEW_DIR)/cache_bank_$(corner).lib $(BANK_VIEW_DIR)/cache_bank_$(corner)_hold.lib $(HANDOFF_DIR);)
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/atomic_cache.spef
+	cp $(HANDOFF_TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/atomic_cache.spef
 	$(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,$(mode)))
-	$(call top_view,abstract,$(TOP_RESULTS)/6_final.odb,)
-	$(call top_timing_views,$(TOP_RESULTS)/6_final.v,$(VIEW_TIMING_TOOL_VARS))
+	$(call top_view,abstract,$(HANDOFF_TOP_RESULTS)/6_final.odb,)
+	$(call top_timing_views,$(HANDOFF_TOP_RESULTS)/6_final.v,$(VIEW_TIMING_TOOL_VARS))
 
 handoff: $(HANDOFF_FILES)

@@ -9,6 +9,7 @@ build=${XCHECK_BUILD:-build/checks/reset_xcheck}
 cell_models=${CELL_MODELS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell}
 bank_netlist=${BANK_NETLIST:-build/cache_bank/synth/synth.v}
 top_netlist=${TOP_NETLIST:-build/atomic_cache/synth/synth.v}
+design=${XCHECK_DESIGN:-design.json}
 timeout_s=${XCHECK_TIMEOUT:-900}
 
 # SIM_FOUR_STATE is the simulator's command for a four-state run from X with timing off and threads pinned
@@ -40,7 +41,7 @@ done
 
 # Source lists
 design_files() {
-  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' design.json
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design"
 }
 
 bank_rtl_files() {
