@@ -234,7 +234,18 @@ synchronizer in its own domain. A reset takes effect at most 3 cycles of its clo
 pin falls, and the domain leaves reset 3 cycles after the pin rises. Hold ``core_rst_n`` and
 ``fabric_rst_n`` low for at least 4 cycles of their clocks, and ``jtag_trst_n`` for at least
 4 TCK cycles with TCK running. With ``test_mode`` high the synchronizers are bypassed and
-each reset acts straight from its pin. Each reset pin is timed by a maximum delay of one
+each reset acts straight from its pin.
+
+At power-on, hold ``jtag_trst_n`` low (a pull-down on the chip's TRST pin serves) and keep
+it low until TCK has given at least 4 rising edges. Where no debugger drives TCK, leave the
+pin low for good: the TAP then requests nothing, and the core and fabric resets may end in
+any order. A debugger that connects later must pulse ``jtag_trst_n`` low over at least 4
+TCK cycles before it uses the TAP. If the pin rises before the TAP's reset has landed, the
+TAP's BIST requester keeps its power-on state and can start a BIST run that nobody asked
+for: both LSU request ports go not ready for about 28,200 core cycles and the cache is
+emptied. Five TCK cycles with TMS high do not clear the requester. Run r19's layout (before
+the ECO) had a further hazard: with ``jtag_trst_n`` low but the TAP's reset not yet landed,
+a core that left reset could start such a run too. Each reset pin is timed by a maximum delay of one
 period of its own clock and has no hold check.
 
 .. list-table:: A reset of one domain alone

@@ -657,6 +657,51 @@ Resets
 A request may be offered in the first cycle after a reset ends. It is taken as soon as
 ready rises, and executes normally.
 
+From power-on, each domain's registers hold unknown values until its reset reaches them.
+Each reset pin enters a synchronizer in its own domain, so the reset takes effect only after
+rising edges of that domain's clock with the pin low: 3 for ``core_clk``, 4 for
+``fabric_clk`` and 4 for ``jtag_tck``. The table gives what each port presents from
+power-on until its domain's reset ends.
+
+.. list-table:: Ports from power-on
+   :header-rows: 1
+
+   * - Ports
+     - Before the reset has reached the domain
+     - While the reset is held
+     - After the reset ends
+   * - ``lsu0_req_ready``, ``lsu1_req_ready``
+     - unknown
+     - low
+     - low until the configuration has crossed from the fabric domain and RELEASE_ALL has
+       been sent, then high unless BIST holds the ports
+   * - ``lsu0_rsp_valid``, ``lsu1_rsp_valid``, ``l2_req_valid``, ``l2_fill_ready``
+     - unknown
+     - low
+     - as in normal operation (RELEASE_ALL is the first L2 message)
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - unknown
+     - ``ahb_hreadyout`` low, ``ahb_hresp`` low
+     - high and low, as in normal operation
+   * - ``jtag_tdo``
+     - unknown
+     - low
+     - low outside Shift-IR and Shift-DR
+   * - ``scan_out``
+     - unknown
+     - the last register of each chain, which a reset may leave unknown
+     - the same, outside scan shift
+
+The TAP's BIST request reaches the BIST sequencer only while ``jtag_trst_n`` is high. While
+the pin is low no BIST run can start from the TAP, whatever the TAP's registers hold, and
+the order in which the three resets end does not matter. A run starts from the TAP only on
+a BIST_START scan made after the pin has risen, provided that TCK gave at least 4 rising
+edges while the pin was low. If the pin rises before that, the TAP's BIST requester keeps
+its power-on state, and a BIST run can start as the pin rises: both LSU request ports then
+go not ready for about 28,200 core cycles and the cache is emptied, as for a requested run.
+Five TCK cycles with TMS high put the TAP's state machine in Test-Logic-Reset but do not
+reset its BIST requester.
+
 BIST
 ----
 
