@@ -782,6 +782,47 @@ and predate both changes.
 After the freeze, an RTL change needs a reason from a report, a review finding or a failing
 test, and its commit names that reason.
 
+Functional ECO of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After run r19 the layout is frozen too, and a change to the logic is made as a functional
+ECO on the routed top. The frozen RTL and flow stay as they are, so that ``make`` still
+rebuilds run r19's databases. The RTL change is a patch in ``eco/``, which ``make eco-rtl``
+applies to a copy of ``rtl/`` under ``build/eco``, with a design file that names the copy.
+``make eco-synth`` synthesizes the copy with the top's settings, and sign-off compares the
+changed layout with that netlist. ``make eco`` runs ``flow/atomic_cache/eco.tcl`` on the
+frozen top's final database: it takes out the fill, makes the change, places the new cells
+with every other cell locked, routes again only the nets whose pins changed, fills again
+and writes the variant ``eco`` of the top, whose final report and GDS follow as for the
+frozen top. ``signoff/atomic_cache_eco.toml`` signs it off with the same locked limits,
+a ``[frozen]`` table against the frozen top's DEF and goals of its own on the size of the
+change.
+
+The one ECO so far, ``eco/tap_request_reset.patch``, holds the TAP's BIST request low
+while ``jtag_trst_n`` is low. The TAP's reset is synchronous, so its BIST requester is
+unknown until the fourth rising TCK edge with the pin low, and the four-state reset check
+showed that a core leaving reset before then could take that level as a BIST start (see
+*Verification*, Four-state reset check). On the routed top the change is one
+``AND2x2_ASAP7_75t_R`` between the requester's output and the first stage of the core's
+request synchronizer, placed beside that stage, with ``net38`` (the buffered
+``jtag_trst_n``) as its second input.
+
+.. list-table:: ECO of the top against the frozen layout (run r19's database)
+   :header-rows: 1
+
+   * - Item
+     - Kept or changed
+   * - ports, pins and their order, outline
+     - kept
+   * - clock tree (cells, places and sinks)
+     - kept
+   * - placement (no cell moved or removed)
+     - kept; the fill is taken out and placed again, which the check does not count
+   * - cells
+     - 1 added (``eco_tap_request_hold``), none removed or resized
+   * - routing
+     - 3 nets routed again (``_12536_``, ``net38`` and the new ``eco_tap_request_held``)
+
 Port budgets
 ------------
 
