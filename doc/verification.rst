@@ -876,7 +876,8 @@ random state and can raise its request on a TCK edge before its reset lands. A c
 already out of reset then starts a BIST run that nobody asked for, and both LSU ports stay
 not ready for about 28,207 core cycles. With the input of the sequencer's TAP request
 synchronizer forced to 0 while ``jtag_trst_n`` is low, the same start passes, in the
-``bist_fault`` run and in the reset check on r19's final top netlist.
+testbench's ``idle`` run on r19's synthesized top and in the reset check on r19's final top
+netlist.
 
 The reset check now runs this order (``netlist_top_power_on``, see *Four-state reset
 check*), and it fails on run r19's final top netlist:
@@ -897,7 +898,25 @@ The synthesized top netlist of run r19 (``synth.v``, with the bank's final netli
 same two unknown outputs. The RTL run of this order passes.
 
 The case is written up in ``tests/cases/power_on_tap_reset_late.txt``. The fix is the
-functional ECO of the top.
+functional ECO of the top (*Atomic cache implementation plan*, Functional ECO of the top),
+which holds the TAP's request low while ``jtag_trst_n`` is low. The three-fault
+``bist_fault`` run, started from X in the four-state simulator with the kit's cell models,
+gave these results on the netlists of run r19 and of the ECO on r19's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top netlist, with the bank's
+     - Result
+   * - r19 ``synth.v`` (bank ``synth.v``)
+     - fails, first ``port 0: req_ready or rsp_valid unknown after reset`` at core cycle 33,
+       1,636 errors
+   * - r19 ``6_final.v`` (bank ``6_final.v``)
+     - fails in the same way
+   * - the ECO's ``synth.v`` (bank ``synth.v``)
+     - passes
+   * - the ECO's ``6_final.v`` (bank ``6_final.v``)
+     - passes, flags 10, 40 and 48 read back through the TAP at core cycle 32,792 (13 s)
 
 Power runs
 ----------
