@@ -92,7 +92,7 @@ FINAL_TOP_NETLIST := $(FINAL_TOP_RESULTS)/6_final.v
 OWN_CHECKS := scan-flush scan-flush-selftest clock-report flat-timing power-runs sram-enables cell-stats cell-growth bank-views-check
 OWN_CHECKS += top-congestion timing-model-check
 OWN_CHECK_TOP_VARS = CLOCK_TOP_DEF=$(FINAL_TOP_RESULTS)/6_final.def CLOCK_TOP_SPEF=$(FINAL_TOP_RESULTS)/6_final.spef \
-  FLAT_TOP_NETLIST=$(FINAL_TOP_NETLIST) \
+  FLAT_TOP_NETLIST=$(FINAL_TOP_NETLIST) FLAT_TOP_SPEF=$(FINAL_TOP_RESULTS)/6_final.spef \
   POWER_TOP_RESULTS=$(FINAL_TOP_RESULTS) SCAN_TOP_RESULTS=$(FINAL_TOP_RESULTS)
 
 own-checks: bank-final top-final eco handoff
