@@ -131,13 +131,14 @@ Settings
 Results
 -------
 
-The figures below come from ``make power-runs`` on the final layouts of run r17, the
-release run (both ``6_final`` netlists with the flow's SPEF files), and the check passed.
-Every figure in this section is from run r17. The report gives the standard cells
-with their clock tree and, apart, the clock tree alone, which is the timer's clock network
-group (the tree's buffers and the clock gates). The standard cells outside the tree are
-the difference of the two. The SRAM figures are estimates, because they are the
-specification's figures for each cycle and the SRAM views are typical only.
+The figures below come from ``make power-runs`` on the final layouts of run r20, the
+release run of release 1.1 (the bank's ``6_final`` netlist and the top's netlist after its
+ECO, each with the flow's SPEF file), and the check passed. Every figure in this section is
+from run r20. The report gives the standard cells with their clock tree and, apart, the
+clock tree alone, which is the timer's clock network group (the tree's buffers and the clock
+gates). The standard cells outside the tree are the difference of the two. The SRAM figures
+are estimates, because they are the specification's figures for each cycle and the SRAM
+views are typical only.
 
 .. list-table:: Power in mW at TT, with each part's share of its full-load figure
    :header-rows: 1
@@ -150,28 +151,28 @@ specification's figures for each cycle and the SRAM views are typical only.
      - Total
    * - ``workload`` (full load)
      - 13,145 to 17,142
-     - 41.557
-     - 25.611
+     - 41.819
+     - 24.950
      - 23.964
-     - 91.132
+     - 90.733
    * - ``partial``
      - 12,849 to 16,846
-     - 9.579 (23.1%)
-     - 13.565 (53.0%)
+     - 9.574 (22.9%)
+     - 12.851 (51.5%)
      - 5.518 (23.0%)
-     - 28.663 (31.5%)
+     - 27.943 (30.8%)
    * - ``idle``
      - 510 to 6,507
-     - 0.780 (1.9%)
-     - 1.772 (6.9%)
+     - 0.731 (1.7%)
+     - 1.174 (4.7%)
      - 2.800 (11.7%)
-     - 5.352 (5.9%)
+     - 4.704 (5.2%)
    * - ``bist``
      - 1,227 to 29,375
-     - 8.072 (19.4%)
-     - 22.957 (89.6%)
+     - 8.021 (19.2%)
+     - 22.250 (89.2%)
      - 9.030 (37.7%)
-     - 40.059 (44.0%)
+     - 39.301 (43.3%)
 
 .. list-table:: Standard cells in mW at TT, clock tree included
    :header-rows: 1
@@ -183,29 +184,29 @@ specification's figures for each cycle and the SRAM views are typical only.
      - Total
      - Against full load
    * - ``workload``
-     - 33.220
-     - 33.677
-     - 0.272
-     - 67.168
+     - 33.202
+     - 33.338
+     - 0.228
+     - 66.769
      - 100%
    * - ``partial``
-     - 12.684
-     - 10.164
-     - 0.296
-     - 23.144
-     - 34.5%
+     - 12.248
+     - 9.924
+     - 0.252
+     - 22.424
+     - 33.6%
    * - ``idle``
-     - 1.489
-     - 0.717
-     - 0.346
-     - 2.552
-     - 3.8%
+     - 0.981
+     - 0.625
+     - 0.299
+     - 1.904
+     - 2.9%
    * - ``bist``
-     - 16.530
-     - 14.171
-     - 0.329
-     - 31.029
-     - 46.2%
+     - 16.027
+     - 13.960
+     - 0.283
+     - 30.271
+     - 45.3%
 
 In the idle run every clock-gate output stays still. What remains is the tree above the
 gates, the registers that no gate stops, leakage, and the disabled cycles of the SRAMs.
@@ -218,10 +219,10 @@ gates, the registers that no gate stops, leakage, and the disabled cycles of the
      - Measured
    * - idle standard-cell power, clock tree included, against full load's
      - at most 15%
-     - 3.8% (2.552 mW against 67.168 mW)
+     - 2.9% (1.904 mW against 66.769 mW)
    * - partial-load total power against full load's
      - at most 40%
-     - 31.5% (28.663 mW against 91.132 mW)
+     - 30.8% (27.943 mW against 90.733 mW)
    * - SRAM enables in the idle run
      - none
      - none, in the RTL log and on the netlist's SRAM enable pins
@@ -268,14 +269,14 @@ gates, the registers that no gate stops, leakage, and the disabled cycles of the
 Every pin of the netlist was annotated from the simulation in each run. All 6,808
 clock-gate outputs stayed still through the idle window, against 3,557 at full load and
 4,777 at partial load. The netlist runs start from random state, so their progress can
-differ a little from the RTL's, and the check only reports the difference. In run r17 the
+differ a little from the RTL's, and the check only reports the difference. In run r20 the
 full-load run gave 1,948 responses in a thousand cycles on the netlist where the RTL gave
 1,963.
 
-The sign-off command reports its own power figure for the full-load run, 192.05 mW for the
-block and 21.61 mW for each bank in run r17. It counts the SRAMs at the power of their
-Liberty views (18.66 mW in each bank) instead of the specification's figures that these
-runs use. Take the block's power from this page.
+The sign-off command reports its own power figure for the full-load run, 191.39 mW for the
+block (its run on the top before the ECO) and 21.61 mW for each bank in run r20. It counts
+the SRAMs at the power of their Liberty views (18.66 mW in each bank) instead of the
+specification's figures that these runs use. Take the block's power from this page.
 
 What was not run or checked
 ---------------------------
@@ -287,7 +288,7 @@ What was not run or checked
 * A net that is high when the dump opens and later toggles keeps one transition too many.
 * The lower full-load count on the netlist was not traced to its cause. It lies outside the
   checks that fail a run.
-* The clock tree draws 89.6% of its full-load power during BIST, although 6,735 of the 6,808
+* The clock tree draws 89.2% of its full-load power during BIST, although 6,735 of the 6,808
   clock-gate outputs stay still through the BIST window. Which part of the tree draws it was
   not traced.
 * The power is not split by bank or by rail.
