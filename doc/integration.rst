@@ -323,8 +323,8 @@ In run r20 the worst input hold path of the top runs from ``ahb_haddr[7]`` with 
 SS and +17.8 ps at FF, and the worst output paths end at ``l2_fill_ready`` (setup +122.0 ps
 at SS) and ``lsu1_rsp_data[58]`` (hold +56.8 ps at FF). The top's worst setup path starts at
 ``lsu0_rsp_ready`` (+25.1 ps at SS), and its worst hold path lies inside it (+15.3 ps at
-FF). These slacks come from the sign-off run on the top before its ECO, which lacks only
-the ECO's added gate and its three rerouted nets.
+FF). These slacks come from the sign-off run on the top after its ECO, and the run on the
+frozen top gives the same figures.
 
 The budgets count from the mean clock arrival over every register of the block, bank
 registers included, because the chip clocks all of them from the one ``core_clk`` pin. The
@@ -377,7 +377,7 @@ budget.
      - 1.03% (7.24 mV at bank 4)
 
 The drops are estimates, because the SRAMs' power comes from their typical-only views. The
-top's drops come from its sign-off run on the layout before the ECO.
+top's drops come from its sign-off run after the ECO, and equal those of the frozen top.
 
 Power
 -----
@@ -534,7 +534,7 @@ What the views leave out
   ``test_mode`` high with ``scan_en`` low, capture was never simulated, and no test
   patterns are delivered.
 * Full DRC and LVS. The top's DRC in run r20 covered 360 of the die's 1,800 windows, on the
-  layout before the ECO. The kit has no LVS deck, so the metal was traced to the cells' pins
+  layout after the ECO and on the frozen layout alike. The kit has no LVS deck, so the metal was traced to the cells' pins
   without device extraction. The kit has no antenna rules either.
 * Fanout limits, which neither the kit's Liberty nor the constraints set.
 * In release 1.0's views, part of the block's timing at its inputs. Against the netlist with

@@ -274,7 +274,7 @@ full-load run gave 1,948 responses in a thousand cycles on the netlist where the
 1,963.
 
 The sign-off command reports its own power figure for the full-load run, 191.39 mW for the
-block (its run on the top before the ECO) and 21.61 mW for each bank in run r20. It counts
+block (its run on the top after the ECO) and 21.61 mW for each bank in run r20. It counts
 the SRAMs at the power of their Liberty views (18.66 mW in each bank) instead of the
 specification's figures that these runs use. Take the block's power from this page.
 
