@@ -17,6 +17,24 @@ atomic_cache,setup_slack_ns,0.02508
 atomic_cache,synth_cells,49816
 atomic_cache,timed_endpoints,119063
 atomic_cache,wire_length_um,1.67094e+06
+atomic_cache-eco,bench_hit_latency_cycles,11
+atomic_cache-eco,bench_ops_per_cycle,1.945
+atomic_cache-eco,bench_window_end_ns,20162
+atomic_cache-eco,bench_window_start_ns,15458
+atomic_cache-eco,cell_area_um2,12540.9
+atomic_cache-eco,core_area_um2,37103.6
+atomic_cache-eco,die_area_um2,175232
+atomic_cache-eco,die_aspect,2
+atomic_cache-eco,excepted_endpoints,2636
+atomic_cache-eco,exceptions,18
+atomic_cache-eco,hold_slack_ns,0.01529
+atomic_cache-eco,max_delays_ns,33.676
+atomic_cache-eco,period_ns,1.176
+atomic_cache-eco,power_mw,191.391
+atomic_cache-eco,setup_slack_ns,0.02508
+atomic_cache-eco,synth_cells,49841
+atomic_cache-eco,timed_endpoints,119063
+atomic_cache-eco,wire_length_um,1.67096e+06
 cache_bank,bench_hit_latency_cycles,11
 cache_bank,bench_ops_per_cycle,1.945
 cache_bank,bench_window_end_ns,20162
