@@ -754,6 +754,11 @@ with the bank's), with the simulator on 4 threads:
 
 The lines of the failing run are given under *Scan and BIST on the final netlists*.
 
+In run r20, ``make own-checks`` ran the check on the released netlists, the top after its
+ECO with the bank's, and on the patched RTL. All five runs passed (``rtl_top``,
+``rtl_top_power_on``, ``netlist_bank``, ``netlist_top`` and ``netlist_top_power_on``, each
+from 9 or 7 unknown control outputs at the start, each in 1 s or less).
+
 Scan shift simulation
 ---------------------
 

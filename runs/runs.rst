@@ -211,3 +211,18 @@ standard cells without taps or fill.
        edge limit); double width (r19a) and M7 kept back over the south row (r19b)
        overflowed global routing and were dropped; the three closure aims stay missed
        (trial r19d after the run, the north-row bank pins delayed: skew 72.3 ps, dropped)
+   * - r20
+     - bank, top and the top's ECO
+     - release 1.1 from a clean clone at a0f6ce0, whole sign-off of both levels and of the
+       ECO with ``--record``, then ``make release``
+     - bank +18.4, top +25.1 after the ECO and frozen (sign-off); flat +12.1
+     - 0
+     - bank +8.1, top +15.3 (sign-off); flat +11.1
+     - 24 before detailed routing
+     - 0 at both levels and after the ECO (top over 360 windows)
+     - 27,333 and 79,359 in the final netlists, 79,360 after the ECO
+     - the frozen layouts repeat r19 byte for byte; the ECO (one AND2, three nets routed
+       again) holds the TAP's BIST request low while ``jtag_trst_n`` is low, and the
+       four-state reset check's power-on order and ``bist_fault`` from X then pass; the
+       ECO's first sign-off run was stopped for lack of memory and run again; the
+       full-load rate across lease ends is 1.445 operations per cycle (missed)
