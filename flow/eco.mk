@@ -15,7 +15,7 @@ ECO_ORFS = $(TOP_ROUTE_ORFS) FLOW_VARIANT=eco
 ECO_RTL = $(addprefix $(ECO_BUILD)/,$(TOP_RTL))
 ECO_DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: eco-rtl eco-synth eco eco-routed-picture
+.PHONY: eco-rtl eco-synth eco eco-picture
 
 # Copy the frozen RTL and apply the patches
 $(ECO_STAMPS)/rtl.sum: FORCE
@@ -71,10 +71,13 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $
 
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/synth/synth.v
 
-# Picture of the changed top
-$(TOP_BUILD)/eco_routed.png: $(ECO_RESULTS)/6_final.gds flow/picture.tcl
-	PICTURE_LEFS='$(TOP_PICTURE_LEFS)' PICTURE_DEF=$(abspath $(ECO_RESULTS)/6_final.def) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.5 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(TOP_BUILD)/eco_routed_picture.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/eco_routed_picture.log; exit 1; }
+# Picture of the change: the cells around it, the new gate filled and the three nets' wires by layer
+ECO_PICTURE_AREA := 0 0 26 20
+ECO_PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-eco-routed-picture: $(TOP_BUILD)/eco_routed.png
+$(TOP_BUILD)/eco_change.png: $(ECO_RESULTS)/6_final.gds scripts/eco_picture.py
+	$(ECO_PICTURE_PYTHON) scripts/eco_picture.py --def $(ECO_RESULTS)/6_final.def \
+	  $(foreach vt,R L SL,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --nets eco_tap_request_held _12536_ net38 --cell eco_tap_request_hold --area $(ECO_PICTURE_AREA) --out $@
+
+eco-picture: $(TOP_BUILD)/eco_change.png
