@@ -141,8 +141,10 @@ Changes after the RTL freeze
 ----------------------------
 
 Each change to the plan's microarchitecture after the RTL freeze was read by a reviewer
-who saw only the requirements and the changed plan. The table gives the change, its reason
-and the review's result.
+who saw only the requirements and the changed plan. For C6, the functional ECO of the
+top, the reviewer also saw its patch, the specification's Resets section and the
+integration notes' reset paragraphs. The table gives the change, its reason and the
+review's result.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +222,27 @@ and the review's result.
        fit at LEASE_DIV 64 and stays open.
      - bank unit bench ``short_lease_case_len1`` and ``short_lease_case_len0`` (bound per
        request, at most two fetches)
+   * - C6
+     - Functional ECO of the top: the TAP's BIST request passes an AND with the
+       ``jtag_trst_n`` pin on its way to the core's request synchronizer.
+     - A core that left reset before the TAP's synchronous reset had landed could take the
+       requester's undefined level as a BIST start (four-state reset check, power-on order,
+       ``tests/cases/power_on_tap_reset_late.txt``).
+     - Rejected, with eight findings. (1) The AND turns a rise of the pin into a BIST start
+       when the requester holds 1 and has not been reset, with TCK stopped or after a short
+       pulse, where the frozen design would start nothing (high). (2) The fix is not at the
+       cause: the requester is not cleared in Test-Logic-Reset, and a mask of the core's
+       edge detector by a synchronized ``jtag_trst_n``, or a requester with an asynchronous
+       reset, would hold in every case. (3) Two asynchronous sources meet ahead of a
+       synchronizer, so a runt pulse can pass when the pin falls as the requester rises.
+       (4 to 6) The Resets row, the power-on table, the condition on the reset order, the
+       reset latencies and the plan's Clocks and resets were wrong or incomplete, and now
+       state the condition and the figures. (7) The requirements on reset hold only under
+       the chip's rule for ``jtag_trst_n``, and the starts with TCK stopped, a release with
+       TCK stopped, a TMS reset alone, a short pulse and a TAP reset in mid-run are not
+       run. (8) The gate's faults are hardly testable by scan. The change stays in release
+       1.1, because it removes the fault that the check found for every chip that keeps
+       the documented rule, and findings 1, 2, 3, 7 and 8 stay open in
+       ``signoff/pending`` (``tap_request_eco``).
+     - four-state reset check (``netlist_top_power_on``), ``bist_fault`` from X on the
+       ECO's netlists, the ECO's sign-off (``crossings``, ``equiv``, ``rtl``, ``frozen``)

@@ -229,9 +229,11 @@ clock-tree paths that the model finds, 259.9 ps to 541.1 ps for a rising edge at
 are not this mean. The other two clocks reach their registers at a mean of 84.7 ps
 (``fabric_clk``) and 112.2 ps (``jtag_tck``) at SS (clock report, run r20).
 
-Every reset pin is active low, asynchronous to its clock, and passes through a three-stage
-synchronizer in its own domain. A reset takes effect at most 3 cycles of its clock after the
-pin falls, and the domain leaves reset 3 cycles after the pin rises. Hold ``core_rst_n`` and
+Every reset pin is active low, asynchronous to its clock, and passes through a
+synchronizer in its own domain: two stages for ``core_rst_n``, three for ``fabric_rst_n``
+and ``jtag_trst_n``. A reset reaches its domain's registers on the 3rd (core) or 4th (fabric,
+TCK) rising edge of its clock with the pin low, and the domain leaves reset as many edges
+after the pin rises. Hold ``core_rst_n`` and
 ``fabric_rst_n`` low for at least 4 cycles of their clocks, and ``jtag_trst_n`` for at least
 4 TCK cycles with TCK running. With ``test_mode`` high the synchronizers are bypassed and
 each reset acts straight from its pin.
@@ -239,8 +241,10 @@ each reset acts straight from its pin.
 At power-on, hold ``jtag_trst_n`` low (a pull-down on the chip's TRST pin serves) and keep
 it low until TCK has given at least 4 rising edges. Where no debugger drives TCK, leave the
 pin low for good: the TAP then requests nothing, and the core and fabric resets may end in
-any order. A debugger that connects later must pulse ``jtag_trst_n`` low over at least 4
-TCK cycles before it uses the TAP. If the pin rises before the TAP's reset has landed, the
+any order. A debugger that connects later must keep the pin low, or drive it low, until
+it has given at least 4 rising TCK edges, and only then release it. A rise of the pin
+without those edges (a short pulse, or a release with TCK stopped) counts as a rise before
+the TAP's reset has landed. If the pin rises before the TAP's reset has landed, the
 TAP's BIST requester keeps its power-on state and can start a BIST run that nobody asked
 for: both LSU request ports go not ready for about 28,200 core cycles and the cache is
 emptied. Five TCK cycles with TMS high do not clear the requester. Run r19's layout (before

@@ -645,8 +645,9 @@ Resets
        that is under way completes, and no new run is started. ``ahb_hreadyout`` is low
        during the reset.
    * - ``jtag_trst_n`` alone, or five TCK cycles with TMS high
-     - The TAP goes to Test-Logic-Reset with IDCODE selected. No BIST run is started or
-       stopped.
+     - The TAP goes to Test-Logic-Reset with IDCODE selected. No BIST run is stopped. No
+       run is started, provided that the TAP's BIST requester has been reset, which takes
+       ``jtag_trst_n`` low over 4 rising TCK edges (see below).
    * - ``core_rst_n`` during a BIST run
      - The run ends. Each side that started it sees it done, with every fail flag set.
    * - ``core_rst_n`` and ``fabric_rst_n`` together
@@ -674,7 +675,8 @@ power-on until its domain's reset ends.
      - unknown
      - low
      - low until the configuration has crossed from the fabric domain and RELEASE_ALL has
-       been sent, then high unless BIST holds the ports
+       been sent, then high unless BIST holds the ports (also a run started by a TAP whose
+       reset has not landed, see below)
    * - ``lsu0_rsp_valid``, ``lsu1_rsp_valid``, ``l2_req_valid``, ``l2_fill_ready``
      - unknown
      - low
@@ -693,11 +695,13 @@ power-on until its domain's reset ends.
      - the same, outside scan shift
 
 The TAP's BIST request reaches the BIST sequencer only while ``jtag_trst_n`` is high. While
-the pin is low no BIST run can start from the TAP, whatever the TAP's registers hold, and
+the pin is low no BIST run can start from the TAP, whatever the TAP's registers hold. So
+provided that ``jtag_trst_n`` is low from power-on and rises only after 4 rising TCK edges,
 the order in which the three resets end does not matter. A run starts from the TAP only on
 a BIST_START scan made after the pin has risen, provided that TCK gave at least 4 rising
-edges while the pin was low. If the pin rises before that, the TAP's BIST requester keeps
-its power-on state, and a BIST run can start as the pin rises: both LSU request ports then
+edges while the pin was low. If the pin rises before that, also after a short pulse or with
+TCK stopped, the TAP's BIST requester keeps its power-on state, and a BIST run can start
+as the pin rises: both LSU request ports then
 go not ready for about 28,200 core cycles and the cache is emptied, as for a requested run.
 Five TCK cycles with TMS high put the TAP's state machine in Test-Logic-Reset but do not
 reset its BIST requester.

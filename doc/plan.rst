@@ -625,7 +625,11 @@ resets, because no ASAP7 scan flop has an asynchronous reset. ``test_mode`` bypa
 synchronizers. Configuration crosses from fabric to core by a repeated four-phase
 handshake with qualified data. BIST start and done cross as four-phase request and
 acknowledge levels, and each edge detector takes its synchronized level during its own
-reset, so a reset of one domain alone never starts a run or reports one done.
+reset, so a reset of one domain alone never starts a run or reports one done. The TAP's
+requester is the exception: its reset is synchronous to TCK, so it is undefined from
+power-on until ``jtag_trst_n`` has been low over 4 rising TCK edges, and a reset by TMS
+alone does not clear it. The ECO of the top masks its request while the pin is low, and
+the chip must give those edges before it releases the pin (*Atomic cache integration*).
 
 Test
 ----
