@@ -70,8 +70,12 @@ signoff-top-run: top-final signoff-bank-run
 	signoff run signoff/atomic_cache.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/atomic_cache; \
 	  echo $$? > $(SIGNOFF_OUT)/atomic_cache.status
 
-# The ECO's run also reads the bank's verdict, and can go beside the top's
-signoff-eco-run: eco signoff-bank-run
+# The ECO's run also reads the bank's verdict. It follows the top's, because two sign-off runs of
+# the top (about 14 and 17 GB each) beside flat timing and the hand-off views ran out of memory in
+# run r20; set ECO_AFTER_TOP empty to run it alone.
+ECO_AFTER_TOP ?= signoff-top-run
+
+signoff-eco-run: eco signoff-bank-run $(ECO_AFTER_TOP)
 	signoff run signoff/atomic_cache_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/atomic_cache-eco; \
 	  echo $$? > $(SIGNOFF_OUT)/atomic_cache-eco.status
 
@@ -106,7 +110,9 @@ own-checks: bank-final top-final eco handoff
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; echo "Own checks passed"
 
 # Release runs of both levels and the ECO, which compare their figures with the record that signoff
-# wrote with SIGNOFF_FLAGS=--record, so they follow it in a run of their own. With -j3 they go side by side.
+# wrote with SIGNOFF_FLAGS=--record, so they follow it in a run of their own. Run them one at a
+# time (make -j1 release) or the bank's beside one of the top's: the top's and the ECO's side by
+# side ran out of memory in run r20.
 release-bank:
 	signoff run signoff/cache_bank.toml -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release-cache_bank; \
 	  echo $$? > $(SIGNOFF_OUT)/release-cache_bank.status
