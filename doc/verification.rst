@@ -1406,6 +1406,12 @@ the fast one.
 Known weaknesses
 ----------------
 
+* The four-state reset check runs two reset orders of the top. The starts that the review
+  of the ECO named (*Design review*, C6) are not simulated: ``jtag_trst_n`` held low with
+  TCK stopped, the pin released with TCK stopped, a reset by TMS alone, a short pulse of the
+  pin and a TAP reset in the middle of a run. By reasoning, a release of the pin before the
+  TAP's reset has landed can start a BIST run on the ECO's layout (``tap_request_eco`` in
+  ``signoff/pending``).
 * Three mutants of the bank's own draw (5, 17 and 107) survive every run. They change nothing
   that inputs within the specification reach, as traced under Mutants, so the bank's mutant
   check will keep reporting them.
