@@ -13,8 +13,8 @@ The clone was made at commit a0f6ce0 with ``build/`` a link under /var/cache, an
 ``make -k -j3 signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=7`` from 21:55 UTC. The layout
 flows ran on 8 threads pinned to cores 0 to 7, and each sign-off run on 7 threads. The
 release runs followed on the same build: ``make release-bank`` once the bank's run with
-``--record`` had ended, beside the top's and the ECO's, and ``make release-top`` and ``make
-release-eco`` each after its own level's run with ``--record``.
+``--record`` had ended, beside the top's and the ECO's, ``make release-top`` after the top's
+run with ``--record``, and ``make release-eco`` after the ECO's.
 
 What happened
 -------------
@@ -24,12 +24,17 @@ What happened
   byte, and the ECO's DEF equals that of the trial of the ECO on r19's database.
 * The bank's run with ``--record`` gave SIGNOFF PASS. The top's and the ECO's runs then
   started side by side.
-* The ECO's first run was stopped by the kernel for lack of memory at 22:36 (exit status
-  137, ``make`` then ended with status 2). A trial sign-off of the ECO in a second build,
-  the top's run, the ECO's run, flat timing and the hand-off views were all loaded, and
-  the sign-off command holds about 14 GB for a top. The trial was stopped, and the ECO's
-  run was started again by hand at 23:07 with the Makefile's own command line. The other
-  runs went on unharmed.
+* The kernel stopped two processes for lack of memory, a sign-off process of 12.5 GB at
+  22:34 and the ECO's run with ``--record`` at 22:36 (exit status 137, and ``make`` then
+  ended with status 2). A trial sign-off of the ECO in a second build, the top's run, the
+  ECO's run and flat timing were all loaded, and the sign-off command holds about 14 GB for
+  a top. The trial was stopped by hand at 22:41, and the ECO's run was started again by hand
+  at 23:07 with the Makefile's own command line. The top's run went on unharmed.
+* The ECO's release run, started at 00:29 beside the top's release run and a second
+  reading of flat timing, was stopped by the kernel for lack of memory at 00:42 as well
+  (17 GB held by the sign-off command). It was started again at 01:34, alone and on 14
+  threads. Since commit 74189bd ``make signoff`` runs the ECO's sign-off after the top's,
+  and the release runs of the two tops are to be run one at a time.
 * ``make own-checks`` passed on the ECO's layout. Its clock report read the frozen top's
   SPEF as older than the ECO's DEF and extracted the DEF itself (mean insertion 519.9 ps,
   verdict pass). It was run again by hand with the ECO's own SPEF (499.9 / 515.1 / 537.4
@@ -86,14 +91,27 @@ Results
      - IR drop 0.25%, mutants 29 of 30 and 19 of 20
    * - frozen top ``atomic_cache``
      - SIGNOFF PASS, 29 checks
-     - TOP_RELEASE
+     - SIGNOFF PASS, 30 checks (``record`` within 2%)
      - +25.1 / +15.3 ps
      - IR drop 1.32% (VDD), mutants 29 of 30 and 20 of 20
    * - top after its ECO ``atomic_cache-eco``
      - SIGNOFF PASS, 30 checks (``frozen`` and the ECO's goals included)
-     - ECO_RELEASE
+     - SIGNOFF PASS, 31 checks (``record`` within 2%)
      - +25.1 / +15.3 ps
      - IR drop 1.32% (VDD), 191.39 mW, the same slacks as the frozen top to 0.1 ps
+
+The three-fault ``bist_fault`` run, started from X in the four-state simulator with the
+kit's cell models on r20's final netlists (the top after its ECO with the bank's), reads
+flags 10, 40 and 48 back through the TAP at core cycle 32,792 and passes, where the same
+run on r19's final netlists fails at core cycle 33.
+
+The last lines of the release runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS cache_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS atomic_cache: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS atomic_cache-eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 The own checks on the released layouts (``make own-checks``, the top after its ECO):
 
@@ -476,6 +494,9 @@ Not checked
 * The ECO was checked on r19's database only. A rebuild of the frozen top with other
   settings would need the ECO script to find its cells and nets again by name, and it stops
   with an error where it does not.
-* The four-state reset check covers two reset orders of the top. A TAP reset by TMS alone,
-  with ``jtag_trst_n`` never low, leaves the BIST requester in its power-on state, and no
-  check runs that start.
+* The four-state reset check covers two reset orders of the top. The starts that the
+  ECO's review named (``jtag_trst_n`` low with TCK stopped, a release of the pin with TCK
+  stopped, a reset by TMS alone, a short pulse, a TAP reset in mid-run) are not simulated.
+  The review (*Design review*, C6) rejected the ECO: a release of the pin before the TAP's
+  reset has landed can start a BIST run, which the frozen design would not start with TCK
+  stopped. This stays open under ``tap_request_eco`` in ``signoff/pending``.
