@@ -33,8 +33,8 @@ TOP_CHANNEL_UM = 12.0
 TOP_LAYER = "M7"
 TOP_SUPPLY_LAYERS = {"M8", "M9"}
 TOP_SUPPLY_PIN_LAYER = "M9"
-TOP_WEST_PINS = ("ahb_*", "fabric_clk", "*_rst_n", "jtag_*", "scan_*", "test_mode")
-TOP_CLOCK_PIN_SPAN_UM = 40.0
+TOP_WEST_PINS = ("ahb_*", "core_clk", "fabric_clk", "*_rst_n", "jtag_*", "scan_*", "test_mode")
+TOP_SOUTH_GROUPS = ("lsu0_req_", "lsu0_rsp_", "lsu1_req_", "lsu1_rsp_", "l2_req_", "l2_fill_")
 TOP_CHAINS = {"core_clk": range(32, 48), "fabric_clk": range(48, 49)}
 TOP_OFF_CHAIN_CLOCKS = {"jtag_tck"}
 
@@ -337,12 +337,12 @@ def check_top(design, settings, masters):
         check(layers == {settings.get(layer_setting)}, f"{edge} pins are on {sorted(l or '?' for l in layers)}, the setting {settings.get(layer_setting)}")
         if edge == "west":
             control = {p["name"] for p in signal_pins if any(fnmatch.fnmatch(re.sub(r"\[\d+\]$", "", p["name"]), pattern) for pattern in TOP_WEST_PINS)}
-            check(set(order) == control, f"the west edge holds the AHB, fabric and JTAG clock, reset, JTAG and scan pins alone {sorted(set(order) ^ control)[:4]}")
+            check(set(order) == control, f"the west edge holds the AHB, clock, reset, JTAG and scan pins alone {sorted(set(order) ^ control)[:4]}")
+            check("core_clk" in order and "fabric_clk" in order and "jtag_tck" in order, "core_clk, fabric_clk and jtag_tck lie on the west edge")
         else:
-            clock = pins.get("core_clk")
-            centre = (die[0] + die[2]) / 2
-            check(clock is not None and clock["x"] is not None and "core_clk" in order and abs(clock["x"] - centre) <= TOP_CLOCK_PIN_SPAN_UM,
-                  f"core_clk lies on the south edge within {TOP_CLOCK_PIN_SPAN_UM:.0f} um of the die's centre, at x = {clock['x'] if clock else None} um")
+            groups = [next((i for i, group in enumerate(TOP_SOUTH_GROUPS) if name.startswith(group)), None) for name in order]
+            check(None not in groups and groups == sorted(groups),
+                  f"the south edge holds request 0, response 0, request 1, response 1, L2 request and L2 fill in that order {[n for n, g in zip(order, groups) if g is None][:4]}")
     unlisted = sorted({p["name"] for p in signal_pins} - listed)
     check(not unlisted, f"the pin order lists every port {unlisted[:5] if unlisted else ''}")
 

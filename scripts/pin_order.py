@@ -7,9 +7,8 @@ from pathlib import Path
 rtl = Path(sys.argv[1] if len(sys.argv) > 1 else "rtl/top/atomic_cache.sv")
 out = Path(sys.argv[2] if len(sys.argv) > 2 else "flow/pins/atomic_cache.pins")
 
-# Wide buses on the south edge, in the load-store unit's order, with the core clock near the
-# middle so that its tree starts at the centre of the strip
-south_groups = ["lsu0_req_", "lsu0_rsp_", "lsu1_req_", "core_clk", "lsu1_rsp_", "l2_req_", "l2_fill_"]
+# Wide buses on the south edge, in the load-store unit's order; clocks and the rest on the west edge
+south_groups = ["lsu0_req_", "lsu0_rsp_", "lsu1_req_", "lsu1_rsp_", "l2_req_", "l2_fill_"]
 
 # Read the ports in the order the module declares them
 text = rtl.read_text()
@@ -23,7 +22,7 @@ print(f"pin_order: {len(ports)} ports in {rtl}")
 south = {group: [] for group in south_groups}
 west = []
 for port in ports:
-    group = next((group for group in south_groups if port.startswith(group) if group.endswith("_") or port == group), None)
+    group = next((group for group in south_groups if port.startswith(group)), None)
     if group:
         south[group].append(port)
     else:

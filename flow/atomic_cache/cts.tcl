@@ -43,13 +43,13 @@ if {[llength $bank_gates] != 8} {
   utl::error FLW 1053 "Found [llength $bank_gates] bank clock gates, not 8."
 }
 
-# Put the block gate in the middle of the strip above the core_clk pin, the tree's root
+# Put the block gate, the tree's root, in the middle of the strip at the die's centre
 # Each bank gate goes to the strip's north edge under its bank's clock pin, the north row's a few
 # sites east of the south row's, so that the tree reaches every bank pin from a tap in the strip.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set strip_top [expr {round($::env(STRIP_HEIGHT) * $dbu)}]
-set port_box [[$block findBTerm core_clk] getBBox]
-$block_gate setLocation [expr {[$port_box xCenter] - [[$block_gate getMaster] getWidth] / 2}] [expr {$strip_top / 2}]
+set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+$block_gate setLocation [expr {$die_centre - [[$block_gate getMaster] getWidth] / 2}] [expr {$strip_top / 2}]
 $block_gate setPlacementStatus PLACED
 foreach entry $bank_gates {
   lassign $entry gate box
@@ -119,7 +119,7 @@ $block_gate setPlacementStatus FIRM
 foreach entry $bank_gates {
   [lindex $entry 0] setPlacementStatus FIRM
 }
-utl::info FLW 1056 "Placed the block gate above core_clk, 8 bank gates and pin buffers under their banks' clock pins and $moved_enables enable registers beside their gates."
+utl::info FLW 1056 "Placed the block gate at the centre of the strip, 8 bank gates and pin buffers under their banks' clock pins and $moved_enables enable registers beside their gates."
 
 # Move each scan-out driver beside its port
 source [file join [file dirname [info script]] .. scan_out_drivers.tcl]
