@@ -22,14 +22,15 @@ sdc = ["constraints/cache_bank/mbist.sdc"]
 
 # Port budgets from the top floorplan: every input comes from a register in the strip
 # under the bank's column, and every output goes into one, the grants and valids included.
-# Outputs drive 45 fF, the load of the longest wires from a north-row bank over the bank below.
+# Outputs drive 110 fF, the load that the flow sizes them for: the straight wires from a north-row
+# bank over the bank below carry up to 49 fF, and routed detours up to 275 um long more.
 [[timing.port]]
 name = ["*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.70]
 output_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 45.0
+load_ff = 110.0
 against = "mean"
 
 # Scan shift at the top's test pins
