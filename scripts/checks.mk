@@ -51,8 +51,8 @@ cell-growth:
 	    --rst $(CHECKS_BUILD)/cell_growth/$(level).rst || status=1;) \
 	exit $$status
 
-# Control outputs from an all-X start, on the RTL and on each synthesized netlist
-reset-xcheck:
+# Control outputs from an all-X start, on the RTL and on both synthesized netlists
+reset-xcheck: $(BANK_SYNTH)/synth.v $(TOP_SYNTH)/synth.v
 	SIM_FOUR_STATE='$(SIM_FOUR_STATE)' CELL_MODELS=$(FLOW_HOME)/platforms/asap7/verilog/stdcell \
 	  XCHECK_BUILD=$(CHECKS_BUILD)/reset_xcheck scripts/reset_xcheck.sh
 

@@ -44,11 +44,6 @@ design_files() {
   python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design"
 }
 
-bank_rtl_files() {
-  python3 -c 'import glob, json, sys; print("\n".join(f for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(p))))' \
-    designs/cache_bank.json
-}
-
 common_files() {
   ls models/*.sv
   ls "$build"/cells/*.v
@@ -94,6 +89,13 @@ check() {
   fi
 }
 
+# Count a netlist that is not there as a failed run, since the check cannot judge it
+missing() {
+  echo "No $1 netlist at $2"
+  results+=("$(printf '  %-22s FAIL (no netlist at %s)' "netlist_$1" "$2")")
+  failed=$((failed + 1))
+}
+
 # RTL of the top
 { design_files; common_files; echo tests/cases/reset_xcheck_top.sv; } > "$build/rtl_top.f"
 check rtl_top atc_reset_xcheck_top "$build/rtl_top.f" joint
@@ -104,22 +106,19 @@ if [ -f "$bank_netlist" ]; then
   { echo rtl/atc_pkg.sv; echo "$bank_netlist"; common_files; echo tests/cases/reset_xcheck_bank.sv; } > "$build/netlist_bank.f"
   check netlist_bank atc_reset_xcheck_bank "$build/netlist_bank.f"
 else
-  echo "No bank netlist at $bank_netlist, skipping its run"
+  missing bank "$bank_netlist"
 fi
 
-# Netlist of the top, with the bank's netlist where there is one
-if [ -f "$top_netlist" ]; then
-  if [ -f "$bank_netlist" ]; then
-    bank_files() { echo "$bank_netlist"; }
-  else
-    bank_files() { bank_rtl_files | grep -v '^rtl/atc_pkg.sv$'; }
-  fi
-  { echo rtl/atc_pkg.sv; echo "$top_netlist"; bank_files; common_files; echo tests/cases/reset_xcheck_top.sv; } \
+# Netlist of the top with the bank's
+if [ -f "$top_netlist" ] && [ -f "$bank_netlist" ]; then
+  { echo rtl/atc_pkg.sv; echo "$top_netlist"; echo "$bank_netlist"; common_files; echo tests/cases/reset_xcheck_top.sv; } \
     > "$build/netlist_top.f"
   check netlist_top atc_reset_xcheck_top "$build/netlist_top.f" joint
   check netlist_top_power_on atc_reset_xcheck_top "$build/netlist_top.f" power_on
 else
-  echo "No top netlist at $top_netlist, skipping its run"
+  [ -f "$top_netlist" ] || missing top "$top_netlist"
+  [ -f "$bank_netlist" ] || results+=("$(printf '  %-22s FAIL (no bank netlist for the top)' netlist_top)")
+  [ -f "$bank_netlist" ] || failed=$((failed + 1))
 fi
 
 echo "Reset X check"
