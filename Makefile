@@ -10,7 +10,6 @@ include flow/flow.mk
 include flow/views.mk
 include flow/top.mk
 include flow/top_route.mk
-include flow/eco.mk
 include flow/handoff.mk
 include tb/bench.mk
 include model/model.mk
@@ -24,8 +23,8 @@ SIGNOFF_CORES ?= 12
 # Extra options of both levels' sign-off runs, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-.PHONY: help deps ci function function-bank function-top early check signoff signoff-bank signoff-top signoff-eco \
-  own-checks signoff-bank-run signoff-top-run signoff-eco-run release release-bank release-top release-eco
+.PHONY: help deps ci function function-bank function-top early check signoff signoff-bank signoff-top \
+  own-checks signoff-bank-run signoff-top-run release release-bank release-top
 
 help:
 	@echo "make deps       install the Debian packages the project uses"
@@ -34,9 +33,8 @@ help:
 	@echo "make model      the protocol and pipeline models"
 	@echo "make bank-place the bank through detailed placement"
 	@echo "make top-place  the top through detailed placement"
-	@echo "make eco        the top's functional ECO on its routed database"
-	@echo "make -k signoff both levels and the ECO to GDS, their sign-off, hand-off views and own checks"
-	@echo "make release    the release runs of both levels and the ECO, after make signoff SIGNOFF_FLAGS=--record"
+	@echo "make -k signoff both levels to GDS, their sign-off, hand-off views and own checks"
+	@echo "make release    the release runs of both levels, after make signoff SIGNOFF_FLAGS=--record"
 
 deps:
 	scripts/install_deps.sh
@@ -70,28 +68,15 @@ signoff-top-run: top-final signoff-bank-run
 	signoff run signoff/atomic_cache.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/atomic_cache; \
 	  echo $$? > $(SIGNOFF_OUT)/atomic_cache.status
 
-# The ECO's run also reads the bank's verdict. It follows the top's, because two sign-off runs of
-# the top (about 14 and 17 GB each) beside flat timing and the hand-off views ran out of memory in
-# run r20; set ECO_AFTER_TOP empty to run it alone.
-ECO_AFTER_TOP ?= signoff-top-run
-
-signoff-eco-run: eco signoff-bank-run $(ECO_AFTER_TOP)
-	signoff run signoff/atomic_cache_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/atomic_cache-eco; \
-	  echo $$? > $(SIGNOFF_OUT)/atomic_cache-eco.status
-
 signoff-bank: signoff-bank-run
 	@exit $$(cat $(SIGNOFF_OUT)/cache_bank.status)
 
 signoff-top: signoff-top-run
 	@exit $$(cat $(SIGNOFF_OUT)/atomic_cache.status)
 
-signoff-eco: signoff-eco-run
-	@exit $$(cat $(SIGNOFF_OUT)/atomic_cache-eco.status)
-
-# The project's own checks on the final layouts, the top's after its ECO; each runs even when another fails.
-# The checks of the flow's stages (cell counts and growth, global-route congestion) read the frozen top.
+# The project's own checks on the final layouts; each runs even when another fails
 FINAL_BANK_NETLIST := $(BANK_RESULTS)/6_final.v
-FINAL_TOP_RESULTS := $(ECO_RESULTS)
+FINAL_TOP_RESULTS := $(TOP_RESULTS)
 FINAL_TOP_NETLIST := $(FINAL_TOP_RESULTS)/6_final.v
 OWN_CHECKS := scan-flush scan-flush-selftest clock-report flat-timing power-runs sram-enables cell-stats cell-growth bank-views-check
 OWN_CHECKS += top-congestion timing-model-check
@@ -99,20 +84,18 @@ OWN_CHECK_TOP_VARS = CLOCK_TOP_DEF=$(FINAL_TOP_RESULTS)/6_final.def CLOCK_TOP_SP
   FLAT_TOP_NETLIST=$(FINAL_TOP_NETLIST) FLAT_TOP_SPEF=$(FINAL_TOP_RESULTS)/6_final.spef \
   POWER_TOP_RESULTS=$(FINAL_TOP_RESULTS) SCAN_TOP_RESULTS=$(FINAL_TOP_RESULTS)
 
-own-checks: bank-final top-final eco handoff
+own-checks: bank-final top-final handoff
 	@failed=""; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target $(OWN_CHECK_TOP_VARS) || failed="$$failed $$target"; done; \
 	$(MAKE) --no-print-directory bank-check BANK_CHECK_DEF=$(BANK_RESULTS)/6_final.def || failed="$$failed bank-check"; \
 	$(MAKE) --no-print-directory top-check TOP_CHECK_DEF=$(FINAL_TOP_RESULTS)/6_final.def || failed="$$failed top-check"; \
 	SIM_FOUR_STATE='$(SIM_FOUR_STATE)' CELL_MODELS=$(FLOW_HOME)/platforms/asap7/verilog/stdcell XCHECK_BUILD=$(CHECKS_BUILD)/reset_xcheck_final \
-	  XCHECK_DESIGN=$(ECO_BUILD)/design.json BANK_NETLIST=$(FINAL_BANK_NETLIST) TOP_NETLIST=$(FINAL_TOP_NETLIST) \
+	  BANK_NETLIST=$(FINAL_BANK_NETLIST) TOP_NETLIST=$(FINAL_TOP_NETLIST) \
 	  scripts/reset_xcheck.sh || failed="$$failed reset-xcheck"; \
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; echo "Own checks passed"
 
-# Release runs of both levels and the ECO, which compare their figures with the record that signoff
-# wrote with SIGNOFF_FLAGS=--record, so they follow it in a run of their own. Run them one at a
-# time (make -j1 release) or the bank's beside one of the top's: the top's and the ECO's side by
-# side ran out of memory in run r20.
+# Release runs of both levels, which compare their figures with the record that signoff wrote
+# with SIGNOFF_FLAGS=--record, so they follow it in a run of their own
 release-bank:
 	signoff run signoff/cache_bank.toml -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release-cache_bank; \
 	  echo $$? > $(SIGNOFF_OUT)/release-cache_bank.status
@@ -121,14 +104,9 @@ release-top:
 	signoff run signoff/atomic_cache.toml -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release-atomic_cache; \
 	  echo $$? > $(SIGNOFF_OUT)/release-atomic_cache.status
 
-release-eco:
-	signoff run signoff/atomic_cache_eco.toml -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_OUT)/release-atomic_cache-eco; \
-	  echo $$? > $(SIGNOFF_OUT)/release-atomic_cache-eco.status
-
-release: release-bank release-top release-eco
-	@exit $$(( $$(cat $(SIGNOFF_OUT)/release-cache_bank.status) | $$(cat $(SIGNOFF_OUT)/release-atomic_cache.status) \
-	  | $$(cat $(SIGNOFF_OUT)/release-atomic_cache-eco.status) ))
+release: release-bank release-top
+	@exit $$(( $$(cat $(SIGNOFF_OUT)/release-cache_bank.status) | $$(cat $(SIGNOFF_OUT)/release-atomic_cache.status) ))
 
 # Everything from a clean checkout: layouts, sign-off of both levels, hand-off views, own checks
 # Run it with -k, so that every part runs when one fails.
-signoff: signoff-bank signoff-top signoff-eco handoff own-checks
+signoff: signoff-bank signoff-top handoff own-checks

@@ -1,11 +1,10 @@
 # Hand-off views of the atomic cache
 
-ifndef ECO_RESULTS
-include flow/eco.mk
+ifndef TOP_RESULTS
+include flow/top.mk
 endif
 
-# The views are those of the top after its ECO
-HANDOFF_TOP_RESULTS := $(ECO_RESULTS)
+HANDOFF_TOP_RESULTS := $(TOP_RESULTS)
 
 HANDOFF_DIR := build/handoff
 HANDOFF_SDC := constraints/atomic_cache/views.sdc
