@@ -80,7 +80,7 @@
     {
       "port": "jtag_trst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

@@ -73,9 +73,16 @@ reason = "L2 requests carry byte addresses of 16-byte words, whose bits [3:0] ar
 # Reset pins
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "fabric_rst_n", "jtag_trst_n"]
+from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func", "mbist"]
 reason = "each reset pin is asynchronous and enters a synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+to = ["u_control.u_tap.*"]
+modes = ["func", "mbist"]
+reason = "the test reset clears the TAP's controller, instruction and BIST requester at once, with or without TCK, as IEEE 1149.1 asks; the host releases it with TMS high or TCK stopped, so no TAP register leaves its reset value at the release"
 
 [[crossing]]
 scheme = "other"

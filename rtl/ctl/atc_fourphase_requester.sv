@@ -1,6 +1,7 @@
 // BIST request handshake, requesting side
 module atc_fourphase_requester #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit ASYNC_RESET = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -39,34 +40,68 @@ module atc_fourphase_requester #(
   // Keep a start until its acknowledge arrives
   assign outstanding_next = start | (outstanding_q & ~arrive);
 
-  // Raise the request only after the previous acknowledge has fallen
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      outstanding_q <= 1'b0;
-      request_q <= 1'b0;
-    end else begin
-      outstanding_q <= outstanding_next;
-      request_q <= outstanding_next & ~ack_sync;
+  // Clear the registers at once with ASYNC_RESET, for a clock that can be stopped during the reset
+  if (ASYNC_RESET) begin : g_clear
+    // Raise the request only after the previous acknowledge has fallen
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        outstanding_q <= 1'b0;
+        request_q <= 1'b0;
+      end else begin
+        outstanding_q <= outstanding_next;
+        request_q <= outstanding_next & ~ack_sync;
+      end
     end
-  end
 
-  // Set done on the acknowledge and clear it at the next start
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      done_q <= 1'b0;
-    end else if (start) begin
-      done_q <= 1'b0;
-    end else if (arrive) begin
-      done_q <= 1'b1;
+    // Set done on the acknowledge and clear it at the next start
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        done_q <= 1'b0;
+      end else if (start) begin
+        done_q <= 1'b0;
+      end else if (arrive) begin
+        done_q <= 1'b1;
+      end
     end
-  end
 
-  // Sample the results, which the sequencer holds still after the acknowledge
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result_q <= '0;
-    end else if (arrive) begin
-      result_q <= result_async;
+    // Sample the results, which the sequencer holds still after the acknowledge
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        result_q <= '0;
+      end else if (arrive) begin
+        result_q <= result_async;
+      end
+    end
+  end else begin : g_sample
+    // Raise the request only after the previous acknowledge has fallen
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        outstanding_q <= 1'b0;
+        request_q <= 1'b0;
+      end else begin
+        outstanding_q <= outstanding_next;
+        request_q <= outstanding_next & ~ack_sync;
+      end
+    end
+
+    // Set done on the acknowledge and clear it at the next start
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        done_q <= 1'b0;
+      end else if (start) begin
+        done_q <= 1'b0;
+      end else if (arrive) begin
+        done_q <= 1'b1;
+      end
+    end
+
+    // Sample the results, which the sequencer holds still after the acknowledge
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        result_q <= '0;
+      end else if (arrive) begin
+        result_q <= result_async;
+      end
     end
   end
 

@@ -4,7 +4,6 @@ module atc_tap
 (
   input  logic                tck,
   input  logic                trst_n,
-  input  logic                test_mode,
   input  logic                tms,
   input  logic                tdi,
   output logic                tdo,
@@ -33,7 +32,6 @@ module atc_tap
     UPDATE_IR        = 4'hD
   } tap_state_t;
 
-  logic                     rst_n;
   tap_state_t               state_q;
   tap_state_t               state_next;
   logic [JTAG_IR_W-1:0]     ir_shift_q;
@@ -50,14 +48,6 @@ module atc_tap
   logic                     status_busy;
   logic                     status_done;
   logic [BIST_FLAGS:0]      status_result;
-
-  // Synchronize the test reset here, so that every register on TCK stays inside this module
-  atc_reset_sync u_reset (
-    .clk(tck),
-    .rst_pin_n(trst_n),
-    .test_mode(test_mode),
-    .rst_n(rst_n)
-  );
 
   // Follow TMS through the IEEE 1149.1 state diagram
   always_comb begin
@@ -82,8 +72,11 @@ module atc_tap
     endcase
   end
 
-  always_ff @(posedge tck) begin
-    if (!rst_n) begin
+  // Reset the controller, the instruction and the BIST requester straight from the pin, with or without TCK.
+  // The host releases the pin with TMS high or TCK stopped, as IEEE 1149.1 expects, so no register
+  // leaves its reset value at the release and the first TCK edge after it already counts.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       state_q <= TEST_LOGIC_RESET;
     end else begin
       state_q <= state_next;
@@ -99,8 +92,8 @@ module atc_tap
     end
   end
 
-  always_ff @(posedge tck) begin
-    if (!rst_n) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       ir_q <= JTAG_IDCODE_IR;
     end else if (state_next == TEST_LOGIC_RESET) begin
       ir_q <= JTAG_IDCODE_IR;
@@ -161,10 +154,11 @@ module atc_tap
   assign start = (state_q == UPDATE_DR) & select_start & dr_q[0];
 
   atc_fourphase_requester #(
-    .WIDTH(BIST_FLAGS + 1)
+    .WIDTH(BIST_FLAGS + 1),
+    .ASYNC_RESET(1'b1)
   ) u_requester (
     .clk(tck),
-    .rst_n(rst_n),
+    .rst_n(trst_n),
     .start(start),
     .ack_async(bist_ack),
     .busy_async(bist_busy),
