@@ -23,6 +23,42 @@ proc report_setup {label} {
     [sta::worst_slack -max] [sta::total_negative_slack -max] [vt_share SL]]
 }
 
+# Buffer the data inputs that port buffering left out
+# The port buffering of the placement step passed over l2_req_ready once core_clk moved to the west
+# edge, and sign-off wants a buffer between every port and its logic.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set added_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set logic_loads 0
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    incr logic_loads
+    if {[string match input* [[$iterm getInst] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$logic_loads == 0 || $buffered} {
+    continue
+  }
+  insert_buffer -net [sta::find_net [$net getName]] -buffer_cell BUFx3_ASAP7_75t_SL \
+    -buffer_name input_port -net_name input_port_net
+  lappend added_buffers [$bterm getName]
+}
+utl::info FLW 1044 "Buffered [llength $added_buffers] inputs that port buffering left out: $added_buffers"
+
 # Report the slack that placement left
 estimate_parasitics -placement
 report_setup "Before repair"
