@@ -77,7 +77,7 @@ module atc_jtag_driver
   endtask
 
   // Operations are run by one process, so the state walk exists once
-  typedef enum int {RESET_PIN, RESET_TMS, SHIFT_IR_OP, SHIFT_DR_OP} operation_t;
+  typedef enum int {RESET_PIN, RESET_TMS, IDLE_OP, SHIFT_IR_OP, SHIFT_DR_OP} operation_t;
 
   operation_t operation;
   logic [63:0] operand;
@@ -121,6 +121,9 @@ module atc_jtag_driver
           state = TEST_LOGIC_RESET;
           step(0, 0, out);
         end
+        IDLE_OP: begin
+          repeat (length) step(0, 0, out);
+        end
         SHIFT_IR_OP, SHIFT_DR_OP: begin
           if (state != RUN_TEST_IDLE) fail($sformatf("JTAG driver: shift from state %s", state.name()));
           step(1, 0, out);
@@ -154,6 +157,23 @@ module atc_jtag_driver
   // Reset by the pin, held over several TCK cycles, then go to Run-Test/Idle
   task automatic reset_by_pin(int low_cycles = 6);
     run(RESET_PIN, '0, low_cycles);
+  endtask
+
+  // Pulse the reset pin while TCK is stopped; the TAP is then expected in Test-Logic-Reset
+  task automatic pulse_reset(real low_ns);
+    if (operation_valid) fail("JTAG driver: reset pulse during an operation");
+    trst_n = 0;
+    #(low_ns);
+    trst_n = 1;
+
+    // Hold TMS low from here, so that TCK alone can never walk the TAP into Test-Logic-Reset
+    tms = 0;
+    state = TEST_LOGIC_RESET;
+  endtask
+
+  // Clock TCK with TMS low, which moves Test-Logic-Reset to Run-Test/Idle
+  task automatic idle(int cycles = 1);
+    run(IDLE_OP, '0, cycles);
   endtask
 
   // Reset by five cycles with TMS high

@@ -63,6 +63,13 @@ module atc_l2_model
     bit upgrading;
   } holding_t;
 
+  typedef struct {
+    line_t line;
+    longint cycle;
+    int length;
+    int divider;
+  } grant_t;
+
   // Timing knobs
   int latency_min = 4;
   int latency_max = 20;
@@ -70,6 +77,7 @@ module atc_l2_model
   int gap_percent = 0;
   bit hold_responses = 0;
   bit withheld[line_t];
+  bit hold_requests = 0;
 
   // Lease clock as the bench expects it, for the retire deadline
   int lease_div = LEASE_DIV_RESET;
@@ -85,6 +93,8 @@ module atc_l2_model
   response_t responses[$];
   bit outstanding_ids[logic [L2_ID_W-1:0]];
   message_t log[$];
+  grant_t grants[$];
+  longint stalled_cycles[$];
   int next_serial = 0;
   int active_serial = -1;
   bit beat_taken = 0;
@@ -203,6 +213,34 @@ module atc_l2_model
       total++;
     end
     return total;
+  endfunction
+
+  // Grants as each last beat was taken, with the lease length then in force
+  function automatic int latest_grant(line_t line, longint last);
+    for (int k = grants.size() - 1; k >= 0; k--)
+      if (grants[k].line == line && grants[k].cycle <= last) return k;
+    return -1;
+  endfunction
+
+  function automatic int next_grant(int index);
+    for (int k = index + 1; k < grants.size(); k++) if (grants[k].line == grants[index].line) return k;
+    return -1;
+  endfunction
+
+  // Cycles in which a message was offered while l2_req_ready was low, counted by two searches of the sorted log
+  function automatic int stalled_before(longint cycle);
+    int low = 0;
+    int high = stalled_cycles.size();
+    while (low < high) begin
+      int middle = (low + high) / 2;
+      if (stalled_cycles[middle] < cycle) low = middle + 1;
+      else high = middle;
+    end
+    return low;
+  endfunction
+
+  function automatic longint stalled_between(longint first, longint last);
+    return stalled_before(last + 1) - stalled_before(first);
   endfunction
 
   function automatic void print_log(longint since);
@@ -418,12 +456,14 @@ module atc_l2_model
     if (holdings[response.line].serial != response.serial) return;
     case (response.command)
       L2_ACQ_LEASE, L2_ACQ_EXCL: begin
+        grants.push_back('{line: response.line, cycle: core_cycle, length: grant_length(), divider: lease_div});
         holdings[response.line].held = 1;
         holdings[response.line].granted = core_cycle;
         holdings[response.line].deadline_tick = lease_ticks + grant_length() + 34;
         holdings[response.line].deadline = 0;
       end
       L2_UPGRADE: begin
+        grants.push_back('{line: response.line, cycle: core_cycle, length: grant_length(), divider: lease_div});
         holdings[response.line].upgrading = 0;
         holdings[response.line].exclusive = 1;
         holdings[response.line].scope = response.scope;
@@ -486,6 +526,7 @@ module atc_l2_model
           fail("L2 message changed before it was taken");
       end
       message_waiting = l2_req_valid && !l2_req_ready && core_rst_n;
+      if (message_waiting) stalled_cycles.push_back(core_cycle);
       message_payload = {l2_req_addr, l2_req_data, l2_req_opcode, l2_req_mask, l2_req_scope, l2_req_id};
 
       if (l2_req_valid && l2_req_ready) receive();
@@ -544,7 +585,8 @@ module atc_l2_model
       end
     end
 
-    l2_req_ready <= (ready_percent >= 100) ? 1'b1 : chance(ready_percent);
+    if (hold_requests) l2_req_ready <= 1'b0;
+    else l2_req_ready <= (ready_percent >= 100) ? 1'b1 : chance(ready_percent);
   end
 
 endmodule
