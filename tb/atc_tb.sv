@@ -181,9 +181,13 @@ module atc_tb;
     end
   end
 
+  // TCK stops low, before its next rising edge, while tck_running is clear
+  bit tck_running = 1;
+
   initial begin : test_clock
     #3.37;
     forever begin
+      if (!tck_running) wait (tck_running);
       jtag_tck = 1;
       #(tck_period / 2);
       jtag_tck = 0;
@@ -520,12 +524,14 @@ module atc_tb;
   // start state can break them at the first edge
   initial $assertoff(0, dut);
 
-  task automatic power_on();
+  // With TCK stopped from time 0, jtag_trst_n is released after trst_low_ns before any TCK edge
+  task automatic power_on(real trst_low_ns = 0.0);
     core_rst_n = 0;
     fabric_rst_n = 0;
     u_l2.core_reset_begin(1);
     fork
-      u_jtag.reset_by_pin(6);
+      if (tck_running) u_jtag.reset_by_pin(6);
+      else u_jtag.pulse_reset(trst_low_ns);
     join_none
     wait_core(6);
     checks_enabled = 1;
@@ -3216,6 +3222,383 @@ module atc_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Retirement while responses or L2 stall
+
+  // Allow 8 cycles from a fill's last beat to the tag write that starts its lease, and 64 cycles for the retire
+  // messages of the other banks that can go out ahead of a line's own
+  localparam int INSTALL_CYCLES = 8;
+  localparam int RETIRE_QUEUE_CYCLES = 64;
+
+  // Requests taken while the lease check runs
+  typedef struct {
+    line_t line;
+    longint taken;
+    logic [SCOPE_W-1:0] scope;
+  } live_request_t;
+
+  bit live_check = 0;
+  live_request_t live_requests[2][logic [REQ_TAG_W-1:0]];
+  int live_checked = 0;
+  int live_violations = 0;
+
+  // Last cycle in which a grant can still be live: max(LEASE_LEN, 2) ticks after its install
+  function automatic longint lease_end(int grant);
+    int length = (u_l2.grants[grant].length < 2) ? 2 : u_l2.grants[grant].length;
+    return u_l2.grants[grant].cycle + INSTALL_CYCLES + longint'(length) * u_l2.grants[grant].divider;
+  endfunction
+
+  // Latest RELEASE allowed: 32 ticks after the lease end, extended by every stalled cycle up to the deadline itself
+  function automatic longint retire_deadline(int grant);
+    longint start = u_l2.grants[grant].cycle;
+    longint base = lease_end(grant) + 32 * longint'(u_l2.grants[grant].divider) + RETIRE_QUEUE_CYCLES;
+    longint deadline = base;
+    longint extended;
+    forever begin
+      extended = base + u_l2.stalled_between(start, deadline);
+      if (extended == deadline) return deadline;
+      deadline = extended;
+    end
+  endfunction
+
+  // A block-scope response with status 0 must come from a grant that was still live when the request was taken
+  function automatic void check_live(int port, logic [REQ_TAG_W-1:0] tag, logic [STATUS_W-1:0] status);
+    live_request_t request;
+    int grant;
+
+    if (!live_requests[port].exists(tag)) return;
+    request = live_requests[port][tag];
+    live_requests[port].delete(tag);
+    if (request.scope != SCOPE_BLOCK || status != STATUS_LOCAL) return;
+    live_checked++;
+    grant = u_l2.latest_grant(request.line, core_cycle);
+    if (grant >= 0 && lease_end(grant) >= request.taken) return;
+    live_violations++;
+    if (live_violations > 8) return;
+    if (grant < 0)
+      fail($sformatf("line %h: request taken at cycle %0d on port %0d executed with status 0 on a line never granted",
+                     {request.line, 6'h0}, request.taken, port));
+    else
+      fail($sformatf("%s%s", $sformatf("line %h: request taken at cycle %0d on port %0d executed with status 0, ",
+                                       {request.line, 6'h0}, request.taken, port),
+                     $sformatf("but the lease granted at cycle %0d ended by cycle %0d and no ACQ followed",
+                               u_l2.grants[grant].cycle, lease_end(grant))));
+  endfunction
+
+  always @(core_sample) begin
+    if (live_check && core_rst_n) begin
+      if (lsu0_rsp_valid && lsu0_rsp_ready) check_live(0, lsu0_rsp_tag, lsu0_rsp_status);
+      if (lsu1_rsp_valid && lsu1_rsp_ready) check_live(1, lsu1_rsp_tag, lsu1_rsp_status);
+      if (lsu0_req_valid && lsu0_req_ready)
+        live_requests[0][lsu0_req_tag] = '{line: line_of(lsu0_req_addr), taken: core_cycle, scope: lsu0_req_scope};
+      if (lsu1_req_valid && lsu1_req_ready)
+        live_requests[1][lsu1_req_tag] = '{line: line_of(lsu1_req_addr), taken: core_cycle, scope: lsu1_req_scope};
+    end
+  end
+
+  // Check every grant made since a cycle whose deadline fell after another cycle and has now passed
+  task automatic check_retired(string label, longint since, longint after, output int due, output int late,
+                               output int held);
+    due = 0;
+    late = 0;
+    held = 0;
+    foreach (u_l2.grants[k]) begin
+      line_t target = u_l2.grants[k].line;
+      longint granted = u_l2.grants[k].cycle;
+      longint deadline, released;
+
+      if (granted < since) continue;
+      deadline = retire_deadline(k);
+      if (deadline <= after || deadline >= core_cycle) continue;
+      due++;
+      released = release_cycle(target, granted);
+      if (released < 0) begin
+        held++;
+        fail($sformatf("%s: line %h granted at cycle %0d still held at cycle %0d, %0d ticks after its lease ended, %s",
+                       label, {target, 6'h0}, granted, core_cycle, (core_cycle - lease_end(k)) / shadow_div,
+                       $sformatf("with %0d WRITEBACK and no RELEASE", u_l2.count(L2_WRITEBACK, target, granted))));
+      end else if (released > deadline) begin
+        late++;
+        fail($sformatf("%s: line %h granted at cycle %0d released at cycle %0d, %0d cycles after its deadline", label,
+                       {target, 6'h0}, granted, released, released - deadline));
+      end
+    end
+    note($sformatf("%s: %0d grants due by cycle %0d, %0d released late, %0d still held", label, due, core_cycle, late,
+                   held));
+  endtask
+
+  // The first lease of a dirty line must end in four WRITEBACKs and a RELEASE
+  function automatic void check_first_retire(string label, line_t target, longint since);
+    string expected = {WRITEBACK4, " RELEASE"};
+    string seen = history(target, since);
+    if (release_cycle(target, since) < 0) return;
+    if (seen.substr(0, expected.len() - 1) != expected)
+      fail($sformatf("%s: dirty line %h retired as \"%s\", expected \"%s\"", label, {target, 6'h0}, seen, expected));
+  endfunction
+
+  function automatic int first_grant(line_t target, longint since);
+    foreach (u_l2.grants[k]) if (u_l2.grants[k].line == target && u_l2.grants[k].cycle >= since) return k;
+    return -1;
+  endfunction
+
+  // Let every lease end, then compare L2 with the model
+  task automatic drain_leases(int limit);
+    longint start = core_cycle;
+    wait_idle(40000);
+    while (u_l2.held_count() != 0 && core_cycle - start < limit) wait_core(64);
+    compare_image();
+  endtask
+
+  // One or both ports hold their responses while leases end under them
+  task automatic test_rsp_stall_retire();
+    string label = "rsp_stall_retire";
+    int tick = 64;
+    int length = 2;
+    string ports = "0";
+    bit stalled[2];
+    line_t lines[$];
+    line_t targets[$];
+    int grants[$];
+    longint since, checked;
+    int due, late, held, taken;
+
+    void'($value$plusargs("stall_ports=%s", ports));
+    stalled[0] = ports != "1";
+    stalled[1] = ports != "0";
+
+    // Report every held line, not only the first 25 errors
+    error_limit = 100;
+
+    cfg_write(REG_LEASE_DIV, tick);
+    cfg_write(REG_LEASE_LEN, length);
+    cfg_write(REG_SCOPE_POLICY, 0);
+    u_l2.set_timing(28, 32, 100, 0);
+    live_check = 1;
+
+    // Pick 16 lines over every bank and 16 sets
+    for (int k = 0; k < 16; k++) lines.push_back(line(k % BANKS, (k * 7) % SETS, 16'hB00 + k));
+    if ($test$plusargs("other_lines"))
+      for (int k = 0; k < 16; k++) targets.push_back(line(k % BANKS, (k * 7 + 3) % SETS, 16'hB20 + k));
+    else
+      targets = lines;
+
+    // Fetch and dirty every line with both ports taking responses
+    note($sformatf("%s: XOR to 16 lines, then 200 ADDs to %s lines with response ports %s held", label,
+                   $test$plusargs("other_lines") ? "16 other" : "the same", ports));
+    since = core_cycle;
+    foreach (lines[k]) update(k % 2, line_address(lines[k]));
+    wait_idle();
+    foreach (lines[k]) begin
+      grants.push_back(first_grant(lines[k], since));
+      if (grants[k] < 0) fail($sformatf("%s: line %h was not granted", label, {lines[k], 6'h0}));
+    end
+
+    // Hold the responses and send 200 ADDs to words 1 to 3
+    taken = scoreboard.taken_count[0] + scoreboard.taken_count[1];
+    if (stalled[0]) u_lsu0.ready_percent = 0;
+    if (stalled[1]) u_lsu1.ready_percent = 0;
+    for (int k = 0; k < 200; k++) begin
+      int port = (stalled[0] && stalled[1]) ? k % 2 : (stalled[0] ? 0 : 1);
+      send(port, line_address(targets[k % 16], 1 + (k / 16) % 3), OP_ADD, 4'hF, SCOPE_BLOCK);
+    end
+    wait_core(50 * tick);
+    note($sformatf("%s: %0d ADDs taken in 50 ticks, %0d lines held, %0d RELEASE", label,
+                   scoreboard.taken_count[0] + scoreboard.taken_count[1] - taken, u_l2.held_count(),
+                   u_l2.count(L2_RELEASE, '1, since)));
+
+    // Check the retirement while the responses are still held
+    check_retired(label, since, 0, due, late, held);
+    foreach (lines[k]) if (grants[k] >= 0) check_first_retire(label, lines[k], u_l2.grants[grants[k]].cycle);
+    checked = core_cycle;
+
+    // Take the responses and let every lease end
+    u_lsu0.ready_percent = 100;
+    u_lsu1.ready_percent = 100;
+    drain_leases((length + 34) * tick + 400);
+    check_retired({label, " after the drain"}, since, checked, due, late, held);
+    live_check = 0;
+    note($sformatf("%s: %0d block-scope responses checked against their leases, %0d on ended leases", label,
+                   live_checked, live_violations));
+  endtask
+
+  // L2 takes no message for 140 to 180 ticks after every lease has ended
+  task automatic test_l2_stall_retire();
+    string label = "l2_stall_retire";
+    int tick = 64;
+    int length = 1;
+    int hold_ticks = 160;
+    line_t lines[$];
+    line_t probes[$];
+    longint since, ended, hold_start, hold_end;
+    int due, late, held, grant;
+
+    void'($value$plusargs("hold_ticks=%d", hold_ticks));
+    error_limit = 100;
+
+    cfg_write(REG_LEASE_DIV, tick);
+    cfg_write(REG_LEASE_LEN, length);
+    cfg_write(REG_SCOPE_POLICY, 0);
+    u_l2.set_timing(28, 32, 100, 0);
+
+    // The model's own bound does not count the stall
+    u_l2.deadline_margin = 400 + hold_ticks * tick;
+    live_check = 1;
+
+    // Pick 64 lines, eight sets in every bank
+    for (int k = 0; k < 64; k++) lines.push_back(line(k % BANKS, (k / BANKS) * 4 + k % 4, 16'hC00 + k));
+
+    // Fetch and dirty every line
+    note($sformatf("%s: XOR to 64 lines, then L2 takes no message for %0d ticks", label, hold_ticks));
+    since = core_cycle;
+    foreach (lines[k]) update(k % 2, line_address(lines[k], k % 4));
+    wait_idle();
+    foreach (lines[k])
+      if (first_grant(lines[k], since) < 0) fail($sformatf("%s: line %h was not granted", label, {lines[k], 6'h0}));
+
+    // Wait until every lease has ended
+    ended = 0;
+    foreach (u_l2.grants[k]) if (u_l2.grants[k].cycle >= since && lease_end(k) > ended) ended = lease_end(k);
+    while (core_cycle <= ended) wait_core(1);
+    hold_start = core_cycle;
+    u_l2.hold_requests = 1;
+    note($sformatf("%s: every lease ended, %0d lines held as L2 stops taking messages", label, u_l2.held_count()));
+
+    // Send requests to held lines with ended leases, for banks 0 to 3 early in the hold and for banks 4 to 7 after
+    // more than 128 ticks, where an 8-bit expiry looks live again
+    for (int bank = 0; bank < BANKS; bank++) begin
+      foreach (lines[k]) if (u_l2.holds(lines[k]) && lines[k][BANK_W-1:0] == bank) begin
+        probes.push_back(lines[k]);
+        break;
+      end
+    end
+    note($sformatf("%s: an ended line in each of %0d banks takes a request during the hold", label, probes.size()));
+    if (probes.size() < BANKS) fail($sformatf("%s: only %0d banks hold an ended line", label, probes.size()));
+    wait_core(4 * tick);
+    foreach (probes[k]) if (probes[k][BANK_W-1:0] < BANKS / 2) send(0, line_address(probes[k], 1), OP_ADD, 4'hF, 0);
+    while (core_cycle < hold_start + (hold_ticks - 6) * tick) wait_core(16);
+    foreach (probes[k]) if (probes[k][BANK_W-1:0] >= BANKS / 2) send(1, line_address(probes[k], 1), OP_ADD, 4'hF, 0);
+    while (core_cycle < hold_start + hold_ticks * tick) wait_core(16);
+    u_l2.hold_requests = 0;
+    hold_end = core_cycle;
+    note($sformatf("%s: L2 takes messages again after %0d cycles, %0d of them with a message offered", label,
+                   hold_end - hold_start, u_l2.stalled_between(hold_start, hold_end)));
+
+    // Run 34 ticks, then check every retirement and the requests to ended lines
+    wait_core(34 * tick);
+    check_retired(label, since, 0, due, late, held);
+    foreach (lines[k]) begin
+      grant = first_grant(lines[k], since);
+      if (grant >= 0) check_first_retire(label, lines[k], u_l2.grants[grant].cycle);
+    end
+    foreach (probes[k]) begin
+      string expected = {WRITEBACK4, " RELEASE ACQ_LEASE"};
+      string seen = history(probes[k], hold_start);
+      if (seen.substr(0, expected.len() - 1) != expected)
+        fail($sformatf("%s: ended line %h, sent a request during the hold, saw \"%s\" at L2, expected \"%s\" first",
+                       label, {probes[k], 6'h0}, seen, expected));
+    end
+
+    drain_leases((2 + 34) * tick + 400);
+    check_retired({label, " after the drain"}, since, hold_end + 34 * tick, due, late, held);
+    live_check = 0;
+    note($sformatf("%s: %0d block-scope responses checked against their leases, %0d on ended leases", label,
+                   live_checked, live_violations));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // TAP reset with TCK stopped
+
+  task automatic stop_tck();
+    tck_running = 0;
+    #(tck_period);
+  endtask
+
+  task automatic start_tck();
+    #(tck_period);
+    tck_running = 1;
+  endtask
+
+  // With no traffic both request ports stay ready unless a BIST run holds them
+  task automatic expect_ports_open(string label, int cycles);
+    longint start = core_cycle;
+    while (core_cycle - start < cycles) begin
+      @(core_sample);
+      if (lsu0_req_ready !== 1'b1 || lsu1_req_ready !== 1'b1) begin
+        fail($sformatf("%s: LSU ports ready %b%b with no traffic, a BIST run has started", label, lsu1_req_ready,
+                       lsu0_req_ready));
+        return;
+      end
+    end
+  endtask
+
+  // Enter Shift-DR with TMS 0, 1, 0, 0 and expect the IDCODE that Test-Logic-Reset selects
+  task automatic expect_idcode(string label);
+    logic [63:0] data;
+    u_jtag.idle(1);
+    u_jtag.shift_dr(64'h0, 32, data);
+    if (data[31:0] != JTAG_IDCODE)
+      fail($sformatf("%s: data register reads %h, expected IDCODE %h", label, data[31:0], JTAG_IDCODE));
+    else note($sformatf("%s: IDCODE %h", label, data[31:0]));
+  endtask
+
+  task automatic expect_tap_idle(string label);
+    logic [2:0] status;
+    logic [55:0] flags;
+    u_jtag.reset_by_pin(6);
+    tap_bist_status(status, flags);
+    if (status[0]) fail($sformatf("%s: TAP BIST_STATUS reads busy", label));
+  endtask
+
+  task automatic test_tap_trst_no_tck();
+    string label;
+    real widths[3] = '{12.0, 50.0, 120.0};
+    logic [3:0] codes[2] = '{JTAG_BYPASS_IR, JTAG_BIST_STATUS_IR};
+    logic [3:0] captured;
+    longint closed, start;
+
+    // Power-on with TCK stopped and the pin released before any TCK edge
+    label = "tap: pin released at power-on before any TCK edge";
+    note(label);
+    expect_ports_open({label, ", TCK stopped"}, 2000);
+    start_tck();
+    expect_ports_open({label, ", TCK running"}, 2000);
+    expect_idcode(label);
+    expect_tap_idle(label);
+
+    // Pulse the pin with TCK stopped in Run-Test/Idle
+    foreach (codes[c]) begin
+      foreach (widths[w]) begin
+        label = $sformatf("tap: IR %b, pin low for %0.0f ns with TCK stopped", codes[c], widths[w]);
+        u_jtag.reset_by_pin(6);
+        u_jtag.shift_ir(codes[c], captured);
+        stop_tck();
+        u_jtag.pulse_reset(widths[w]);
+        start_tck();
+        expect_idcode(label);
+      end
+    end
+
+    // Let a run from the TAP end with TCK stopped, so that the requester still holds its request, then pulse the pin
+    label = "tap: pin pulsed with TCK stopped after a TAP run ended";
+    note(label);
+    u_jtag.reset_by_pin(6);
+    tap_bist_start();
+    wait_ports_closed(label, closed);
+    stop_tck();
+    start = core_cycle;
+    while (!(lsu0_req_ready === 1'b1 && lsu1_req_ready === 1'b1) && core_cycle - start < 2 * BIST_RUN_CYCLES)
+      wait_core(64);
+    if (lsu0_req_ready !== 1'b1 || lsu1_req_ready !== 1'b1) fail($sformatf("%s: the TAP run never ended", label));
+    else note($sformatf("%s: run ended %0d cycles after the ports closed", label, core_cycle - closed));
+    wait_core(200);
+    u_jtag.pulse_reset(50.0);
+    expect_ports_open({label, ", TCK stopped"}, 3000);
+    start_tck();
+    expect_ports_open({label, ", TCK running"}, 2000);
+    expect_idcode(label);
+    expect_tap_idle(label);
+  endtask
+
+  //--------------------------------------------------------------------------
   // Main sequence
 
   initial begin : main
@@ -3239,7 +3622,8 @@ module atc_tb;
     endcase
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period));
 
-    power_on();
+    if (test_name == "tap_trst_no_tck") tck_running = 0;
+    power_on(40.0);
     // Each run is a process of its own, which keeps the simulator's generated code small
     case (test_name)
       "workload": fork test_workload(); join
@@ -3255,6 +3639,9 @@ module atc_tb;
       "bist": fork test_bist(); join
       "bist_fault": fork test_bist_fault(); join
       "random": fork test_random(); join
+      "rsp_stall_retire": fork test_rsp_stall_retire(); join
+      "l2_stall_retire": fork test_l2_stall_retire(); join
+      "tap_trst_no_tck": fork test_tap_trst_no_tck(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
