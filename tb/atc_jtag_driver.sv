@@ -77,7 +77,7 @@ module atc_jtag_driver
   endtask
 
   // Operations are run by one process, so the state walk exists once
-  typedef enum int {RESET_PIN, RESET_TMS, IDLE_OP, SHIFT_IR_OP, SHIFT_DR_OP} operation_t;
+  typedef enum int {RESET_PIN, RESET_TMS, SHIFT_IR_OP, SHIFT_DR_OP} operation_t;
 
   operation_t operation;
   logic [63:0] operand;
@@ -121,9 +121,6 @@ module atc_jtag_driver
           state = TEST_LOGIC_RESET;
           step(0, 0, out);
         end
-        IDLE_OP: begin
-          repeat (length) step(0, 0, out);
-        end
         SHIFT_IR_OP, SHIFT_DR_OP: begin
           if (state != RUN_TEST_IDLE) fail($sformatf("JTAG driver: shift from state %s", state.name()));
           step(1, 0, out);
@@ -159,7 +156,7 @@ module atc_jtag_driver
     run(RESET_PIN, '0, low_cycles);
   endtask
 
-  // Pulse the reset pin while TCK is stopped; the TAP is then expected in Test-Logic-Reset
+  // Pulse the reset pin with TCK stopped, after which the TAP must be in Test-Logic-Reset
   task automatic pulse_reset(real low_ns);
     if (operation_valid) fail("JTAG driver: reset pulse during an operation");
     trst_n = 0;
@@ -171,10 +168,10 @@ module atc_jtag_driver
     state = TEST_LOGIC_RESET;
   endtask
 
-  // Clock TCK with TMS low, which moves Test-Logic-Reset to Run-Test/Idle
-  task automatic idle(int cycles = 1);
-    run(IDLE_OP, '0, cycles);
-  endtask
+  // Follow a TCK edge that the driver did not make, such as the first after TCK restarts
+  function automatic void follow_edge();
+    state = trst_n ? next_state(state, tms) : UNKNOWN;
+  endfunction
 
   // Reset by five cycles with TMS high
   task automatic reset_by_tms();

@@ -3241,13 +3241,13 @@ module atc_tb;
   int live_checked = 0;
   int live_violations = 0;
 
-  // Last cycle in which a grant can still be live: max(LEASE_LEN, 2) ticks after its install
+  // Last cycle in which a grant can still be live, max(LEASE_LEN, 2) ticks after its install
   function automatic longint lease_end(int grant);
     int length = (u_l2.grants[grant].length < 2) ? 2 : u_l2.grants[grant].length;
     return u_l2.grants[grant].cycle + INSTALL_CYCLES + longint'(length) * u_l2.grants[grant].divider;
   endfunction
 
-  // Latest RELEASE allowed: 32 ticks after the lease end, extended by every stalled cycle up to the deadline itself
+  // Latest RELEASE allowed, 32 ticks after the lease end and later by every stalled cycle up to the deadline
   function automatic longint retire_deadline(int grant);
     longint start = u_l2.grants[grant].cycle;
     longint base = lease_end(grant) + 32 * longint'(u_l2.grants[grant].divider) + RETIRE_QUEUE_CYCLES;
@@ -3512,9 +3512,12 @@ module atc_tb;
     #(tck_period);
   endtask
 
+  // Restart TCK, whose first rising edge comes at once
   task automatic start_tck();
     #(tck_period);
     tck_running = 1;
+    wait (jtag_tck === 1'b1);
+    u_jtag.follow_edge();
   endtask
 
   // With no traffic both request ports stay ready unless a BIST run holds them
@@ -3530,10 +3533,10 @@ module atc_tb;
     end
   endtask
 
-  // Enter Shift-DR with TMS 0, 1, 0, 0 and expect the IDCODE that Test-Logic-Reset selects
+  // Expect the IDCODE that Test-Logic-Reset selects. Right after a restart of TCK the first edge has
+  // given TMS 0, so the scan enters Shift-DR with TMS 0, 1, 0, 0.
   task automatic expect_idcode(string label);
     logic [63:0] data;
-    u_jtag.idle(1);
     u_jtag.shift_dr(64'h0, 32, data);
     if (data[31:0] != JTAG_IDCODE)
       fail($sformatf("%s: data register reads %h, expected IDCODE %h", label, data[31:0], JTAG_IDCODE));
