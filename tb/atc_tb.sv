@@ -3298,6 +3298,8 @@ module atc_tb;
   // Check every grant made since a cycle whose deadline fell after another cycle and has now passed
   task automatic check_retired(string label, longint since, longint after, output int due, output int late,
                                output int held);
+    longint slack = -1;
+
     due = 0;
     late = 0;
     held = 0;
@@ -3320,10 +3322,12 @@ module atc_tb;
         late++;
         fail($sformatf("%s: line %h granted at cycle %0d released at cycle %0d, %0d cycles after its deadline", label,
                        {target, 6'h0}, granted, released, released - deadline));
+      end else if (slack < 0 || deadline - released < slack) begin
+        slack = deadline - released;
       end
     end
-    note($sformatf("%s: %0d grants due by cycle %0d, %0d released late, %0d still held", label, due, core_cycle, late,
-                   held));
+    note($sformatf("%s: %0d grants due by cycle %0d, %0d released late, %0d still held%s", label, due, core_cycle,
+                   late, held, (slack < 0) ? "" : $sformatf(", least slack %0d cycles", slack)));
   endtask
 
   // The first lease of a dirty line must end in four WRITEBACKs and a RELEASE
