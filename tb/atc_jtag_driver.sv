@@ -28,10 +28,17 @@ module atc_jtag_driver
   logic [1:0] capture_watch;
   longint capture_cycle;
 
+  // Start the reset pin high and pull it low 0.1 ns later, ahead of every clock. A pin held low from time 0 has no
+  // falling edge in a two-state simulator, which then never takes the TAP's asynchronous reset while TCK is stopped.
+  bit powered = 0;
+
   initial begin
-    trst_n = 0;
+    trst_n = 1;
     tms = 1;
     tdi = 0;
+    #0.1;
+    trst_n = 0;
+    powered = 1;
   end
 
   function automatic tap_state_t next_state(tap_state_t current, bit mode);
@@ -159,6 +166,9 @@ module atc_jtag_driver
   // Pulse the reset pin with TCK stopped, after which the TAP must be in Test-Logic-Reset
   task automatic pulse_reset(real low_ns);
     if (operation_valid) fail("JTAG driver: reset pulse during an operation");
+
+    // Wait for the power-on fall, so that a pulse from time 0 keeps its edge
+    wait (powered);
     trst_n = 0;
     #(low_ns);
     trst_n = 1;

@@ -524,7 +524,7 @@ module atc_tb;
   // start state can break them at the first edge
   initial $assertoff(0, dut);
 
-  // With TCK stopped from time 0, jtag_trst_n is released after trst_low_ns before any TCK edge
+  // With TCK stopped from time 0, jtag_trst_n is released trst_low_ns after its power-on fall, before any TCK edge
   task automatic power_on(real trst_low_ns = 0.0);
     core_rst_n = 0;
     fabric_rst_n = 0;
