@@ -3,7 +3,6 @@ module atc_bank_data
   import atc_pkg::*;
   import atc_bank_pkg::*;
 #(
-  parameter int RSP_CAPACITY = RSP_FIFO_DEPTH + 1,
   parameter int L2_CAPACITY = 3
 ) (
   input  logic                 clk,
@@ -16,8 +15,6 @@ module atc_bank_data
   output logic [1:0]           op_count,
 
   // Responses
-  input  logic [2:0]           response_count,
-  output logic                 response_room,
   output logic                 response_push,
   output response_t            response,
 
@@ -129,9 +126,6 @@ module atc_bank_data
   always_comb begin
     issue = !even && candidate_valid && (candidate.kind != KIND_ACTION);
     if ((ALU_PASSES > 1) && alu_in_valid) begin
-      issue = 1'b0;
-    end
-    if (int'(response_count) + int'(head_complete) >= RSP_CAPACITY) begin
       issue = 1'b0;
     end
     if ((candidate.kind == KIND_HIT) && fill_write_request) begin
@@ -340,9 +334,6 @@ module atc_bank_data
   assign read_value = forward ? write_value : ram_rdata[read_ram];
 
   // Old word to the response and the ALU
-  // Keep room for a local response whose read is under way
-  assign response_room = int'(response_count) + int'(head_complete) + int'(read_pending && !read_writeback)
-                       < RSP_CAPACITY;
   assign response_push = head_complete;
   assign response = '{
     data: ((head.kind == KIND_ILLEGAL) ? '0 : read_value),

@@ -2,7 +2,9 @@
 module atc_bank_lookup
   import atc_pkg::*;
   import atc_bank_pkg::*;
-(
+#(
+  parameter int RSP_CAPACITY = RSP_FIFO_DEPTH + 1
+) (
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       clear,
@@ -62,6 +64,9 @@ module atc_bank_lookup
   output logic                       insert_busy,
   output logic                       retry,
 
+  // Response queue
+  input  logic                       response_taken,
+
   // Slots
   input  logic                       slot_free,
   input  logic [L2_SLOT_W-1:0]       free_slot,
@@ -99,6 +104,11 @@ module atc_bank_lookup
   logic                       inserting;
   logic [1:0]                 insert_row;
   logic [PENDING_INDEX_W-1:0] insert_index;
+
+  logic [2:0] response_reserved;
+  logic credit_free;
+  logic credit_take;
+  logic credit_return;
 
   logic select_replay;
   logic select_scrub;
@@ -161,15 +171,30 @@ module atc_bank_lookup
   logic [WAYS-1:0] kept_install;
   logic kept_dropped;
 
+  // Reserve a response entry for each request as it enters the lookup, so that a held response path stops only
+  // requests. The scrubber and the tag writes never wait for the response queue. The count covers the requests in
+  // flight and the responses in the queue, so a push leaves it unchanged.
+  assign credit_free = int'(response_reserved) < RSP_CAPACITY;
+  assign credit_take = in_advance;
+  assign credit_return = pend_insert || pend_update;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_reserved <= '0;
+    end else if (credit_take || credit_return || response_taken) begin
+      response_reserved <= response_reserved + 3'(credit_take) - 3'(credit_return) - 3'(response_taken);
+    end
+  end
+
   // Choose the lookup source: replay, then scrubber, then a new request
-  assign select_replay = in_valid && in_replay;
+  assign select_replay = in_valid && in_replay && credit_free;
   assign select_scrub = !select_replay && scrub_valid;
-  assign select_new = !select_replay && !select_scrub && in_valid;
+  assign select_new = !select_replay && !select_scrub && in_valid && !in_replay && credit_free;
 
   // Hold the next lookup behind a new request, which may take the pending table's write port for four cycles
   assign can_advance = !(t_valid && (t_source == SOURCE_NEW)) && !(inserting && (insert_row != 2'd3))
                      && !tag_write && (int'(op_count) + int'(t_valid) < 2);
-  assign advance = can_advance && (in_valid || scrub_valid);
+  assign advance = can_advance && (select_replay || select_scrub || select_new);
   assign in_advance = advance && !select_scrub;
   assign scrub_advance = advance && select_scrub;
 
@@ -486,6 +511,8 @@ module atc_bank_lookup
 
   assign any_valid = |valid;
   assign busy = t_valid || inserting;
+
+  a_reserved_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) int'(response_reserved) <= RSP_CAPACITY);
 
   a_kept_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (kept & ~valid) == '0);
 

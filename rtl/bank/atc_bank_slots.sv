@@ -51,7 +51,6 @@ module atc_bank_slots
   output logic [L2_SLOT_W-1:0]   wake_slot,
 
   // Forwarded result
-  input  logic                   response_room,
   output logic                   response_push,
   output response_t              response,
 
@@ -140,7 +139,8 @@ module atc_bank_slots
   assign fill_write_data = fill_data;
 
   assign grant = fill_valid && (fill_kind == FILL_GRANT) && !tag_write;
-  assign atomic_done = fill_valid && (fill_kind == FILL_ATOMIC) && even && response_room;
+  // The request keeps its response entry while at L2, so a result never waits for room in the fill register
+  assign atomic_done = fill_valid && (fill_kind == FILL_ATOMIC) && even;
   assign install = fill_write_ack && fill_last;
   assign consume = fill_write_ack || grant || atomic_done;
 

@@ -181,7 +181,6 @@ module cache_bank
 
   // Output queues
   logic [2:0] response_count;
-  logic response_room;
   logic data_response_push;
   response_t data_response;
   logic response_push;
@@ -311,7 +310,9 @@ module cache_bank
     .busy(scrub_busy)
   );
 
-  atc_bank_lookup u_lookup (
+  atc_bank_lookup #(
+    .RSP_CAPACITY(RSP_FIFO_DEPTH + 1)
+  ) u_lookup (
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear),
@@ -360,6 +361,7 @@ module cache_bank
     .pend_write_data(pend_write_data),
     .insert_busy(insert_busy),
     .retry(retry),
+    .response_taken(rsp_valid && rsp_ready),
     .slot_free(slot_free),
     .free_slot(free_slot),
     .reserved_ways(reserved_ways),
@@ -407,14 +409,12 @@ module cache_bank
     .tag_write_data(tag_write_data),
     .wake(wake),
     .wake_slot(wake_slot),
-    .response_room(response_room),
     .response_push(forward_push),
     .response(forward_response),
     .busy(slots_busy)
   );
 
   atc_bank_data #(
-    .RSP_CAPACITY(RSP_FIFO_DEPTH + 1),
     .L2_CAPACITY(L2_CAPACITY)
   ) u_datapath (
     .clk(clk),
@@ -423,8 +423,6 @@ module cache_bank
     .op_push(op_push),
     .op(op),
     .op_count(op_count),
-    .response_count(response_count),
-    .response_room(response_room),
     .response_push(data_response_push),
     .response(data_response),
     .l2_count(l2_count),
