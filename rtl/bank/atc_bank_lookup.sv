@@ -9,6 +9,7 @@ module atc_bank_lookup
   input  logic                       rst_n,
   input  logic                       clear,
   input  logic [EXPIRY_W-1:0]        now,
+  input  logic                       age_step,
   input  logic [1:0]                 policy,
 
   // Input register
@@ -89,6 +90,8 @@ module atc_bank_lookup
   logic [SETS-1:0][WAYS-1:0] valid;
   logic [SETS-1:0][WAYS-1:0] dirty;
   logic [SETS-1:0][WAYS-1:0] kept;
+  logic [SETS-1:0][WAYS-1:0] aged;
+  logic [SETS-1:0][WAYS-1:0] ended;
 
   // Compare stage register
   logic                       t_valid;
@@ -123,6 +126,7 @@ module atc_bank_lookup
   logic [WAYS-1:0] valid_set;
   logic [WAYS-1:0] dirty_set;
   logic [WAYS-1:0] kept_set;
+  logic [WAYS-1:0] ended_set;
   logic [WAYS-1:0] way_ok;
   logic [WAYS-1:0] tag_match;
   logic [WAYS-1:0] live;
@@ -170,6 +174,7 @@ module atc_bank_lookup
   logic [WAYS-1:0] kept_drop;
   logic [WAYS-1:0] kept_install;
   logic kept_dropped;
+  logic [WAYS-1:0] age_written;
 
   // Reserve a response entry for each request as it enters the lookup, so that a held response path stops only
   // requests. The scrubber and the tag writes never wait for the response queue. The count covers the requests in
@@ -246,6 +251,7 @@ module atc_bank_lookup
   assign valid_set = valid[t_set];
   assign dirty_set = dirty[t_set];
   assign kept_set = kept[t_set];
+  assign ended_set = ended[t_set];
   assign way_ok = t_read & valid_set;
   assign wide = t_request.scope != SCOPE_BLOCK;
 
@@ -253,7 +259,7 @@ module atc_bank_lookup
     for (int w = 0; w < WAYS; w++) begin
       remaining[w] = tag_rdata[w].expiry - now;
       tag_match[w] = way_ok[w] && (tag_rdata[w].tag == t_tag);
-      live[w] = (remaining[w] != '0) && !remaining[w][EXPIRY_W-1];
+      live[w] = (remaining[w] != '0) && !remaining[w][EXPIRY_W-1] && !ended_set[w];
       scope_ok[w] = !wide || (tag_rdata[w].state[1] && (tag_rdata[w].scope >= t_request.scope));
       executable[w] = tag_match[w] && live[w] && scope_ok[w];
     end
@@ -495,6 +501,31 @@ module atc_bank_lookup
         if ((tag_write && (tag_write_set == SET_W'(s))) || ((|kept_drop) && (t_set == SET_W'(s)))) begin
           kept[s] <= (kept[s] | ((tag_write_set == SET_W'(s)) ? kept_install : '0))
                    & ~((t_set == SET_W'(s)) ? kept_drop : '0);
+        end
+      end
+    end
+  end
+
+  // Age the lines at each step of the lease clock by 64 ticks, the longest grant. A line written before two steps
+  // has ended. Until then its expiry lies within 128 ticks of now, where the modulo test is exact. A line written in
+  // the cycle of a step has already passed it, because its expiry was taken from the clock before the step.
+  always_comb begin
+    age_written = '0;
+    if (tag_write) begin
+      age_written[tag_write_way] = 1'b1;
+    end
+  end
+
+  // Load the ages a set at a time, for the same reason as the kept ways
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      aged <= '0;
+      ended <= '0;
+    end else begin
+      for (int s = 0; s < SETS; s++) begin
+        if (age_step || (tag_write && (tag_write_set == SET_W'(s)))) begin
+          aged[s] <= {WAYS{age_step}} | (aged[s] & ~((tag_write_set == SET_W'(s)) ? age_written : '0));
+          ended[s] <= (age_step ? aged[s] : ended[s]) & ~((tag_write_set == SET_W'(s)) ? age_written : '0);
         end
       end
     end

@@ -20,7 +20,9 @@ module atc_bank_scrub
   output logic             busy
 );
 
-  logic [1:0] ticks;
+  localparam int TICKS_W = $clog2(SETS + 1);
+
+  logic [TICKS_W-1:0] ticks;
   logic in_flight;
   logic active;
   logic skip;
@@ -49,8 +51,8 @@ module atc_bank_scrub
         in_flight <= 1'b0;
       end
 
-      // Count ticks that arrive while a set is still being visited
-      if (tick && !tick_done && (ticks != 2'd3)) begin
+      // Owe up to one round of visits, so that the scrubber catches up after a held data stage
+      if (tick && !tick_done && (ticks != TICKS_W'(SETS))) begin
         ticks <= ticks + 1'b1;
       end else if (!tick && tick_done) begin
         ticks <= ticks - 1'b1;

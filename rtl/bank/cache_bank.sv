@@ -73,6 +73,7 @@ module cache_bank
   logic [EXPIRY_W-1:0] now;
   logic [EXPIRY_W-1:0] now_seen;
   logic tick;
+  logic age_step;
   logic bist_run_q;
   logic even;
 
@@ -233,6 +234,9 @@ module cache_bank
   // A changed lease clock counts as one tick, however far it moved
   assign tick = now != now_seen;
 
+  // Age the lines each time the lease clock passes a multiple of the longest grant
+  assign age_step = now[$clog2(LEASE_LEN_MAX)] != now_seen[$clog2(LEASE_LEN_MAX)];
+
   atc_bank_input u_input (
     .clk(clk),
     .rst_n(rst_n),
@@ -317,6 +321,7 @@ module cache_bank
     .rst_n(rst_n),
     .clear(clear),
     .now(now),
+    .age_step(age_step),
     .policy(policy),
     .in_valid(in_valid),
     .in_request(in_request),
