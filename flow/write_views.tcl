@@ -90,12 +90,29 @@ if {[info commands set_layer_rc] ne ""} {
 if {$stage >= 6} {
   read_spef $::env(VIEW_SPEF)
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
   puts $annotation
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found} $annotation -> listed names]} {
     error "report_parasitic_annotation gave no count of unannotated drivers"
   }
+
+  # Leave out drivers whose nets have no load, such as unused carry outputs and tie cells, which get no wire
+  set unannotated 0
+  set dangling 0
+  foreach name [split [string trim $names] "\n"] {
+    set net [get_nets -quiet -of_objects [get_pins [string trim $name]]]
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] [get_ports -quiet -of_objects $net]]
+    if {$net ne "" && [llength $loads] == 0} {
+      incr dangling
+    } else {
+      incr unannotated
+    }
+  }
+  if {$unannotated + $dangling != $listed} {
+    error "report_parasitic_annotation listed [expr {$unannotated + $dangling}] unannotated drivers, not $listed"
+  }
+  puts "Unannotated drivers: $unannotated with loads, $dangling without"
   set partial 0
   regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
   set allowed [expr {[info exists ::env(VIEW_MAX_UNANNOTATED)] ? $::env(VIEW_MAX_UNANNOTATED) : 10}]
