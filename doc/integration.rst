@@ -115,11 +115,10 @@ edge's pins evenly over its span (``flow/atomic_cache/pins.tcl``), with the laye
 south edge and south-most on the west edge.
 
 The south edge carries the wide buses on M5, in the order request 0, response 0, request 1,
-response 1, L2 request and L2 fill. ``core_clk`` sits between request 1 and response 1, near
-the middle of the edge, because the clock tree starts from there. The span runs from the
-east end of the control unit to the east edge of the last bank column.
+response 1, L2 request and L2 fill. The span runs from the east end of the control unit to
+the east edge of the last bank column.
 
-.. list-table:: South edge, west to east, M5, pins 0.48 um apart (positions from the LEF of run r20)
+.. list-table:: South edge, west to east, M5, pins 0.48 um apart (positions from the DEF of run r21)
    :header-rows: 1
 
    * - Group
@@ -130,62 +129,58 @@ east end of the control unit to the east edge of the last bank column.
      - ``lsu0_req_valid``, ``ready``, ``addr``, ``operand``, ``opcode``, ``mask``,
        ``scope``, ``tag``
      - 205
-     - 52.716 to 150.636
+     - 52.956 to 150.876
    * - response 0
      - ``lsu0_rsp_valid``, ``ready``, ``data``, ``tag``, ``status``
      - 148
-     - 151.116 to 221.676
+     - 151.356 to 221.916
    * - request 1
      - ``lsu1_req_`` as for port 0
      - 205
-     - 222.156 to 320.076
-   * - core clock
-     - ``core_clk``
-     - 1
-     - 320.556
+     - 222.396 to 320.316
    * - response 1
      - ``lsu1_rsp_`` as for port 0
      - 148
-     - 321.036 to 391.596
+     - 320.796 to 391.356
    * - L2 request
      - ``l2_req_valid``, ``ready``, ``addr``, ``data``, ``opcode``, ``mask``, ``scope``,
        ``id``
      - 198
-     - 392.076 to 486.636
+     - 391.836 to 486.396
    * - L2 fill
      - ``l2_fill_valid``, ``ready``, ``data``, ``id``, ``kind``, ``last``
      - 139
-     - 487.116 to 553.356
+     - 486.876 to 553.116
 
-The west edge carries the resets, the fabric clock, the AHB slave, the TAP and the test
-pins on M4, beside the control unit at the west end of the strip. The span runs from 2 um
+The west edge carries the clocks, the resets, the AHB slave, the TAP and the test pins on
+M4, beside the control unit at the west end of the strip. The span runs from 2 um
 above the die's south edge to 2 um below the strip's north edge.
 
-.. list-table:: West edge, south to north, M4, pins 0.288 um apart (positions from the LEF of run r20)
+.. list-table:: West edge, south to north, M4, pins 0.288 um apart (positions from the DEF of run r21)
    :header-rows: 1
 
    * - Ports, in order
      - Pins
      - y (um)
-   * - ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``
-     - 3
-     - 4.236 to 4.812
+   * - ``core_clk``, ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``
+     - 4
+     - 4.092 to 4.956
    * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,
        ``ahb_hwdata``, ``ahb_hready``, ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
      - 86
-     - 5.100 to 29.580
+     - 5.244 to 29.724
    * - ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, ``jtag_trst_n``
      - 5
-     - 29.868 to 31.020
+     - 30.012 to 31.164
    * - ``scan_en``, ``test_mode``
      - 2
-     - 31.308 to 31.596
+     - 31.452 to 31.740
    * - ``scan_in``
      - 49
-     - 31.884 to 45.708
+     - 32.028 to 45.852
    * - ``scan_out``
      - 49
-     - 45.996 to 59.820
+     - 46.140 to 59.964
 
 To change the order, edit the groups in ``scripts/pin_order.py``, write the pins file
 again and rebuild the top.
@@ -202,7 +197,7 @@ Clocks and resets
      - Period in ``shift``
      - Reset
    * - ``core_clk``
-     - south edge
+     - west edge
      - 1.176 ns (850 MHz)
      - 10 ns
      - ``core_rst_n``
@@ -229,28 +224,22 @@ clock-tree paths that the model finds, 259.9 ps to 541.1 ps for a rising edge at
 are not this mean. The other two clocks reach their registers at a mean of 84.7 ps
 (``fabric_clk``) and 112.2 ps (``jtag_tck``) at SS (clock report, run r20).
 
-Every reset pin is active low, asynchronous to its clock, and passes through a
-synchronizer in its own domain: two stages for ``core_rst_n``, three for ``fabric_rst_n``
-and ``jtag_trst_n``. A reset reaches its domain's registers on the 3rd (core) or 4th (fabric,
-TCK) rising edge of its clock with the pin low, and the domain leaves reset as many edges
-after the pin rises. Hold ``core_rst_n`` and
-``fabric_rst_n`` low for at least 4 cycles of their clocks, and ``jtag_trst_n`` for at least
-4 TCK cycles with TCK running. With ``test_mode`` high the synchronizers are bypassed and
-each reset acts straight from its pin.
+Every reset pin is active low and asynchronous to its clock. ``core_rst_n`` passes through
+two synchronizer stages and ``fabric_rst_n`` through three, in their own domains. A reset
+reaches its domain's registers on the 3rd (core) or 4th (fabric) rising edge of its clock
+with the pin low, and the domain leaves reset as many edges after the pin rises. Hold
+``core_rst_n`` and ``fabric_rst_n`` low for at least 4 cycles of their clocks. With
+``test_mode`` high the synchronizers are bypassed and each reset acts straight from its pin.
+``jtag_trst_n`` resets the TAP's controller, instruction register and BIST requester as
+soon as it is low, with or without TCK, and releases them as it rises. Release it with TMS
+high or with TCK stopped, as IEEE 1149.1 expects.
 
-At power-on, hold ``jtag_trst_n`` low (a pull-down on the chip's TRST pin serves) and keep
-it low until TCK has given at least 4 rising edges. Where no debugger drives TCK, leave the
-pin low for good: the TAP then requests nothing, and the core and fabric resets may end in
-any order. A debugger that connects later must keep the pin low, or drive it low, until
-it has given at least 4 rising TCK edges, and only then release it. A rise of the pin
-without those edges (a short pulse, or a release with TCK stopped) counts as a rise before
-the TAP's reset has landed. If the pin rises before the TAP's reset has landed, the
-TAP's BIST requester keeps its power-on state and can start a BIST run that nobody asked
-for: both LSU request ports go not ready for about 28,200 core cycles and the cache is
-emptied. Five TCK cycles with TMS high do not clear the requester. Run r19's layout (before
-the ECO) had a further hazard: with ``jtag_trst_n`` low but the TAP's reset not yet landed,
-a core that left reset could start such a run too. Each reset pin is timed by a maximum delay of one
-period of its own clock and has no hold check.
+At power-on, hold ``jtag_trst_n`` low (a pull-down on the chip's TRST pin serves). Where no
+debugger drives TCK, leave the pin low for good: the TAP then requests nothing. A reset by
+TMS alone does not clear the TAP's BIST requester, so a chip that never pulls the pin low
+after power-on can see a BIST run that nobody asked for: both LSU request ports go not
+ready for about 28,200 core cycles and the cache is emptied. Each reset pin is timed by a
+maximum delay of one period of its own clock and has no hold check.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -496,7 +485,7 @@ Shift-DR.
      - Instruction and data
      - Expected
    * - reset
-     - ``jtag_trst_n`` low for 4 TCK cycles with TCK running, or 5 TCK cycles with TMS high
+     - ``jtag_trst_n`` low, or 5 TCK cycles with TMS high
      - Test-Logic-Reset, IDCODE selected
    * - identify
      - scan 32 bits of DR

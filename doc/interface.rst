@@ -37,11 +37,12 @@ Clocks and resets
      - Test clock, at most 50 MHz, asynchronous to both.
    * - ``jtag_trst_n``
      - in
-     - Test reset, active low. It is synchronized to ``jtag_tck``, so hold it low for at
-       least 4 TCK cycles with TCK running.
+     - Test reset, active low. It resets the TAP at once, with or without TCK. Release it
+       with TMS high or with TCK stopped.
 
-Each reset pin passes through a three-stage synchronizer in its own domain, and every
-register is reset synchronously. A reset takes effect at most 3 cycles of its clock after
+``core_rst_n`` and ``fabric_rst_n`` each pass through a three-stage synchronizer in their
+own domain, and every register of those domains is reset synchronously. ``jtag_trst_n``
+resets the TAP's registers directly, and they leave reset as the pin rises. A reset takes effect at most 3 cycles of its clock after
 the pin falls, and the domain leaves reset 3 cycles after the pin rises.
 
 Load-store unit ports
@@ -266,11 +267,15 @@ grant (policy 1).
 
 A grant sets the expiry to the lease clock's value plus the lease length, and a lease
 length of 1 acts as 2. An operation never extends a lease. A line is live while
-``(expiry - now) mod 256`` lies in 1 to 127. It therefore stays live for at least one
-full tick after it is installed, and for at most max(LEASE_LEN, 2) ticks.
+``(expiry - now) mod 256`` lies in 1 to 127 and fewer than two 64-tick steps of the lease
+clock (multiples of 64 of ``now``) have passed since its grant. It therefore stays live for
+at least one full tick after it is installed, and for at most max(LEASE_LEN, 2) ticks, and
+once ended it stays ended however long its retirement waits.
 Every bank retires each line whose lease or grant has ended within 32 lease-clock ticks of
 its expiry: dirty data is written back and the line is released, whether it was dirty or
-clean.
+clean. The bound grows by every cycle in which L2 holds ``l2_req_ready`` low with a message
+offered, and by 6 cycles for each line that ended earlier and is not yet retired. Held
+responses (``rsp_ready`` low) do not extend it.
 
 L2 ports
 --------
@@ -644,10 +649,12 @@ Resets
        next configuration transfer. Leases already granted keep their expiry. A BIST run
        that is under way completes, and no new run is started. ``ahb_hreadyout`` is low
        during the reset.
-   * - ``jtag_trst_n`` alone, or five TCK cycles with TMS high
-     - The TAP goes to Test-Logic-Reset with IDCODE selected. No BIST run is stopped. No
-       run is started, provided that the TAP's BIST requester has been reset, which takes
-       ``jtag_trst_n`` low over 4 rising TCK edges (see below).
+   * - ``jtag_trst_n`` alone
+     - The TAP goes to Test-Logic-Reset with IDCODE selected, at once, with or without
+       TCK, and its BIST requester is cleared. No BIST run is stopped, and none is started.
+   * - five TCK cycles with TMS high
+     - The TAP goes to Test-Logic-Reset with IDCODE selected. Its BIST requester keeps its
+       state, and no BIST run is stopped.
    * - ``core_rst_n`` during a BIST run
      - The run ends. Each side that started it sees it done, with every fail flag set.
    * - ``core_rst_n`` and ``fabric_rst_n`` together
@@ -660,8 +667,8 @@ ready rises, and executes normally.
 
 From power-on, each domain's registers hold unknown values until its reset reaches them.
 Each reset pin enters a synchronizer in its own domain, so the reset takes effect only after
-rising edges of that domain's clock with the pin low: 3 for ``core_clk``, 4 for
-``fabric_clk`` and 4 for ``jtag_tck``. The table gives what each port presents from
+rising edges of that domain's clock with the pin low: 3 for ``core_clk`` and 4 for
+``fabric_clk``. ``jtag_trst_n`` resets the TAP as soon as it is low. The table gives what each port presents from
 power-on until its domain's reset ends.
 
 .. list-table:: Ports from power-on
@@ -675,8 +682,7 @@ power-on until its domain's reset ends.
      - unknown
      - low
      - low until the configuration has crossed from the fabric domain and RELEASE_ALL has
-       been sent, then high unless BIST holds the ports (also a run started by a TAP whose
-       reset has not landed, see below)
+       been sent, then high unless BIST holds the ports
    * - ``lsu0_rsp_valid``, ``lsu1_rsp_valid``, ``l2_req_valid``, ``l2_fill_ready``
      - unknown
      - low
@@ -694,17 +700,9 @@ power-on until its domain's reset ends.
      - the last register of each chain, which a reset may leave unknown
      - the same, outside scan shift
 
-The TAP's BIST request reaches the BIST sequencer only while ``jtag_trst_n`` is high. While
-the pin is low no BIST run can start from the TAP, whatever the TAP's registers hold. So
-provided that ``jtag_trst_n`` is low from power-on and rises only after 4 rising TCK edges,
-the order in which the three resets end does not matter. A run starts from the TAP only on
-a BIST_START scan made after the pin has risen, provided that TCK gave at least 4 rising
-edges while the pin was low. If the pin rises before that, also after a short pulse or with
-TCK stopped, the TAP's BIST requester keeps its power-on state, and a BIST run can start
-as the pin rises: both LSU request ports then
-go not ready for about 28,200 core cycles and the cache is emptied, as for a requested run.
-Five TCK cycles with TMS high put the TAP's state machine in Test-Logic-Reset but do not
-reset its BIST requester.
+Hold ``jtag_trst_n`` low at power-on, so that the TAP's BIST requester starts cleared. A run
+then starts from the TAP only on a BIST_START scan. A reset by TMS alone does not clear the
+requester, so without a low pulse of the pin after power-on it can start a run.
 
 BIST
 ----

@@ -569,10 +569,24 @@ used (``tests/cases/short_lease_livelock.txt``).
 The lease clock runs in the always-on group, outside the block clock gate. The expiry
 field is 8 bits and wraps, so the lease length is limited to 64 ticks, a quarter of the
 range, and a line is live while ``(expiry - now) mod 256`` lies in 1 to 127. Each bank's
-scrubber visits one set per tick, so it retires every ended line within 32 ticks, well
-inside the 128 ticks after which an expired entry would look live again. The scrubber runs
-while any line in the bank is valid, and the top opens the bank's clock at each tick for
-it. A bank with no valid line is not woken.
+scrubber visits one set per tick, so it retires every ended line within 32 ticks. A visit
+that waits on the L2 port holds the scrubber, which then owes up to one round of 32 ticks
+and catches up once the port moves. A retirement held that way can pass the 128 ticks
+after which an expired entry would look live again, so each line also has a 2-bit age in
+flops beside its valid and dirty bits. The age clears at the line's tag write and counts the
+64-tick steps of the lease clock up to two. A line two steps old has ended, since no grant
+is longer than 64 ticks, and below that the modulo test is exact. The scrubber runs while
+any line in the bank is valid, and the top opens the bank's clock at each tick for it. A
+bank with no valid line is not woken.
+
+A request takes a response entry of its bank as it enters the lookup, from a count that
+covers the requests in flight and the responses in the bank's queue, and is not selected
+while every entry is taken. The entry returns when the compare stage sends the request to
+the pending table, or when its response leaves the queue, and a forwarded request keeps its
+entry while it is at L2. A hit in the data stage and a forwarded result therefore never
+wait for room in the response queue, so held responses stop only the requests. The
+scrubber's retirements, fills and their tag writes go on, and a forwarded result never
+holds the top's one-beat fill path for the other banks.
 
 After a core reset alone, L2 may still answer requests made before the reset. The id of
 every L2 request carries an epoch bit that flips at the end of each core reset. Because two

@@ -16,10 +16,12 @@ keeps the memory image, executes forwarded operations with the reference model, 
 the protocol: one holder per line, a RELEASE after every retirement, no ACQ for a line the
 block holds, ids and epochs. Every response is checked for its old word, tag, status and
 port, and every request must be answered exactly once. You run it with ``make tb``, which
-runs the fourteen lines of ``tb/runs.txt``. The sign-off command takes at most twelve runs,
+runs the eighteen lines of ``tb/runs.txt``. The sign-off command takes at most twelve runs,
 so ``design.json`` lists all of them except the ``bist_fault`` run with one fault, which the
 run with three faults covers (its data-array fault is in another bank and macro), and the
-``full_load_leases`` run, which is kept to ``make tb``.
+``full_load_leases``, ``rsp_stall_retire``, ``l2_stall_retire`` and ``tap_trst_no_tck``
+runs, which are kept to ``make tb`` because the sign-off command's bench takes twelve runs
+at most.
 
 .. list-table::
    :header-rows: 1
@@ -92,19 +94,42 @@ run with three faults covers (its data-array fault is in another bank and macro)
      - Mixed traffic with collisions, illegal requests, random ready and L2 latency, policy
        changes, and the fairness case with CAS streams on one bank.
      - R3, R4
+   * - ``rsp_stall_retire``
+     - 16 lines leased at LEASE_DIV 64 and LEASE_LEN 2 and made dirty, then 200 ADDs to
+       them with ``lsu0_rsp_ready`` held low for 50 ticks (``+stall_ports=both
+       +other_lines``: both ports held, ADDs to 16 other lines). Every grant must be written
+       back if dirty and released within 32 ticks of its expiry, counted from the last fill
+       beat, and every status-0 response must come from a live grant.
+     -
+   * - ``l2_stall_retire``
+     - 64 dirty lines at LEASE_LEN 1, then ``l2_req_ready`` held low for
+       ``+hold_ticks`` ticks (172 in ``make tb``) once every lease has ended, and 34 ticks
+       more. The bound counts the cycles in which L2 held a message back. A request to an
+       ended line in each bank during the hold must see WRITEBACK, RELEASE and ACQ_LEASE
+       before its response, never a status-0 response on the ended lease.
+     -
+   * - ``tap_trst_no_tck``
+     - TCK stopped from power-on and ``jtag_trst_n`` released before any TCK edge, then
+       pulses of 12, 50 and 120 ns with TCK stopped in Run-Test/Idle after IR 1111 and
+       IR 1001, and after a TAP run has ended. At the first edge after TCK restarts, TMS 0,
+       1, 0, 0 and a 32-bit scan must read IDCODE, both LSU ports must stay ready and
+       BIST_STATUS must not read busy.
+     -
 
-Results on the RTL as committed here, with the cases described under Mutants and
-Coverage: all twelve runs pass in Verilator and in the four-state simulator. In ``make tb``
-with two threads on two cores of a loaded build machine they take about 10 s together,
-of which ``bist`` takes 3.6 s, ``resets`` 1.8 s and ``expiry`` 0.7 s. The four-state
-simulator, also on two threads, takes 14 s. ``bench_ops_per_cycle`` is 1.942 and
-``bench_hit_latency_cycles`` is 11.
-
-The ``full_load_leases`` run fails its rate check in Verilator at 1.445 operations per
-cycle, and the other thirteen lines of ``make tb`` pass. With four threads on four pinned
-cores the fourteen lines take 10.9 s, of which ``full_load_leases`` takes 1.9 s. In the
-four-state simulator, on four threads, the run also fails, at 1.421 operations per cycle
-with 3,060 lease ends, and takes 3.0 s. ``workload`` gives 1.945 in both.
+Results on the RTL as committed here, in ``make tb`` on six threads (run r21's RTL): the
+twelve runs of ``design.json`` and the three runs ``rsp_stall_retire`` (both lines),
+``l2_stall_retire`` and ``tap_trst_no_tck`` pass, and the eighteen lines take 12.3 s
+together, of which ``bist`` takes 2.4 s and ``misses`` 2.1 s. ``workload`` gives
+``ops_per_cycle`` 1.952 and ``latency`` gives ``hit_latency_cycles`` 11. The
+``full_load_leases`` run fails its rate check at 1.386 operations per cycle over 3,062 lease
+ends (1.445 before the response entries were reserved at the lookup, which now hold
+requests back while a bank's responses wait). On the RTL before those mends (commit
+2fa98c5) the three new runs fail: 16 and 30 lines held past the bound in the two
+``rsp_stall_retire`` lines, 25 of 64 lines held and 4 requests executed on ended leases in
+``l2_stall_retire``, and IDCODE reads 0x00000000 after each pulse in ``tap_trst_no_tck``.
+``tap_trst_no_tck`` also passes in the four-state simulator. Its testbench pulls
+``jtag_trst_n`` low at 0.1 ns, because a pin held low from time 0 gives no falling edge in a
+two-state simulator, and the TAP's asynchronous reset would not be taken with TCK stopped.
 
 Each counterexample of the models (``tests/cases/model_*.txt``) is a directed case inside a
 run: an expired held line retired before it is acquired again (``expiry``), a fill before
@@ -668,8 +693,11 @@ The reset check starts the four-state simulator from X, with the kit's cell mode
 timing off, and fails when a control output is unknown in any core cycle after reset. You
 run it with ``make reset-xcheck`` on the RTL and the synthesized netlists, and ``make
 own-checks`` runs it on the final netlists. You can also call ``scripts/reset_xcheck.sh``
-with ``TOP_NETLIST`` and ``BANK_NETLIST`` pointing at the netlists of your choice. The
-stimuli are ``tests/cases/reset_xcheck_top.sv`` and ``tests/cases/reset_xcheck_bank.sv``.
+with ``TOP_NETLIST`` and ``BANK_NETLIST`` pointing at the netlists of your choice. A netlist
+that is not there counts as a failed run, and the top's netlist is run with the bank's
+(given a bank netlist path that does not exist, the check reports 2 passed, 2 failed and
+exits 1). The stimuli are ``tests/cases/reset_xcheck_top.sv`` and
+``tests/cases/reset_xcheck_bank.sv``.
 
 The top is checked in two reset orders, each in a simulation of its own, so that each
 starts from X at time 0. The stimulus takes the order from ``+order=`` and prints it, and
@@ -1406,12 +1434,20 @@ the fast one.
 Known weaknesses
 ----------------
 
-* The four-state reset check runs two reset orders of the top. The starts that the review
-  of the ECO named (*Design review*, C6) are not simulated: ``jtag_trst_n`` held low with
-  TCK stopped, the pin released with TCK stopped, a reset by TMS alone, a short pulse of the
-  pin and a TAP reset in the middle of a run. By reasoning, a release of the pin before the
-  TAP's reset has landed can start a BIST run on the ECO's layout (``tap_request_eco`` in
-  ``signoff/pending``).
+* The four-state reset check runs two reset orders of the top. ``tap_trst_no_tck`` pulses
+  ``jtag_trst_n`` with TCK stopped, but a reset by TMS alone after power-on without a pulse
+  of the pin, and a pin released while TCK runs with TMS low, are not simulated. A TMS
+  reset does not clear the TAP's BIST requester, and a release with TMS low on a running
+  TCK relies on the host, as IEEE 1149.1 does.
+* The retire checks of ``rsp_stall_retire`` and ``l2_stall_retire`` allow up to about one
+  tick and 72 cycles more than a strict 32 ticks (8 cycles for the install, 64 for other
+  banks' messages, and the unknown phase of the lease clock), so a lease started up to
+  8 cycles late is not caught. "Written back if dirty" is checked exactly for each line's
+  first lease, and later leases through the final comparison of the L2 image. The
+  live-grant check assumes no UPGRADE or ACQ_EXCL, since the policy is 0 throughout.
+* The power-on case of ``tap_trst_no_tck`` passes on the RTL before the TAP's mend too,
+  because the TAP's next-state logic takes the power-on state to Test-Logic-Reset at the
+  first TCK edge. Only the pulse cases tell the two apart.
 * Three mutants of the bank's own draw (5, 17 and 107) survive every run. They change nothing
   that inputs within the specification reach, as traced under Mutants, so the bank's mutant
   check will keep reporting them.
