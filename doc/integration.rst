@@ -225,10 +225,17 @@ are not this mean. The other two clocks reach their registers at a mean of 84.7 
 (``fabric_clk``) and 112.2 ps (``jtag_tck``) at SS (clock report, run r20).
 
 Every reset pin is active low and asynchronous to its clock. ``core_rst_n`` passes through
-two synchronizer stages and ``fabric_rst_n`` through three, in their own domains. A reset
-reaches its domain's registers on the 3rd (core) or 4th (fabric) rising edge of its clock
-with the pin low, and the domain leaves reset as many edges after the pin rises. Hold
-``core_rst_n`` and ``fabric_rst_n`` low for at least 4 cycles of their clocks. With
+two synchronizer stages and a third stage beside its loads, and ``fabric_rst_n`` through
+three stages, in their own domains. A reset reaches its domain's registers on the 4th rising
+edge of its clock with the pin low, and the domain leaves reset on the 4th rising edge after
+the pin rises (the 1st with ``test_mode`` high). Hold ``core_rst_n`` and ``fabric_rst_n``
+low for at least 4 cycles of their clocks.
+
+At power-on, and for every system reset, hold ``core_rst_n`` and ``fabric_rst_n`` low
+together for at least 16 ``core_clk`` cycles and 8 ``fabric_clk`` cycles with both clocks
+running. Only such a reset clears the count of owed L2 responses, which is unknown from
+power-on. Without it the block may never send RELEASE_ALL. After that overlap the two
+resets may end in any order, and each domain may later be reset alone. With
 ``test_mode`` high the synchronizers are bypassed and each reset acts straight from its pin.
 ``jtag_trst_n`` resets the TAP's controller, instruction register and BIST requester as
 soon as it is low, with or without TCK, and releases them as it rises. Release it with TMS
@@ -501,8 +508,8 @@ Shift-DR.
      - IR 1001 (BIST_STATUS), then a 59-bit DR scan, LSB first
      - bit 0 (busy) 0, bit 1 (done) 1, bit 2 (fail) 0, bits 58 to 3 (the fail flags) 0
 
-A start during a run joins that run, and each side sees only the runs that it started or
-joined. A core reset during a run ends it, and each side that started it then reads done
+A start during a run joins that run. Each side's done and fail flags show only the runs
+that it started or joined, and busy shows any run under way. A core reset during a run ends it, and each side that started it then reads done
 with every fail flag set.
 
 What the views leave out

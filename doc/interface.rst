@@ -40,10 +40,11 @@ Clocks and resets
      - Test reset, active low. It resets the TAP at once, with or without TCK. Release it
        with TMS high or with TCK stopped.
 
-``core_rst_n`` and ``fabric_rst_n`` each pass through a three-stage synchronizer in their
-own domain, and every register of those domains is reset synchronously. ``jtag_trst_n``
-resets the TAP's registers directly, and they leave reset as the pin rises. A reset takes effect at most 3 cycles of its clock after
-the pin falls, and the domain leaves reset 3 cycles after the pin rises.
+``core_rst_n`` and ``fabric_rst_n`` each pass through a synchronizer in their own domain,
+and every register of those domains is reset synchronously. A reset reaches its domain's
+registers on the 4th rising edge of its clock with the pin low, and the domain leaves reset
+on the 4th rising edge after the pin rises (the 1st with ``test_mode`` high).
+``jtag_trst_n`` resets the TAP's registers directly, and they leave reset as the pin rises.
 
 Load-store unit ports
 ---------------------
@@ -126,7 +127,9 @@ enters reset.
 
 A response always returns on the port that took the request. Responses may return in any
 order, so use the tag to match them. The LSU may hold ``rsp_ready`` low for as long as it
-likes. ``lsuK_rsp_ready`` controls the load of the response output register directly, so
+likes. Both ports' responses pass through each bank's output, so holding one port's
+responses can stop the other port too. Take each port's responses without waiting for the
+other's. ``lsuK_rsp_ready`` controls the load of the response output register directly, so
 that one response can be taken in every cycle. This is the one exception, with
 ``l2_req_ready``, to the rule that every input drives a register first.
 
@@ -245,7 +248,9 @@ grant (policy 1).
    * - block
      - absent or expired
      - An expired line is first retired (written back if dirty, then released). The
-       line is then acquired with ACQ_LEASE, and the operation executed (status 0).
+       line is then acquired with ACQ_LEASE, and the operation executed (status 0). A
+       line becomes dirty when a request with a nonzero mask executes on it, a CAS whose
+       compare fails included.
    * - device or system, policy 0
      - absent
      - Forwarded to L2 as ATOMIC (status 1).
@@ -395,7 +400,8 @@ were sent. Beats of one response arrive in order, but responses to different ids
 interleave. A bank has at most 4 requests with a response outstanding, one for each slot.
 ``l2_fill_ready`` may stay low for some cycles while a bank installs a line.
 
-The epoch bit of the id flips at the end of every core reset. After a core reset, the block
+The epoch bit of the id flips at the end of every core reset alone, and is 1 after a
+system reset. After a core reset, the block
 sends no request until it has received, and dropped, the last beat of every response to a
 request made before the reset. The count of such responses is kept through a core reset
 and cleared only when both the core and the fabric domain are in reset together. Such a
@@ -475,12 +481,14 @@ AHB-Lite slave
      - 16
      - [6:0] lease length in lease-clock ticks. A write of 0 stores 1, and a write above
        64 stores 64. A stored 1 reads back as 1, and a lease length of 1 acts as 2 (see
-       Scopes).
+       Scopes). Bits above the field are ignored, and the rule applies to the field's
+       value.
    * - 0x008
      - LEASE_DIV
      - RW
      - 1024
-     - [15:0] core cycles per lease-clock tick. A write below 64 stores 64.
+     - [15:0] core cycles per lease-clock tick. A write below 64 stores 64. Bits above the
+       field are ignored, and the rule applies to the field's value.
    * - 0x00C
      - SCOPE_POLICY
      - RW
@@ -503,8 +511,8 @@ AHB-Lite slave
      - BIST_STATUS
      - RO
      - 0
-     - [0] busy, [1] done (a run has ended since the last start), [2] fail (any flag
-       set).
+     - [0] busy (a run is under way, started by either side), [1] done (a run that this
+       side started or joined has ended since its last start), [2] fail (any flag set).
    * - 0x01C
      - BIST_FAIL_LO
      - RO
@@ -521,8 +529,8 @@ Other offsets read as zero, and writes to them or to RO registers are ignored. F
 (words 0 and 1, words 2 and 3), and 6 the pending-atomic table.
 
 The configuration (LEASE_LEN, LEASE_DIV, SCOPE_POLICY, POWER_CTRL) reaches the core domain
-by a repeated handshake, so a write takes effect within 40 core cycles and 10 fabric
-cycles. The core keeps the last value it received. After a core reset it holds both LSU
+by a repeated handshake, so a write takes effect within 40 core cycles plus 10 fabric
+cycles of the write's data phase. The core keeps the last value it received. After a core reset it holds both LSU
 ports not ready until it has received the configuration once.
 
 Test access port
@@ -547,7 +555,7 @@ Shift-DR.
    * - BIST_STATUS
      - 1001
      - 59 bits, captured in Capture-DR: [0] busy, [1] done, [2] fail, [58:3] the fail
-       flags. Shifted out LSB first.
+       flags, each as in the AHB register BIST_STATUS. Shifted out LSB first.
    * - BYPASS
      - 1111 and every other code
      - 1 bit, captures 0.
@@ -626,8 +634,8 @@ Ordering and collisions
        The run then takes place, and afterwards the cache is empty, as after reset.
    * - AHB and TAP both start BIST.
      - One run takes place. A start during a run joins that run, and both sides see it
-       done. Each side's status and fail flags show only the runs that side started or
-       joined.
+       done. Each side's done and fail flags show only the runs that side started or
+       joined. busy shows any run under way.
 
 Resets
 ------
@@ -648,28 +656,34 @@ Resets
      - The AHB registers return to their reset values, and the core takes them at its
        next configuration transfer. Leases already granted keep their expiry. A BIST run
        that is under way completes, and no new run is started. ``ahb_hreadyout`` is low
-       during the reset.
+       during the reset. The AHB side's done and fail flags read 0 until its next start.
    * - ``jtag_trst_n`` alone
      - The TAP goes to Test-Logic-Reset with IDCODE selected, at once, with or without
        TCK, and its BIST requester is cleared. No BIST run is stopped, and none is started.
+       The TAP's done and fail flags read 0 until its next start.
    * - five TCK cycles with TMS high
      - The TAP goes to Test-Logic-Reset with IDCODE selected. Its BIST requester keeps its
-       state, and no BIST run is stopped.
+       state with its done and fail flags, and no BIST run is stopped.
    * - ``core_rst_n`` during a BIST run
-     - The run ends. Each side that started it sees it done, with every fail flag set.
+     - The run ends, also while it drains, and a start made during the reset counts as such
+       a run. Each side that started it sees it done, with every fail flag set, and no run
+       follows the reset.
    * - ``core_rst_n`` and ``fabric_rst_n`` together
      - A system reset, with L2 reset too. As a core reset alone, and the count of
        outstanding L2 responses is cleared, so the block sends RELEASE_ALL without
-       waiting.
+       waiting. At power-on, and for every system reset, hold ``core_rst_n`` and
+       ``fabric_rst_n`` low together for at least 16 ``core_clk`` cycles and 8
+       ``fabric_clk`` cycles with both clocks running. Only such a reset clears the count
+       of owed L2 responses, which is unknown from power-on. Without it the block may never
+       send RELEASE_ALL.
 
 A request may be offered in the first cycle after a reset ends. It is taken as soon as
 ready rises, and executes normally.
 
-From power-on, each domain's registers hold unknown values until its reset reaches them.
-Each reset pin enters a synchronizer in its own domain, so the reset takes effect only after
-rising edges of that domain's clock with the pin low: 3 for ``core_clk`` and 4 for
-``fabric_clk``. ``jtag_trst_n`` resets the TAP as soon as it is low. The table gives what each port presents from
-power-on until its domain's reset ends.
+From power-on, each domain's registers hold unknown values until its reset reaches them,
+on the 4th rising edge of its clock with the pin low (see Clocks and resets).
+``jtag_trst_n`` resets the TAP as soon as it is low. The table gives what each port
+presents from power-on until its domain's reset ends.
 
 .. list-table:: Ports from power-on
    :header-rows: 1
@@ -681,8 +695,8 @@ power-on until its domain's reset ends.
    * - ``lsu0_req_ready``, ``lsu1_req_ready``
      - unknown
      - low
-     - low until the configuration has crossed from the fabric domain and RELEASE_ALL has
-       been sent, then high unless BIST holds the ports
+     - low until the configuration has crossed from the fabric domain, then high unless
+       BIST holds the ports. Requests taken before RELEASE_ALL wait for it.
    * - ``lsu0_rsp_valid``, ``lsu1_rsp_valid``, ``l2_req_valid``, ``l2_fill_ready``
      - unknown
      - low

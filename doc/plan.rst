@@ -547,7 +547,8 @@ L2 has no probe channel to the cache. L2 grants a line to one SM at a time, as a
 an exclusive grant, and grants it again only after the holder has released it. The holder
 releases every line it retires, clean or dirty, after writing back dirty data. Leases and
 grants are also bounded in time, so that another SM waits at most max(LEASE_LEN, 2) ticks
-and the scrub time for a line. Two SMs therefore never write back the same line, and dirty
+and the scrub time for a line, except across a core reset, whose dropped lines are released
+by RELEASE_ALL after the reset and the drain. Two SMs therefore never write back the same line, and dirty
 data is never written back after another SM has been given the line.
 
 Leases expire after the lease length, counted by the lease clock at the top. A grant sets
