@@ -118,14 +118,27 @@ def cell_model(cell):
         lines += ["  reg IQ;", "  always_latch if (!CLK) IQ = ENA | SE;", "  assign GCLK = CLK & IQ;"]
     elif cell["ff"]:
         ff = cell["ff"]
-        if "clear" in ff or "preset" in ff:
-            raise ValueError(f"{cell['name']}: flop with asynchronous clear or preset")
         clock = ff["clocked_on"].replace(" ", "")
         edge = "negedge" if clock.startswith("!") else "posedge"
         lines.append(f"  reg {ff['state']};")
         if ff["inverse"]:
             lines.append(f"  wire {ff['inverse']} = ~{ff['state']};")
-        lines.append(f"  always @({edge} {clock.lstrip('!')}) {ff['state']} <= {verilog_expression(ff['next_state'])};")
+
+        # Take an asynchronous clear or preset of one pin, active high or low, ahead of the clock
+        events = [f"{edge} {clock.lstrip('!')}"]
+        controls = []
+        for kind, value in (("clear", "1'b0"), ("preset", "1'b1")):
+            if kind not in ff:
+                continue
+            control = ff[kind].replace(" ", "")
+            if not re.fullmatch(r"!?\w+", control):
+                raise ValueError(f"{cell['name']}: {kind} of more than one pin: {ff[kind]}")
+            events.append(f"{'negedge' if control.startswith('!') else 'posedge'} {control.lstrip('!')}")
+            controls.append((verilog_expression(control), value))
+        body = f"{ff['state']} <= {verilog_expression(ff['next_state'])};"
+        for control, value in reversed(controls):
+            body = f"if ({control}) {ff['state']} <= {value}; else {body}"
+        lines.append(f"  always @({' or '.join(events)}) {body}")
     elif cell["latch"]:
         latch = cell["latch"]
         lines.append(f"  reg {latch['state']};")
