@@ -8,10 +8,10 @@ on M1 to M7, and its supply comes in on M9 from bumps over the whole block. This
 what you need to place the block, connect it and time it in the chip. The ports and
 registers themselves are specified in *Atomic cache interface*.
 
-The figures on this page come from run r20, the release run of release 1.1, made from a
-clean clone with the top as laid out after its functional ECO. The way the timing views are
-written, below, is that of commit f8d399a and later, whose views pass the timing model check
-on the layouts of run r20. Release 1.0's views were written from the DEF and without the
+The figures on this page come from run r21, which laid both levels out again from the RTL
+with the TAP's asynchronous reset, the bank's retirement mends and ``core_clk`` on the west
+edge. The way the timing views are written, below, is that of commit f8d399a and later, whose
+views pass the timing model check on the layouts of run r21. Release 1.0's views were written from the DEF and without the
 derates' share in their setup and hold arcs, and the last item of What the views leave out
 applies to them.
 
@@ -217,12 +217,12 @@ only through handshakes with synchronizers, and the constraints bound each cross
 core period with the clock latency ignored.
 
 Balance the chip's ``core_clk`` tree against the mean clock arrival over every register of
-the block, bank registers included. In the flat timing of run r20 at SS this mean is
-511.8 ps, 9.6 ps before the mean of the top's own registers (521.4 ps in that read), and
-at FF 307.8 ps, 5.3 ps before it (313.1 ps). The top's Liberty views give ``core_clk`` the
-clock-tree paths that the model finds, 259.9 ps to 541.1 ps for a rising edge at SS, which
-are not this mean. The other two clocks reach their registers at a mean of 84.7 ps
-(``fabric_clk``) and 112.2 ps (``jtag_tck``) at SS (clock report, run r20).
+the block, bank registers included. In the flat timing of run r21 at SS this mean is
+632.3 ps, 2.5 ps before the mean of the top's own registers (634.8 ps in that read), and
+at FF 385.8 ps, 3.1 ps before it (388.9 ps). The top's Liberty views give ``core_clk`` the
+clock-tree paths that the model finds, which are not this mean. The other two clocks reach
+their registers at a mean of 91.4 ps (``fabric_clk``) and 137.2 ps (``jtag_tck``) at SS
+(clock report, run r21).
 
 Every reset pin is active low and asynchronous to its clock. ``core_rst_n`` passes through
 two synchronizer stages and a third stage beside its loads, and ``fabric_rst_n`` through
@@ -319,26 +319,22 @@ Every input is driven by a BUFx4_ASAP7_75t_R in the stand-alone constraints, and
 output has a ``max_transition`` of 100 ps. Every LSU and L2 input drives a register first
 and every output comes from a register, except ``lsu0_rsp_ready``, ``lsu1_rsp_ready`` and
 ``l2_req_ready``, which load their output registers directly. These are the tightest ports.
-In run r20 the worst input hold path of the top runs from ``ahb_haddr[7]`` with +52.7 ps at
-SS and +17.8 ps at FF, and the worst output paths end at ``l2_fill_ready`` (setup +122.0 ps
-at SS) and ``lsu1_rsp_data[58]`` (hold +56.8 ps at FF). The top's worst setup path starts at
-``lsu0_rsp_ready`` (+25.1 ps at SS), and its worst hold path lies inside it (+15.3 ps at
-FF). These slacks come from the sign-off run on the top after its ECO, and the run on the
-frozen top gives the same figures.
+In run r21 the worst output paths of the top end at ``l2_fill_ready`` (setup +163.6 ps at
+SS) and ``lsu0_rsp_tag[14]`` (hold +57.5 ps at FF). The top's worst setup path starts at
+``l2_req_ready`` (+25.0 ps at SS), and its worst hold path lies inside it (+15.7 ps at FF).
+These slacks come from the top's sign-off run.
 
 The budgets count from the mean clock arrival over every register of the block, bank
 registers included, because the chip clocks all of them from the one ``core_clk`` pin. The
 sign-off command counts them from the top's own registers instead, since the bank registers
 are hidden in the bank's views at the top. The stand-alone constraints keep that reference
 and name one register near the top's mean for each clock
-(``g_bank[1].u_queue/out_data[192]`` in the strip for ``core_clk`` in run r20). The two
-references differ by the 9.6 ps given under Clocks and resets. The top's flow repairs hold
+(a register in the strip for ``core_clk``). The two references differ by the 2.5 ps given
+under Clocks and resets. The top's flow repairs hold
 at the LSU and L2 inputs against a clock 15 ps before its own mean, and keeps 10 ps of hold
 margin besides. Flat timing of both netlists holds the block to the budgets from the mean
-over every register, and in run r20 every path passes hold by 30.5 ps or more at SS and
-11.1 ps or more at FF, the worst of them inside the banks. That run timed the top's netlist
-after the ECO with the top's parasitics from before it, so the nets that the ECO changed
-carry their old parasitics or none.
+over every register, and in run r21 every path passes hold by 29.5 ps or more at SS and
+10.8 ps or more at FF, the worst of them inside the banks.
 
 Power grid and bumps
 --------------------
@@ -360,7 +356,7 @@ at the bumps, and shares it between its levels. The drop from the chip's supply 
 bumps is not part of it, so the package and the chip's grid above the bumps need their own
 budget.
 
-.. list-table:: Static IR drop at full load (estimates, run r20)
+.. list-table:: Static IR drop at full load (estimates, run r21)
    :header-rows: 1
 
    * - Level
@@ -373,11 +369,10 @@ budget.
      - 0.24%
    * - top, from the bumps to the bank pins and the top's cells
      - 1.7%
-     - 1.32% (9.27 mV at bank 7)
-     - 1.03% (7.24 mV at bank 4)
+     - 1.33% (9.32 mV at bank 7)
+     - 1.04% (7.28 mV at bank 4)
 
-The drops are estimates, because the SRAMs' power comes from their typical-only views. The
-top's drops come from its sign-off run after the ECO, and equal those of the frozen top.
+The drops are estimates, because the SRAMs' power comes from their typical-only views.
 
 Power
 -----
@@ -424,7 +419,7 @@ Scan
 Every functional flop is a scan flop on one of 49 chains, and each chain stays within one
 clock domain. The TAP and the synchronizers' first stages are on no chain.
 
-.. list-table:: Chains (``make scan-flush`` on run r20)
+.. list-table:: Chains (``make scan-flush`` on run r21)
    :header-rows: 1
 
    * - Scan ports
@@ -434,7 +429,7 @@ clock domain. The TAP and the synchronizers' first stages are on no chain.
    * - 0 to 31 (4b + c is chain c of bank b)
      - 32
      - ``core_clk``
-     - 1,151 or 1,152
+     - 1,217
    * - 32 to 47
      - 16
      - ``core_clk``
@@ -446,8 +441,8 @@ clock domain. The TAP and the synchronizers' first stages are on no chain.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and hold the resets inactive. ``test_mode``
 takes the resets from their pins, and ``scan_en`` holds every clock gate open. Clock
-``core_clk`` and ``fabric_clk`` at 10 ns. A load of every chain takes 1,152 shift cycles,
-11.52 us, set by the bank chains. In run r20 a flush of every chain returned its pattern at
+``core_clk`` and ``fabric_clk`` at 10 ns. A load of every chain takes 1,217 shift cycles,
+12.17 us, set by the bank chains. In run r21 a flush of every chain returned its pattern at
 ``scan_out`` after the chain's length, in the polarity of ``scan_in``.
 
 Memory BIST
@@ -527,14 +522,13 @@ What the views leave out
   this page and in *Atomic cache power runs* is an estimate.
 * SS and FF timing of the SRAMs. The SRAM views are typical only, and the bank's SS and FF
   timing through them carries a 10% derate. The top's SS and FF views, and the bank's
-  sign-off slack in run r20 (setup +18.4 ps, hold +8.1 ps), rest on them and are
+  sign-off slack in run r21 (setup +27.0 ps, hold +10.3 ps), rest on them and are
   estimates on paths through an SRAM.
 * A separate extraction for each corner. One set of RC rules serves SS, TT and FF.
 * Scan shift in the Liberty views, and the capture cycle in every mode. No mode times
   ``test_mode`` high with ``scan_en`` low, capture was never simulated, and no test
   patterns are delivered.
-* Full DRC and LVS. The top's DRC in run r20 covered 360 of the die's 1,800 windows, on the
-  layout after the ECO and on the frozen layout alike. The kit has no LVS deck, so the metal was traced to the cells' pins
+* Full DRC and LVS. The top's DRC in run r21 covered 360 of the die's 1,800 windows. The kit has no LVS deck, so the metal was traced to the cells' pins
   without device extraction. The kit has no antenna rules either.
 * Fanout limits, which neither the kit's Liberty nor the constraints set.
 * In release 1.0's views, part of the block's timing at its inputs. Against the netlist with
@@ -543,5 +537,5 @@ What the views leave out
   clock-to-output arcs up to 19.0 ps early at SS (``make timing-model-check``, run r17).
   With them, time hold at the block's inputs on the netlists with SPEF, which the hand-off
   holds, or add that much margin there. Views of commit f8d399a and later meet the netlist
-  within the check's bounds at every corner on run r20's layouts, where their input hold is
-  up to 10.7 ps pessimistic at SS (the view's ideal input edge) and never optimistic.
+  within the check's bounds at every corner on run r21's layouts, where their input hold is
+  up to 10.5 ps pessimistic at SS (the view's ideal input edge) and never optimistic.

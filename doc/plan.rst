@@ -705,9 +705,11 @@ pins when it is placed, and with this pitch every bank moves by the same amount,
 channels stay 11.968 um wide. At a pitch of 140 um the banks moved by different amounts,
 and two channels came out 16 nm wider than 12 um (run r13).
 
-The clock tree is laid out from this floorplan. ``core_clk`` enters in the middle of the
-south edge, between the request and response pins of port 1, and the block gate stands
-above it, so that no register is more than about 300 um from the root. Each bank gate and
+The clock tree is laid out from this floorplan. ``core_clk`` enters at the west edge with
+the other clocks, at the south end of the west pins, and the block gate stands in the
+middle of the strip at the die's centre, so that no register is more than about 300 um from
+the gate. The 300 um from the pin to the gate take 4 buffers and 158.9 ps, which every
+register's insertion carries (run r21). Each bank gate and
 its enable register stand at the strip's north edge under the bank's clock pin, which is
 in the middle of the bank's south edge, and an LVT BUFx16f beside the gate drives the pin.
 A north-row pin is 120 um up, across the south-row bank, where no cell can stand, and that
@@ -715,9 +717,10 @@ wire is kept to M6 and M7. The tree is built of LVT buffers with its trunk buffe
 100 um apart, and its nets of 40 um or more are kept to M6 and M7, whose resistance is
 under two thirds of M4's and M5's. The banks' views give the mean latency of their
 registers as the clock pin's tree path, and the tree gives each bank pin the insertion
-that its own tree needs. In the top of run r16 (r16b) its registers are clocked at 507.8 to 545.8 ps
-(mean 526.5) and the banks' at 492.2 to 539.7 ps, 56.1 ps over every register of the flat
-block at SS (``make clock-report``, ``make flat-timing``).
+that its own tree needs. In the top of run r21 its registers are clocked at 613.8 to 647.8 ps
+(mean 629.2), the bank pins at 411.7 to 448.4 ps, and every register of the flat block lies
+within 47.7 ps at SS (``make clock-report``, ``make flat-timing``). With the pin in the
+middle of the south edge (run r16b) the top's mean was 526.5 ps.
 
 The crossbar trunks run along the strip, where M2, M4 and M6 run horizontally. Per-bank
 buses would put about 2,500 wires across the cut between the middle columns. With requests

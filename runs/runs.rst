@@ -226,3 +226,17 @@ standard cells without taps or fill.
        four-state reset check's power-on order and ``bist_fault`` from X then pass; the
        ECO's first sign-off run was stopped for lack of memory and run again; the
        full-load rate across lease ends is 1.445 operations per cycle (missed)
+   * - r21
+     - bank and top
+     - both levels laid out again from the mended RTL at 89e2016, whole sign-off with
+       ``--record``, own checks
+     - bank +27.0, top +25.0 (sign-off); flat +18.4
+     - 0
+     - bank +10.3, top +15.7 (sign-off); flat +10.8
+     - 63 before detailed routing
+     - 0 at both levels (top over 360 windows)
+     - 28,147 and 79,667 in the final netlists
+     - the TAP resets from ``jtag_trst_n`` with TCK stopped, held responses and held L2
+       messages no longer delay retirement, ``core_clk`` on the west edge (mean insertion
+       629.2 ps), the bank's outputs signed off at 110 fF; the ECO of release 1.1 leaves
+       the build
