@@ -64,10 +64,11 @@ at most.
        set of banks 0 and 4 expiring at one tick while no other bank holds a line, each
        released within 32 ticks, and the leases of a full set released in time while a
        forwarded request to that set waits at L2 with every slot of its bank in use. Then
-       eight dirty lines in each of banks 1 and 6 at LEASE_LEN 1, with ``l2_req_ready``
-       held low for 140 ticks once their leases have ended. An ADD to two ended lines of
-       each bank, 134 ticks into the hold, must see WRITEBACK, RELEASE and ACQ_LEASE
-       before its response, and every line must be released within its bound.
+       every way of sets 8 and 16 in banks 1 and 6 is made dirty on a 40-tick lease, and six
+       lines of each bank on one-tick leases. ``l2_req_ready`` is held low from the end of
+       the short leases to 140 ticks past the end of the long ones. An ADD to each long
+       line, 134 ticks after its lease ended, must see WRITEBACK, RELEASE and ACQ_LEASE
+       before its response, and the short leases must be released within their bound.
      - O3, L2
    * - ``resets``
      - Each reset alone in mid-traffic with an access in the first cycle after it, fills
@@ -137,12 +138,13 @@ two-state simulator, and the TAP's asynchronous reset would not be taken with TC
 
 The ``expiry`` run checks the bank's line age with a case of its own, because the sign-off
 command runs none of the three added runs. Past 128 ticks an 8-bit expiry looks live again,
-and the scrubber has taken only four ended lines of each bank off the tags while L2 holds
-its messages, so the age bit alone must keep the other four lines ended. With the case, the
-run takes 0.72 s in ``make tb`` on four threads (0.69 s before). In copies of the RTL with
-``ended`` stuck at 0 in ``atc_bank_lookup.sv``, or with the load condition of the ages
-inverted, the run fails: an ADD in each bank executes with status 0 on its ended lease, and
-four lines of each bank are still held, with no WRITEBACK, 34 ticks after the hold.
+so only the age bit keeps an ended line from taking a request. The short leases fill each
+bank's queue to L2 while it is held, which keeps the scrubber from taking the long lines off
+the tags. With the case, the run takes 0.83 s in ``make tb`` on four threads (0.69 s before). In copies of the RTL
+with ``ended`` stuck at 0 in ``atc_bank_lookup.sv``, with the load condition of the ages
+inverted, with only the load condition of set 16's ``ended`` bits inverted, or with way 3 of
+set 8 never ended, the run fails. Requests to ended lines execute with status 0 (the last
+case catches the two lines in way 3 of set 8), and their lines see no WRITEBACK.
 
 Each counterexample of the models (``tests/cases/model_*.txt``) is a directed case inside a
 run: an expired held line retired before it is acquired again (``expiry``), a fill before

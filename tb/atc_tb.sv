@@ -3509,58 +3509,70 @@ module atc_tb;
                    live_checked, live_violations));
   endtask
 
-  // Hold L2 for 140 ticks after the dirty leases of two banks end. The scrubber takes only the first four ended lines
-  // of a bank off the tags before its queue to L2 fills, and after 128 ticks an 8-bit expiry looks live again, so only
-  // the line's age keeps a late request from executing on the rest. With eight lines a bank four sets apart, one of
-  // the two probed lines, 16 sets apart, stays on the tags wherever the scrubber stands.
+  // Keep ended dirty lines on the tags for 140 ticks with L2 held. Past 128 ticks an 8-bit expiry looks live again, so
+  // only the line's age keeps a late request from executing on it. The scrubber takes only a few ended lines of a bank
+  // off the tags before its queue to L2 fills, so one-tick decoys end first and fill it, and the targets, every way of
+  // two sets in each bank, end 40 ticks later with nowhere to go.
   task automatic case_ended_past_wrap();
     string label = "ended lines held past the wrap";
     int tick = 64;
+    int target_length = 40;
     int hold_ticks = 140;
     int probe_ticks = 134;
+    line_t targets[$];
+    line_t decoys[$];
     line_t lines[$];
-    line_t probes[$];
     longint since, ended, hold_start, hold_end;
     int due, late, held, grant;
 
     cfg_write(REG_LEASE_DIV, tick);
-    cfg_write(REG_LEASE_LEN, 1);
     cfg_write(REG_SCOPE_POLICY, 0);
     u_l2.set_timing(4, 12, 100, 0);
-    u_l2.deadline_margin = 400 + hold_ticks * tick;
+    u_l2.deadline_margin = 400 + (target_length + hold_ticks + 8) * tick;
     live_checked = 0;
     live_violations = 0;
     live_check = 1;
 
-    // Dirty eight lines in each of banks 1 and 6
-    for (int k = 0; k < 8; k++) lines.push_back(line(1, 4 * k + 2, 16'h640 + k));
-    for (int k = 0; k < 8; k++) lines.push_back(line(6, 4 * k + 3, 16'h648 + k));
-    note($sformatf("expiry: XOR to %0d lines in banks 1 and 6, then L2 takes no message for %0d ticks", lines.size(),
-                   hold_ticks));
+    // Dirty every way of sets 8 and 16 in banks 1 and 6 on long leases, then six decoys a bank on one-tick leases
+    for (int k = 0; k < 16; k++) targets.push_back(line((k < 8) ? 1 : 6, (k % 8 < 4) ? 8 : 16, 16'h640 + k % 4));
+    for (int k = 0; k < 12; k++) decoys.push_back(line((k < 6) ? 1 : 6, 24 + k % 6, 16'h650));
+    note($sformatf("expiry: XOR to %0d lines of %0d ticks and %0d of 1 tick in banks 1 and 6", targets.size(),
+                   target_length, decoys.size()));
     since = core_cycle;
-    foreach (lines[k]) update(k % 2, line_address(lines[k], k % 4));
+    cfg_write(REG_LEASE_LEN, target_length);
+    foreach (targets[k]) update(k % 2, line_address(targets[k], k % 4));
     wait_idle();
+    cfg_write(REG_LEASE_LEN, 1);
+
+    // Wait two ticks, because a grant takes the new length only at a tick
+    wait_core(2 * tick);
+    foreach (decoys[k]) update(k % 2, line_address(decoys[k], k % 4));
+    wait_idle();
+    lines = {targets, decoys};
     foreach (lines[k])
       if (first_grant(lines[k], since) < 0) fail($sformatf("%s: line %h was not granted", label, {lines[k], 6'h0}));
 
-    // Stop L2 as soon as every lease has ended
+    // Stop L2 once the decoys have ended
     ended = 0;
-    foreach (u_l2.grants[k]) if (u_l2.grants[k].cycle >= since && lease_end(k) > ended) ended = lease_end(k);
+    foreach (decoys[k]) begin
+      grant = first_grant(decoys[k], since);
+      if (grant >= 0 && lease_end(grant) > ended) ended = lease_end(grant);
+    end
     while (core_cycle <= ended) wait_core(1);
     hold_start = core_cycle;
     u_l2.hold_requests = 1;
-
-    // Probe the lines in sets 2 and 18 of bank 1 and in sets 3 and 19 of bank 6
-    foreach (lines[k]) if (k % 4 == 0) probes.push_back(lines[k]);
-    foreach (probes[k])
-      if (!u_l2.holds(probes[k])) fail($sformatf("%s: line %h released before the hold", label, {probes[k], 6'h0}));
-    note($sformatf("expiry: every lease ended, %0d lines held, %0d of them take an ADD %0d ticks into the hold",
-                   u_l2.held_count(), probes.size(), probe_ticks));
+    ended = 0;
+    foreach (targets[k]) begin
+      grant = first_grant(targets[k], since);
+      if (grant >= 0 && lease_end(grant) > ended) ended = lease_end(grant);
+    end
+    note($sformatf("expiry: L2 held with %0d lines held, the targets end %0d cycles later and take ADDs %0d ticks on",
+                   u_l2.held_count(), ended - hold_start, probe_ticks));
 
     // Send the ADDs late in the hold, then let L2 take messages again
-    while (core_cycle < hold_start + probe_ticks * tick) wait_core(16);
-    foreach (probes[k]) send(k % 2, line_address(probes[k], 1), OP_ADD, 4'hF, SCOPE_BLOCK);
-    while (core_cycle < hold_start + hold_ticks * tick) wait_core(16);
+    while (core_cycle < ended + probe_ticks * tick) wait_core(16);
+    foreach (targets[k]) send(k % 2, line_address(targets[k], 1), OP_ADD, 4'hF, SCOPE_BLOCK);
+    while (core_cycle < ended + hold_ticks * tick) wait_core(16);
     u_l2.hold_requests = 0;
     hold_end = core_cycle;
     note($sformatf("expiry: L2 takes messages again after %0d cycles, %0d of them with a message offered",
@@ -3573,12 +3585,12 @@ module atc_tb;
       grant = first_grant(lines[k], since);
       if (grant >= 0) check_first_retire(label, lines[k], u_l2.grants[grant].cycle);
     end
-    foreach (probes[k]) begin
+    foreach (targets[k]) begin
       string expected = {WRITEBACK4, " RELEASE ACQ_LEASE"};
-      string seen = history(probes[k], hold_start);
+      string seen = history(targets[k], hold_start);
       if (seen.substr(0, expected.len() - 1) != expected)
         fail($sformatf("%s: ended line %h, sent an ADD during the hold, saw \"%s\" at L2, expected \"%s\" first",
-                       label, {probes[k], 6'h0}, seen, expected));
+                       label, {targets[k], 6'h0}, seen, expected));
     end
 
     drain_leases((2 + 34) * tick + 400);
