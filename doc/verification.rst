@@ -138,13 +138,14 @@ two-state simulator, and the TAP's asynchronous reset would not be taken with TC
 
 The ``expiry`` run checks the bank's line age with a case of its own, because the sign-off
 command runs none of the three added runs. Past 128 ticks an 8-bit expiry looks live again,
-so only the age bit keeps an ended line from taking a request. The short leases fill each
-bank's queue to L2 while it is held, which keeps the scrubber from taking the long lines off
-the tags. With the case, the run takes 0.83 s in ``make tb`` on four threads (0.69 s before). In copies of the RTL
-with ``ended`` stuck at 0 in ``atc_bank_lookup.sv``, with the load condition of the ages
-inverted, with only the load condition of set 16's ``ended`` bits inverted, or with way 3 of
-set 8 never ended, the run fails. Requests to ended lines execute with status 0 (the last
-case catches the two lines in way 3 of set 8), and their lines see no WRITEBACK.
+so only the age bit keeps a request from executing on an ended line. The short leases fill
+each bank's queue to L2 while it is held, which keeps the scrubber from taking the long
+lines off the tags. With the case, the run takes 0.83 s in ``make tb`` on four threads (0.69
+s before). In copies of the RTL with ``ended`` stuck at 0 in ``atc_bank_lookup.sv``, with
+the load condition of the ages inverted, with only the load condition of set 16's ``ended``
+bits inverted, or with way 3 of set 8 never ended, the run fails. Requests to ended lines
+execute with status 0 (the last case catches the two lines in way 3 of set 8), and their
+lines see no WRITEBACK.
 
 Each counterexample of the models (``tests/cases/model_*.txt``) is a directed case inside a
 run: an expired held line retired before it is acquired again (``expiry``), a fill before
