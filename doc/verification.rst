@@ -644,14 +644,29 @@ the next line in turn within 1,000 cycles. Each of the five test-gap mutants the
 passes every run. In run r17 the bank's check caught 29 of 30 and 19 of 20 (survivors 20
 and 108), and the top's caught 29 of 30 and 20 of 20 (survivor 22).
 
+In run r21, on the mended RTL, the bank's check caught 28 of 30 and 18 of 20 and the top's
+28 of 30 and 20 of 20. The bank's survivors are 20 (a stored scope bit read as 1 in the
+scope check, the change traced as survivor 5 above), 109 (``bist_run_q`` left out of the core
+reset, traced as 107 above), and 27 and 108, which stop or invert the load of the lines'
+``ended`` age bit. No sign-off run then kept an ended line past 128 ticks. A case of the
+``expiry`` run added after run r21 does (see that run's row), and with it the bank's check
+(``--only lock,design,bench,mutants``) catches 29 of 30 and 19 of 20, leaving 20 and 109,
+and the top's 28 of 30 and 20 of 20, leaving 22 and 23. The top's survivors are 22
+(``!flushing`` stuck at 1 in bank 2's scrubber, traced as top 22 of release 1.0; the
+scrubber now owes up to 32 ticks, so by reasoning, not simulated, the mutant's extra visits
+after a flush last longer and stay invisible at the ports) and 23 (``bank_column_rst_n[0]`` stuck at 0 in the reset of
+``rsp_offered``), which was not traced in this run.
+
 Own checks
 ----------
 
 ``make own-checks`` runs every check below on the final layouts and names those that fail.
-The results are those of run r19, where ``make -k -j3 signoff`` ran them on its own layouts
-beside the top's sign-off run, and every one passed. The reset check's power-on order was
-added after run r19, and it fails on r19's final top netlist (see *Four-state reset check*).
-In run r18 three had failed: flat timing
+In run r21, where ``make -k -j2 signoff`` ran them on its own layouts beside the top's
+sign-off run, every one passed but the power runs, whose cell models refused the TAP's new
+flops with an asynchronous clear. The power runs were run again on the same layouts after
+commit e4ac019, which models such flops. The results below that name run r19 or r20 were
+not read again in r21. The reset check's power-on order fails on r19's final top netlist
+(see *Four-state reset check*). In run r18 three had failed: flat timing
 (one pin over its edge limit, mended by the greatest length of the north-row banks' outputs,
 see *Run r19*), the cell growth check (its pattern for the bank's SRAM clock buffers, mended
 in commit feedbdb) and the timing model check at TT and FF (views at the SS clock edge,
@@ -1455,6 +1470,8 @@ Known weaknesses
   of the pin, and a pin released while TCK runs with TMS low, are not simulated. A TMS
   reset does not clear the TAP's BIST requester, and a release with TMS low on a running
   TCK relies on the host, as IEEE 1149.1 does.
+* Mutant 23 of the top's draw in run r21 (``bank_column_rst_n[0]`` stuck at 0 in the reset
+  of ``rsp_offered``) survives and was not traced.
 * The retire checks of ``rsp_stall_retire`` and ``l2_stall_retire`` allow up to about one
   tick and 72 cycles more than a strict 32 ticks (8 cycles for the install, 64 for other
   banks' messages, and the unknown phase of the lease clock), so a lease started up to

@@ -63,7 +63,9 @@ What happened
   (results below). Every other own check passed.
 * The sign-off bench of this run has no case that keeps an ended line past 128 ticks, so
   two mutants of the age logic survived the bank's mutant check (27 and 108). A case of
-  the ``expiry`` run added after the run catches them (*Verification*, Mutants).
+  the ``expiry`` run added after the run catches them: the bank's check on the new bench
+  (``--only lock,design,bench,mutants``) gives 29 of 30 and 19 of 20 (*Verification*,
+  Mutants).
 
 Results
 -------
