@@ -640,21 +640,22 @@ resets, because no ASAP7 scan flop has an asynchronous reset. ``test_mode`` bypa
 synchronizers. Configuration crosses from fabric to core by a repeated four-phase
 handshake with qualified data. BIST start and done cross as four-phase request and
 acknowledge levels, and each edge detector takes its synchronized level during its own
-reset, so a reset of one domain alone never starts a run or reports one done. The TAP's
-requester is the exception: its reset is synchronous to TCK, so it is undefined from
-power-on until ``jtag_trst_n`` has been low over 4 rising TCK edges, and a reset by TMS
-alone does not clear it. The ECO of the top masks its request while the pin is low, and
-the chip must give those edges before it releases the pin (*Atomic cache integration*).
+reset, so a reset of one domain alone never starts a run or reports one done. The TAP is
+the exception to the synchronous resets: as IEEE 1149.1 requires, ``jtag_trst_n`` clears
+its controller, instruction register and BIST requester at once, with or without TCK, and
+releases them directly. The TAP is on no scan chain, so these registers use the kit's
+flop with an asynchronous clear (DFFASRHQNx1), and the host releases the pin with TMS high
+or TCK stopped. A reset by TMS alone does not clear the requester.
 
 Test
 ----
 
 Every functional flop is a scan flop, stitched after placement by location. Each bank has
-four chains, of 1,151 or 1,152 flops since the keep flags and the arrival-order list were added
-(1,103 before). The top's chains must be no longer than the bank's. Its 16,577 core-clock
+four chains, of 1,217 flops in run r21 since the lines' age flops were added (1,151 or 1,152
+before, and 1,103 before the keep flags and the arrival-order list). The top's chains must be no longer than the bank's. Its 16,577 core-clock
 flops were cut into 16 chains (16,577 / 1,103 rounded up) of 1,036 or 1,037 flops, and
-its 150 fabric-clock flops form one chain, 49 chains in all. A scan load takes 1,152 shift
-cycles, 11.52 us at the 100 MHz shift clock, set by the banks.
+its 150 fabric-clock flops form one chain, 49 chains in all. A scan load takes 1,217 shift
+cycles, 12.17 us at the 100 MHz shift clock, set by the banks (run r21).
 Every chain stays within one clock domain, and no chain ends on a synchronizer's first
 stage. ``scan_en`` drives every clock gate's test enable. The TAP (IEEE 1149.1 with
 IDCODE, BYPASS and the BIST registers, no boundary register) stays out of the chains.
@@ -785,7 +786,10 @@ such a request without bound (see Pipeline). A lease length of 1 acts as 2, beca
 grant of one tick could end before its line was used, and the line could then be fetched
 forever (see Leases and coherence). These two changes add about 120 cells to the bank.
 The cell counts, scan-chain lengths and shift time given in this plan come from run r16
-and predate both changes.
+and predate both changes. After release 1.1, three faults changed the RTL again, and run r21
+laid both levels out anew: the TAP is reset asynchronously from ``jtag_trst_n`` (see Test),
+each request takes a response entry at the bank's lookup, and each line carries a 2-bit age
+(see Leases and coherence). The bank's synthesis grew from 21,390 to 22,551 cells.
 
 .. list-table:: Frozen outline
    :header-rows: 1
@@ -807,9 +811,11 @@ test, and its commit names that reason.
 Functional ECO of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After run r19 the layout is frozen too, and a change to the logic is made as a functional
-ECO on the routed top. The frozen RTL and flow stay as they are, so that ``make`` still
-rebuilds run r19's databases. The RTL change is a patch in ``eco/``, which ``make eco-rtl``
+For release 1.1 the layout of run r19 was frozen too, and a change to the logic was made as
+a functional ECO on the routed top, described here as it runs at commit a0f6ce0. Run r21
+mends the same fault at its cause in the RTL and lays the top out again, so the ECO's files
+stay in the tree out of the build. The frozen RTL and flow stay as they are, so that
+``make`` rebuilds run r19's databases at that commit. The RTL change is a patch in ``eco/``, which ``make eco-rtl``
 applies to a copy of ``rtl/`` under ``build/eco``, with a design file that names the copy.
 ``make eco-synth`` synthesizes the copy with the top's settings, and sign-off compares the
 changed layout with that netlist. ``make eco`` runs ``flow/atomic_cache/eco.tcl`` on the
@@ -820,8 +826,8 @@ frozen top. ``signoff/atomic_cache_eco.toml`` signs it off with the same locked 
 a ``[frozen]`` table against the frozen top's DEF and goals of its own on the size of the
 change.
 
-The one ECO so far, ``eco/tap_request_reset.patch``, holds the TAP's BIST request low
-while ``jtag_trst_n`` is low. The TAP's reset is synchronous, so its BIST requester is
+The one ECO, ``eco/tap_request_reset.patch``, holds the TAP's BIST request low while
+``jtag_trst_n`` is low. The TAP's reset was then synchronous, so its BIST requester is
 unknown until the fourth rising TCK edge with the pin low, and the four-state reset check
 showed that a core leaving reset before then could take that level as a BIST start (see
 *Verification*, Four-state reset check). On the routed top the change is one
