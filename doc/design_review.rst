@@ -242,7 +242,9 @@ review's result.
        TCK stopped, a TMS reset alone, a short pulse and a TAP reset in mid-run are not
        run. (8) The gate's faults are hardly testable by scan. The change stays in release
        1.1, because it removes the fault that the check found for every chip that keeps
-       the documented rule, and findings 1, 2, 3, 7 and 8 stay open in
-       ``signoff/pending`` (``tap_request_eco``).
+       the documented rule, and findings 1, 2, 3, 7 and 8 stayed open in
+       ``signoff/pending`` (``tap_request_eco``) until run r21, whose RTL resets the TAP
+       and its requester asynchronously from ``jtag_trst_n`` and needs no ECO. The TMS
+       reset alone and a release with TMS low on a running TCK are still not simulated.
      - four-state reset check (``netlist_top_power_on``), ``bist_fault`` from X on the
        ECO's netlists, the ECO's sign-off (``crossings``, ``equiv``, ``rtl``, ``frozen``)
