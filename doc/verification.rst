@@ -818,6 +818,10 @@ ECO with the bank's, and on the patched RTL. All five runs passed (``rtl_top``,
 ``rtl_top_power_on``, ``netlist_bank``, ``netlist_top`` and ``netlist_top_power_on``, each
 from 9 or 7 unknown control outputs at the start, each in 1 s or less).
 
+In run r21, ``make own-checks`` ran it on r21's final netlists, whose TAP is reset
+asynchronously from ``jtag_trst_n`` and needs no ECO, and on the RTL. All five runs passed,
+each from 9 or 7 unknown control outputs at the start, in 3 s or less.
+
 Scan shift simulation
 ---------------------
 
@@ -961,8 +965,8 @@ check*), and it fails on run r19's final top netlist:
 The synthesized top netlist of run r19 (``synth.v``, with the bank's final netlist) gives the
 same two unknown outputs. The RTL run of this order passes.
 
-The case is written up in ``tests/cases/power_on_tap_reset_late.txt``. The fix is the
-functional ECO of the top (*Atomic cache implementation plan*, Functional ECO of the top),
+The case is written up in ``tests/cases/power_on_tap_reset_late.txt``. The fix of release
+1.1 was the functional ECO of the top (*Atomic cache implementation plan*, Functional ECO of the top),
 which holds the TAP's request low while ``jtag_trst_n`` is low. The three-fault
 ``bist_fault`` run, started from X in the four-state simulator with the kit's cell models,
 gave these results on the netlists of run r19 and of the ECO on r19's database:
