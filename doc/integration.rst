@@ -381,7 +381,7 @@ Power is measured at TT on the final netlists with their SPEF, from gate-level a
 four testbench runs. *Atomic cache power runs* gives the method, the split into standard
 cells, clock tree and SRAMs, and the limits.
 
-.. list-table:: Power at TT in mW (``make power-runs`` on run r20)
+.. list-table:: Power at TT in mW (``make power-runs`` on run r21)
    :header-rows: 1
 
    * - Run
@@ -390,25 +390,25 @@ cells, clock tree and SRAMs, and the limits.
      - Total
      - Against full load
    * - full load
-     - 66.769
-     - 23.964
-     - 90.733
+     - 67.563
+     - 24.014
+     - 91.578
      - 100%
    * - partial load, one request every four cycles
-     - 22.424
+     - 23.152
      - 5.518
-     - 27.943
-     - 30.8%
+     - 28.670
+     - 31.3%
    * - idle, clocks running
-     - 1.904
+     - 2.091
      - 2.800
-     - 4.704
-     - 5.2%
+     - 4.891
+     - 5.3%
    * - BIST, the whole first run
-     - 30.271
+     - 32.035
      - 9.030
-     - 39.301
-     - 43.3%
+     - 41.065
+     - 44.8%
 
 Test access
 -----------

@@ -131,6 +131,12 @@ Settings
 Results
 -------
 
+On the final layouts of run r21, laid out again from the mended RTL, ``make power-runs``
+passes with the idle standard cells at 3.1% of full load (2.091 mW against 67.563 mW), the
+partial load at 31.3% (28.670 mW against 91.578 mW), the whole BIST run at 44.8% (41.065 mW)
+and no SRAM enable in the idle run. *Atomic cache integration*, Power, gives r21's table. The
+rest of this section was not rewritten for r21.
+
 The figures below come from ``make power-runs`` on the final layouts of run r20, the
 release run of release 1.1 (the bank's ``6_final`` netlist and the top's netlist after its
 ECO, each with the flow's SPEF file), and the check passed. Every figure in this section is
