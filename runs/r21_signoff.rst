@@ -119,6 +119,10 @@ The top's clock tree with the pin on the west edge:
      - 24 tracks
      - 63 tracks, detailed routing clean
 
+``make power-runs``, run again by hand after commit e4ac019, passes: the idle standard cells
+take 3.1% of full load (2.091 mW against 67.563 mW), the partial load 31.3% (28.670 mW
+against 91.578 mW), the whole BIST run 44.8%, and the idle run enables no SRAM.
+
 The port budgets count from the mean arrival at the registers, so the later tree costs no
 port slack. The mean insertion misses the aim of 500 ps by more than before, and stays in
 ``signoff/pending``.
