@@ -762,9 +762,9 @@ a port whose head request goes to that bank stalls, so one bank's wait can stop 
 ports. The sustained rate above holds while every line is resident and no lease ends.
 Because a lease is never extended, every line is fetched again once per LEASE_LEN x
 LEASE_DIV cycles, and a dirty line is written back and released first. At the reset
-values (16,384 cycles) the rate across lease ends is 1.445 operations per cycle, measured
+values (16,384 cycles) the rate across lease ends is 1.386 operations per cycle, measured
 over 51,200 cycles in which every line of the full set ended its lease two or three times
-(testbench run ``full_load_leases``, ``make tb``).
+(testbench run ``full_load_leases``, ``make tb``, run r21's RTL).
 
 Partition ports
 ---------------

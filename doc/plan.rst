@@ -912,7 +912,7 @@ cycles, 16,384 at the reset values. A run under full load that lasts longer meet
 misses, and whenever a bank then has more than 4 of them outstanding, or a set with every
 way reserved or kept, that bank holds its requests and stops both ports (see Pipeline).
 The full-load run writes LEASE_LEN 64 and LEASE_DIV 65,535 before its warm-up, so no lease
-ends in it, and its 1.945 operations per cycle hold for resident lines only.
+ends in it, and its rate holds for resident lines only.
 
 The rate across lease ends is measured by a second run, ``full_load_leases``, which keeps
 the reset lease and otherwise offers the same load over the same 1,024 lines, with an L2
@@ -923,38 +923,16 @@ ticks more, so every line is released inside it even if no request reaches it af
 expiry. The run counts a RELEASE as a lease end when it comes at least 15 ticks after the
 line's ACQ_LEASE, and it fails unless every line ends a lease in the window.
 
-.. list-table:: Run ``full_load_leases`` (testbench, ``make tb``, reset lease)
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Window
-     - 51,200 cycles, cycles 12,956 to 64,156 of the run
-   * - Operations per cycle
-     - 1.445
-   * - Lease ends
-     - 3,061, on all 1,024 lines (2 or 3 each), the first 3,480 cycles into the window
-   * - Renewals (ACQ_LEASE of a line after its lease ended)
-     - 3,061
-   * - L2 messages
-     - 3,061 ACQ_LEASE, 12,244 WRITEBACK and 3,061 RELEASE, and no other kind
-   * - Operations per cycle in the 1,000-cycle stretches without a lease end
-     - 1.941, over 4,000 cycles
-   * - Operations per cycle in the stretches with lease ends
-     - 1.403, over 47,200 cycles
-
-The full-load rate at the reset lease is therefore below the 1.9 goal. The warm-up
-fetches every line within about 12 ticks, so the renewals come in waves of about that
-length, one per lease. Each renewal of a dirty line takes 4 WRITEBACK messages, a RELEASE
-and an ACQ_LEASE whose 4 fill beats pass the block's fill port one at a time. In the
-window the block took 12,244 fill beats and left a beat offered and not taken in another
-23,610 cycles, about one beat every 2.9 cycles. Misses then wait for a slot or a way, and
-some bank held its requests in 7,193 cycles of the window, while the two ports waited to
-be taken in 13,913 and 14,479 cycles. The rate also falls in stretches in which no bank
-holds (1.484 in one such 1,000 cycles), so the hold is not the whole cause, and the rest
-has not been traced. A reservation of the freed slot or way for the oldest waiter has not
-been tried. The shortfall is listed in ``signoff/pending`` as
-``full_load_lease_rate``.
+At the reset lease the run falls short of the 1.9 goal. Its figures stand in the targets
+table of *Kepel-ATC atomic cache* and in *Run r21*, and the shortfall is listed in
+``signoff/pending`` as ``full_load_lease_rate``. The warm-up fetches every line within
+about 12 ticks, so the renewals come in waves of about that length, one per lease. Each
+renewal of a dirty line takes 4 WRITEBACK messages, a RELEASE and an ACQ_LEASE whose 4 fill
+beats pass the block's fill port one at a time. Misses then wait for a slot or a way, a
+bank that holds a waiting miss takes no new request, and a bank whose responses wait holds
+its requests at the lookup, where each request takes a response entry. What else lowers
+the rate has not been traced. A reservation of the freed slot or way for the oldest waiter
+has not been tried.
 
 Layers and threshold voltages
 -----------------------------

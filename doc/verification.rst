@@ -127,8 +127,7 @@ twelve runs of ``design.json`` and the three runs ``rsp_stall_retire`` (both lin
 together, of which ``bist`` takes 2.4 s and ``misses`` 2.1 s. ``workload`` gives
 ``ops_per_cycle`` 1.952 and ``latency`` gives ``hit_latency_cycles`` 11. The
 ``full_load_leases`` run fails its rate check at 1.386 operations per cycle over 3,062 lease
-ends (1.445 before the response entries were reserved at the lookup, which now hold
-requests back while a bank's responses wait). On the RTL before those mends (commit
+ends (*Run r21* gives its figures). On the RTL before those mends (commit
 2fa98c5) the three new runs fail: 16 and 30 lines held past the bound in the two
 ``rsp_stall_retire`` lines, 25 of 64 lines held and 4 requests executed on ended leases in
 ``l2_stall_retire``, and IDCODE reads 0x00000000 after each pulse in ``tap_trst_no_tck``.
@@ -986,6 +985,10 @@ gave these results on the netlists of run r19 and of the ECO on r19's database:
    * - the ECO's ``6_final.v`` (bank ``6_final.v``)
      - passes, flags 10, 40 and 48 read back through the TAP at core cycle 32,792 (13 s)
 
+The RTL of run r21 clears the TAP's flops from ``jtag_trst_n`` directly, needs no ECO, and
+passes the power-on order on its final netlists (*Four-state reset check*). The ECO runs at
+commit a0f6ce0 only.
+
 Power runs
 ----------
 
@@ -1517,10 +1520,10 @@ Known weaknesses
   the waiting request 99 cycles after the first completion in the bench's stream, so the
   226-cycle bound leaves room for about four overtaking misses that it would not catch.
 * The full-load run writes LEASE_LEN 64 and LEASE_DIV 65,535, so no lease ends in its
-  window. The ``full_load_leases`` run keeps the reset lease and measures 1.445 operations
-  per cycle over 51,200 cycles with 3,061 lease ends and as many renewals, so it fails
-  its 1.9 check. The cause is traced in part to the fill port and the banks' hold on a
-  waiting miss (*Atomic cache implementation plan*, Power).
+  window. The ``full_load_leases`` run keeps the reset lease and fails its 1.9 check (the
+  figure stands above, under the results of ``make tb``). The cause is traced in part to
+  the fill port, the banks' hold on a waiting miss and the response entries taken at the
+  lookup (*Atomic cache implementation plan*, Power).
 * The case of progress in one set allows each round two waits for a resource of one fetch
   limit each, so a bank that delays a waiting miss by less than that passes it.
 * The fetch limit counts from the line's last ACQ_LEASE. An ADD that stays in the request

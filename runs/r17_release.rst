@@ -185,3 +185,33 @@ with ``runs/signoff.csv``.
    bank  PASS  every check of the recording run, and record (18 of 18 figures within
                their tolerance of the record)
          SIGNOFF PASS cache_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Release 1.0
+-----------
+
+Release 1.0 hands the block over with its GDS, the LEF abstract, Liberty timing views at
+SS, TT and FF with hold twins, the netlists and SPEF of both levels, the bank's views, and
+each mode's stand-alone constraints. At its commit, ``make handoff`` builds them from the
+final layouts into ``build/handoff``, and its *Atomic cache integration* tells you how to
+place, connect and time the block, what each reset does, how to reach scan, BIST and the
+TAP, and what the views leave out. Nothing built is committed. The release is rebuilt from
+a clean clone at e5d62b2 with ``make -k signoff SIGNOFF_FLAGS=--record`` and then ``make
+release`` (see Release runs above). Release 1.0 is commit e5d62b2; the tag ``v1.0``
+set on it has not been kept by the repository.
+
+The commits after e5d62b2 change more than documents and run records, so a clean build of a
+later commit gives neither release 1.0's layouts nor its views. The bank's clock tree hangs
+its SRAM clock pins at the depth of their neighbouring registers (b3c921a). The timing views
+of both levels are written from the netlists with SPEF, with the derates' share in their
+check arcs and each corner's own clock edge (f3e9e9d, 9e9fd0a, f8d399a). The timing model
+check bounds input hold by the ideal-edge share (93ea86e), and the cell growth check reads a
+new log line (feedbdb). The layout tool's own commands stand behind the flow's procedures
+(3a3d865, 9e749eb, 3c39eae), and the north-row banks' outputs are kept to a greatest length
+in detailed routing (bb6713b).
+
+Release 1.0's top timing views were written from the DEF, where most of the top's wires
+found no parasitics, and their setup and hold arcs carry none of the block's derates: its
+integration notes tell you to time hold at the inputs on the netlists with SPEF for that
+reason. Views rebuilt with ``make handoff`` at a later commit (run r18 and after) are
+written from the netlists with SPEF and carry the derates in their check arcs (*Verification*,
+Hand-off timing model). Release 1.1 supersedes these views.

@@ -16,6 +16,52 @@ release runs followed on the same build: ``make release-bank`` once the bank's r
 ``--record`` had ended, beside the top's and the ECO's, ``make release-top`` after the top's
 run with ``--record``, and ``make release-eco`` after the ECO's.
 
+Release 1.1
+-----------
+
+Release 1.1 hands the block over with the same set of views as release 1.0: the GDS, the
+LEF abstract, Liberty timing views at SS, TT and FF with hold twins, the netlists and SPEF of
+both levels, the bank's views, and each mode's stand-alone constraints. At its commit,
+``make handoff`` builds them into ``build/handoff`` from the top after its ECO, and its
+*Atomic cache integration* tells you how to use them. The views of release 1.0 are
+superseded: replace all of them, the bank's included.
+
+These are the changes from release 1.0.
+
+* Views. The timing views of both levels are written from the netlists with SPEF, one
+  corner a session, with the derates' share in their check arcs and each corner's own clock
+  edge. Release 1.0's top views were written from the DEF, where most of the top's wires
+  had no parasitics, and carried no derates.
+* Layout flow. The bank's SRAM clock pins hang at the depth of their neighbouring
+  registers, the north-row banks' outputs are kept to a greatest length in detailed
+  routing, and the layout tool's own commands stand behind procedures of ``tools/``. The
+  frozen layouts are run r19's, which ``make`` rebuilds byte for byte.
+* ECO. ``eco/tap_request_reset.patch`` holds the TAP's BIST request low while
+  ``jtag_trst_n`` is low. Before it, a core that left reset before the TAP's synchronous
+  reset had landed could start a BIST run that nobody asked for (found by the four-state
+  reset check's power-on order). ``make eco`` puts one AND2 beside the request synchronizer
+  on the frozen top's routed database and routes three nets again, and
+  ``signoff/atomic_cache_eco.toml`` signs it off against that database (its *Atomic cache
+  implementation plan*, Functional ECO of the top).
+* Power-on. The specification says what every port presents from power-on until each
+  reset ends, and release 1.1's integration notes ask the chip to hold ``jtag_trst_n`` low
+  at power-on until TCK has given four rising edges.
+* Checks. The four-state reset check runs the testbench's power-on order too, and the
+  testbench measures the full-load rate across lease ends.
+
+The ECO removes the fault that the four-state check found for every chip that keeps the
+rule for ``jtag_trst_n`` in release 1.1's *Atomic cache integration*, which release 1.0's
+notes already gave (low over at least 4 TCK cycles with TCK running). Its review found that
+it turns a release of the pin without those edges into a possible BIST start, that a reset
+by TMS alone still leaves the TAP's requester undefined, and that the gate joins two
+asynchronous sources ahead of a synchronizer. Release 1.1 therefore keeps the chip rule for
+``jtag_trst_n``. Run r21's layouts mend the cause instead: the pin resets the TAP
+asynchronously (*Run r21*).
+
+``bash .ci/run`` passed from a clean clone at 202e0c1. Release 1.1 is commit a0f6ce0,
+which you check out to rebuild it. The tag ``v1.1`` was set on it, but the repository has
+not kept tags, so the commit, not the tag, names the release.
+
 What happened
 -------------
 
@@ -487,6 +533,38 @@ Before and after
 The frozen layouts of r20 are r19's, so every figure of the layout flow repeats. What
 changed is the ECO's gate, the views and checks that read the top after it, and the two new
 measurements.
+
+Full-load rate across lease ends
+--------------------------------
+
+The testbench run ``full_load_leases`` on the RTL of this release (``make tb``) gave these
+figures.
+
+.. list-table:: Run ``full_load_leases`` (testbench, ``make tb``, reset lease), release 1.1's RTL
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Window
+     - 51,200 cycles, cycles 12,956 to 64,156 of the run
+   * - Operations per cycle
+     - 1.445
+   * - Lease ends
+     - 3,061, on all 1,024 lines (2 or 3 each), the first 3,480 cycles into the window
+   * - Renewals (ACQ_LEASE of a line after its lease ended)
+     - 3,061
+   * - L2 messages
+     - 3,061 ACQ_LEASE, 12,244 WRITEBACK and 3,061 RELEASE, and no other kind
+   * - Operations per cycle in the 1,000-cycle stretches without a lease end
+     - 1.941, over 4,000 cycles
+   * - Operations per cycle in the stretches with lease ends
+     - 1.403, over 47,200 cycles
+
+In the window the block took 12,244 fill beats and left a beat offered and not taken in
+another 23,610 cycles, about one beat every 2.9 cycles. Some bank held its requests in
+7,193 cycles of the window, while the two ports waited to be taken in 13,913 and 14,479
+cycles. The rate also fell in stretches in which no bank held (1.484 in one such 1,000
+cycles).
 
 Not checked
 -----------

@@ -43,6 +43,35 @@ The mends cost 1,161 cells in each bank at synthesis (22,551 against 21,390) and
 full-load rate across lease ends from 1.445 to 1.386 operations per cycle (listed miss
 ``full_load_lease_rate``). The full-load rate is 1.952 and the hit latency 11 cycles.
 
+Changes since release 1.1
+-------------------------
+
+These changes are in run r21's layouts, laid out again from the RTL at both levels.
+
+* TAP reset. ``jtag_trst_n`` resets the TAP's controller, instruction register and BIST
+  requester at once, with or without TCK, as IEEE 1149.1 requires, and releases them
+  directly. A pulse of the pin with TCK stopped now leaves the TAP in Test-Logic-Reset with
+  IDCODE selected, and a rise of the pin can no longer start a BIST run, so the chip no
+  longer needs 4 TCK edges before the pin rises, which release 1.1's integration notes
+  asked for.
+* Retirement while responses are held. Each request takes a response entry of its bank as
+  it enters the lookup, so a held ``rsp_ready`` stops only requests. The scrubber's
+  retirements, fills and their tag writes go on, and a forwarded result no longer holds the
+  fill path of the other banks.
+* Retirement while L2 holds messages. Each line has a 2-bit age beside its valid bit, so an
+  ended line stays ended however long its retirement waits, and the scrubber owes up to a
+  whole round of ticks and catches up once L2 takes messages again.
+* ``core_clk`` is on the west edge with the other clocks, as the requirements ask, and the
+  floorplan check holds it there.
+* The bank's sign-off loads its outputs with 110 fF, the load that they are sized for.
+* The four-state reset check fails when a netlist is missing. The view writer leaves drivers
+  whose nets have no load out of its count of drivers without parasitics, and the power
+  runs model the TAP's new flops with an asynchronous clear.
+* The testbench has three new runs for the mended faults (``make tb``), and the sign-off
+  bench's ``expiry`` run keeps ended lines on their tags past the 128-tick wrap.
+* The top's functional ECO of release 1.1 is not needed by these layouts and is out of the
+  build and CI. Its files stay in the tree, and they run at commit a0f6ce0.
+
 What happened
 -------------
 
@@ -126,6 +155,47 @@ against 91.578 mW), the whole BIST run 44.8%, and the idle run enables no SRAM.
 The port budgets count from the mean arrival at the registers, so the later tree costs no
 port slack. The mean insertion misses the aim of 500 ps by more than before, and stays in
 ``signoff/pending``.
+
+Full-load rate across lease ends
+--------------------------------
+
+The testbench run ``full_load_leases`` (*Atomic cache implementation plan*, Power) is not
+among the sign-off command's runs. ``make tb`` at commit a420205, whose RTL is run r21's,
+gives these figures for it; the run fails its rate check and is listed in
+``signoff/pending`` as ``full_load_lease_rate``.
+
+.. list-table:: Run ``full_load_leases`` (testbench, ``make tb``, reset lease), r21's RTL
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Window
+     - 51,200 cycles, cycles 12,956 to 64,156 of the run
+   * - Operations per cycle
+     - 1.386
+   * - Lease ends
+     - 3,062, on all 1,024 lines (2 or 3 each), the first 3,477 cycles into the window
+   * - Renewals (ACQ_LEASE of a line after its lease ended)
+     - 3,060
+   * - L2 messages
+     - 3,060 ACQ_LEASE, 12,248 WRITEBACK and 3,062 RELEASE, and no other kind
+   * - Fill beats
+     - 12,240 taken, and a beat offered and not taken in another 23,402 cycles
+   * - Cycles in which some bank held new requests
+     - 9,089
+   * - Cycles in which each port waited to be taken
+     - 15,225 and 16,232
+   * - Operations per cycle in the 1,000-cycle stretches without a lease end
+     - 1.945, over 3,000 cycles
+   * - Operations per cycle in the stretches with lease ends
+     - 1.351, over 48,200 cycles
+
+On release 1.1's RTL the run gave 1.445 (*Run r20*). Since r21's RTL each request takes a
+response entry of its bank at the lookup, and a bank whose responses wait holds its
+requests there. A trial in a scratch copy of a420205 with 7 response entries in each bank
+and in the top's response path instead of 4 (``RSP_FIFO_DEPTH`` 7, the bank's count of
+taken entries widened to 4 bits) gave 1.420, with some bank holding in 8,159 cycles, so the
+entries account for part of the fall from 1.445 and not all of it. The trial was not kept.
 
 Not run
 -------
